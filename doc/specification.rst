@@ -1,0 +1,441 @@
+Rainy-HRW specification
+=======================
+
+Rainy-HRW is the tool-side egress rewrite block of a network packet broker.
+It takes frames from the packet buffer on one 256-bit AXI4-Stream, broadcasts
+them down a pipelined spine to eight identical slices, and each slice emits up
+to four copies of every frame it takes, with a rewrite head spliced in front
+and an 8-byte timestamp trailer behind, to one 200GbE tool port. The block is
+built in ASAP7 and runs at 1.06 GHz (943 ps) at the slow corner (SS, 0.63 V,
+100 C). The ports and registers are in the Rainy-HRW interface document; this
+document says what happens behind them and derives the main sizes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``core_clk``
+     - port ``clk``
+     - 943 ps
+     - ``func``
+   * - ``lite_clk``
+     - ``hrw_clock_div``, divide by 2 of ``core_clk``
+     - 1,886 ps
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - ``shift``
+
+The setup uncertainty is 28 ps and the hold uncertainty 8 ps for every clock.
+Hold is met at the fast corner too.
+
+``hrw_clock_div`` holds a toggle register on ``core_clk`` that enables an
+``ICGx1`` every second cycle, so ``lite_clk`` has one rising edge every two
+core cycles, aligned with a ``core_clk`` rising edge. In ``shift`` the gate's
+test enable (``scan_en``) passes every edge. The toggle register runs while
+``rst_n`` is asserted, so that the AXI4-Lite port can still answer. The
+output ``lite_phase`` is the toggle register itself: it is high in the core
+cycle that ends on a ``lite_clk`` rising edge.
+
+Because ``lite_clk`` is derived from ``core_clk`` with a fixed phase, every
+path between the two clocks is an ordinary synchronous path of one core
+period, and no synchroniser sits between them. A register on ``lite_clk``
+changes only at a ``lite_clk`` edge, so the core side samples a lite-domain
+request in the core cycle after that edge and uses it once.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - minimum length
+     - while asserted
+   * - ``rst_n``
+     - everything on ``core_clk``: ingress, spine, registers, time of day, slices
+     - 16 core cycles
+     - ``s_axis_tready`` and every ``mN_axis_tvalid`` low; the AXI4-Lite slave accepts nothing and ends an accepted access with SLVERR
+   * - ``lite_rst_n``
+     - the AXI4-Lite slave only
+     - 8 core cycles (4 ``lite_clk`` cycles)
+     - the AXI4-Lite port is idle; traffic goes on
+
+Each reset is an asynchronous input with its own two-stage synchroniser
+(``hrw_reset_sync``) in its clock's domain. Every register then uses the
+synchronised reset synchronously. ``rst_n`` reaches the slices through the
+spine stages, one register per stage, so that column k's slices leave reset
+k+2 cycles after the ingress, in step with the first beat that the ingress can
+send them. In ``test_mode`` each synchronised reset is taken straight from its
+port, so that the tester holds it during shift.
+
+The minimum length of ``rst_n`` covers the synchroniser (2 cycles), one full
+``lite_clk`` period in which the AXI4-Lite slave sees the core in reset (2
+cycles), and the five spine registers that carry the reset to the last column,
+with margin: 16 core cycles. ``lite_rst_n`` needs its synchroniser (2
+``lite_clk`` cycles) and one more edge to clear the slave: 4 ``lite_clk``
+cycles, or 8 core cycles.
+
+A core reset clears the descriptor table of every template but not the
+template macros, so templates must be loaded again after a core reset. An
+egress frame that was open when ``rst_n`` was asserted is left without
+``tlast``. The MACs share ``rst_n`` and abandon an open frame when it is
+asserted.
+
+After ``rst_n``, the packet buffer may still hold ``s_axis_tvalid`` on the
+middle of a frame. Those beats have no ``first`` flag, so the ingress
+discards them (``DISCARDED``) up to the next beat that has it.
+
+Writes in flight at a reset:
+
+- An AXI4-Lite write whose address and data were both accepted before
+  ``lite_rst_n`` is asserted takes effect; its response is lost.
+- An access that the core has not answered when ``rst_n`` is asserted is
+  answered SLVERR. A top register write may or may not have taken effect, and
+  a window write to a slice is undone by that slice's own reset, except that a
+  ``COMMIT`` may or may not have written the template macros.
+- A window reply that arrives after ``lite_rst_n`` carries the tag of the lost
+  access and is dropped; the next access waits for it.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+``hrw_ingress`` holds ``s_axis`` in a data FIFO of 12 beats, so that
+``s_axis_tready`` is a register (high while the FIFO has 3 or more free
+entries, and low in core reset). A beat with ``first`` also pushes its
+descriptor into a descriptor FIFO of four entries. Admission works on the head
+of the descriptor FIFO and the data engine on the head of the data FIFO, so
+the next frame can be admitted while the current one is sent.
+
+A frame is admitted when ``CONTROL.enable`` is set and, for every slice in its
+mask, the slice is not held for BIST and the ingress holds at least one
+context credit and, for a frame of more than one copy, ceil(L/32) word
+credits. Admission takes those credits and sends word 0 and word 1 of the
+descriptor on the descriptor lanes, with the time of day of that cycle as the
+timestamp. The descriptor of the next frame waits until the first data beat of
+this one has been sent.
+
+The data engine sends the frame's ceil(L/32) beats, starting at least two
+cycles after word 0. Each beat needs one stream credit from every slice in
+the mask and takes it. Missing beats (the frame ended early) are sent as
+zeros; extra beats are discarded without being sent.
+
+Command beats from the register block go out between frames, when no frame's
+data is being sent and no admitted frame is waiting to start. An admitted
+frame does not wait for a command.
+
+Spine
+~~~~~
+
+Four ``hrw_spine_stage`` instances, one per slice column, register the
+forward spine (data 256, descriptor 56, valid, command, descriptor valid),
+the reset, and the return path. Column k's slices see a beat k+2 cycles after
+it leaves the ingress's output register. Each stage turns the mask of a
+descriptor (word 0 bits 7:0) or the slice select of a command beat into its
+two slices' ``spine_take``. On the return path, each stage registers its two
+slices' credit pulses and merges its slices' reply bytes with those from the
+east by OR, which is safe because only one command is outstanding. A return
+pulse from column k reaches the ingress's credit counters k+2 cycles after the
+slice's output register.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+A copy is the patched head (H bytes, 0 to 64), the frame (L bytes, 60 to
+8,192) and the trailer (the 64-bit timestamp, most significant byte first), in
+ceil((H+L+8)/32) beats.
+
+Copy 0 of every frame streams. ``hrw_body_writer`` pushes every data beat of
+a frame that the slice took into a stream queue of 16 beats, and writes it
+into the body buffer only when the frame has more than one copy, because only
+copies 1 to c-1 read the buffer. The merge takes copy 0's body from the stream
+queue, and each beat popped returns a stream credit on ``stream_ready``.
+
+``hrw_copy_sched`` holds ``CONTEXTS`` (8) contexts in arrival order, each
+with the frame's start word, length, template base, copy count, TCI and
+timestamp. It issues copies in order, frame by frame and copy by copy, and
+reads the body words of copies 1 to c-1 into a read-ahead queue of eight
+beats. The body buffer has one port: a write (from the spine, which cannot
+wait) wins, then a BIST access, then a read. A read is issued only when the
+queue has room for it and every read already in flight.
+
+A copy is scheduled when its template read is issued. The scheduler issues a
+copy only when (a) the first body beat of the copy is in its queue (the
+stream queue for copy 0, the read-ahead queue otherwise), (b) the merge will
+have taken in every earlier copy within the time its head needs to arrive, and
+(c) fewer than two heads are issued and not yet started by the merge. From
+scheduling to the slice output register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 1
+     - template address register
+   * - 2
+     - SRAM read (macro output)
+   * - 3
+     - head register
+   * - 4, 5
+     - field patch stages
+   * - 6
+     - rotate
+   * - 7
+     - residue select
+   * - 8
+     - output register
+
+That is 8 registers, and the bound is 9 cycles, with one spare. Cycles in
+which the merge is held (a registered egress stall, or a body beat of the
+previous copy that has not arrived) do not count. An assertion in
+``hrw_copy_sched`` holds this bound.
+
+A context's credit and its word credits return only after the trailer of its
+last copy has left the merge, so a reused context never lends its timestamp
+or length to an older copy.
+
+Body port and rates
+~~~~~~~~~~~~~~~~~~~
+
+A frame of B = ceil(L/32) beats with c copies costs the body port cB accesses
+when c > 1 (B writes and (c-1)B reads) and none when c = 1. Its copies are at
+least cB output beats, so the port never needs more accesses than the egress
+emits beats.
+
+A slice's egress runs at one beat per cycle while it has copies to emit and
+``tready`` is high, as long as the spine and the descriptor lanes can feed it.
+The spine carries one beat a cycle shared by all slices, and the descriptor
+lanes one frame every two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - spine load
+     - egress rate per slice
+   * - power virus: 64-byte frames, 4 copies, 64-byte heads, each frame for one slice
+     - 8 slices x 2 beats per 20 output beats = 0.8
+     - 1.0 (20 beats per frame)
+   * - broadcast: 1,500-byte frames, 1 copy, 64-byte heads, all slices
+     - 47 beats per 50 output beats = 0.94
+     - 1.0
+   * - one copy, 1,500 bytes, 64-byte heads, frames spread over 8 slices
+     - 1.0
+     - 50 / (8 x 47) = 0.13
+   * - one copy, 60 bytes, no head, all slices
+     - 2 beats per 3 output beats, descriptor lanes 2 cycles per frame
+     - 1.0
+
+Stream credits. A stream credit loops from the ingress's decision through
+the output register, the spine (5 cycles to column 3), the slice's input
+register and queue, the ``stream_ready`` register, and back (5 cycles): 13
+cycles for column 3. A queue of 16 beats is therefore enough for one beat a
+cycle, and it also bounds what a stalled MAC can leave waiting in the slice.
+A slice whose MAC stalls holds back every frame in whose mask it is, and the
+spine behind those frames.
+
+Contexts. A frame holds its context from admission to its last trailer. With
+8 contexts and 60-byte single-copy frames (3 output beats), the contexts cover
+24 output beats against a round trip of about 19 cycles, so one beat a cycle
+holds. With 4 contexts it would not; ``CONTEXTS`` = 8 is used.
+
+Templates
+~~~~~~~~~
+
+``hrw_template_store`` holds 64 heads of 64 bytes in two ``fakeram7_64x256``
+macros behind ``hrw_sram_64x256`` (bytes 0 to 31 of head h at address h in
+the low macro, bytes 32 to 63 in the high one, read together) and a 64-entry
+descriptor table in flops. A head and its descriptor are staged whole in the
+window registers and written to both macros and the table in one cycle by a
+write to ``COMMIT``. The commit waits while a template read is waiting, and
+its reply is sent when it is done. Every template read is captured in the
+head register, which never stalls, because the macro's output does not hold.
+
+Field patch
+~~~~~~~~~~~
+
+``hrw_field_patch`` writes four fields of the 64-byte head, for a copy of a
+frame of length L with a template of head length H and L3 offset O:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - bytes
+     - value (big-endian)
+   * - VLAN
+     - 14, 15
+     - the frame's TCI
+   * - IPv4
+     - O+2, O+3
+     - IPv4 total length, H - O + L + 8
+   * - IPv4
+     - O+10, O+11
+     - header checksum: ones' complement of the ones' complement sum of the ten 16-bit words of bytes O to O+19, with the new total length and the checksum field taken as zero
+   * - UDP
+     - O+24, O+25
+     - UDP length, H - (O+20) + L + 8
+
+The IPv4 header is taken to have no options (20 bytes) and the UDP header to
+follow it. The VLAN write comes first, so a checksum over bytes 14 and 15
+sees the new TCI. A field byte at or past 64 is not written, and head bytes at
+or past H are never emitted. Templates are expected to keep O+20 (IPv4) and
+O+28 (UDP) within H.
+
+Merge
+~~~~~
+
+``hrw_merge`` splices head, frame and trailer into 32-byte beats. Output beat
+j, lane i holds stream byte p = 32j + i: head byte p for p < H, frame byte p-H
+for p < H+L, trailer byte p-H-L for p < H+L+8. Within a copy the frame bytes
+are shifted by the constant H mod 32, so each frame word is rotated by that
+amount one stage ahead (cycle 6), and the residue select (cycle 7) is a 2:1
+byte-lane choice between the previous and the current rotated word, with the
+head lanes and the trailer lanes laid over it. The only loop is the 5-bit
+offset add and that select. Each cycle emits one beat and takes at most one
+frame word, so copies follow each other with no idle cycle.
+
+Egress
+~~~~~~
+
+``hrw_egress`` is a two-entry skid buffer. ``m_axis_tready`` reaches only
+registers, and the merge holds on a registered stall.
+
+Configuration
+-------------
+
+``hrw_axil`` is the AXI4-Lite slave on ``lite_clk``. It takes one access at a
+time, a write (address and data together) before a read when both wait, and
+passes it to ``hrw_regs`` on ``core_clk``. ``hrw_regs`` answers top registers
+itself and turns a window access into a command beat with a new tag. The
+slice's ``hrw_slice_regs`` answers it on ``cfg_reply``, and a reply whose tag
+is not that of the outstanding command is dropped. A window access to a slice
+in BIST is answered SLVERR by ``hrw_regs``.
+
+``hrw_tod`` counts core cycles in 64 bits. A write of ``TOD_SET_HI`` loads it
+and a write of ``TOD_ADJUST`` adds a signed 32-bit value once.
+
+BIST
+----
+
+A write of 1 to bit k of ``BIST_START`` holds slice k at the ingress: frames
+whose mask has bit k wait, in order, with the frames behind them. Once every
+credit of slice k is back (all contexts, 256 word credits and 16 stream
+credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
+``hrw_mbist`` in the slice runs March C- on all four macros (the two body
+macros over 256 words and the two template macros over 64, side by side):
+write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
+1 write 0; read 0. The BIST command is answered when the run ends, about
+2,600 cycles later. ``hrw_regs`` then reads the slice's ``STATUS``, sets
+``BIST_STATUS`` and releases the slice. BIST leaves the template macros
+cleared, so the templates must be loaded again.
+
+Test
+----
+
+Full scan at both levels is inserted after synthesis by the project's own
+script, which swaps flops for scan flops and stitches them by location: four
+chains in each slice, leaving through its egress edge, and four in the top,
+all 36 on top ports. No chain ends on a synchroniser's first stage. Clock
+gates are ``ICGx1`` behind ``hrw_clock_gate``, with the test enable on
+``scan_en``. In the RTL the scan ports exist and ``scan_out`` is tied low.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is about 88 x 220 um (1:2.5) at 53% utilization. In its own frame
+the spine pins and the clock are on the north edge and the egress and scan
+chains on the south edge. The body buffer macros (16.72 x 84.0 um) stand
+against the west and east edges below the spine band, the west one mirrored
+so that both pin edges face inward, and the template macros (33.25 x 46.8 um)
+below them on the same edges. The patch, merge and egress logic fill the full
+width of the southern third. Soft blockages keep standard cells out of the
+macro channels. The outline is fixed at RTL freeze from the measured area.
+
+Top
+~~~
+
+The top is about 410 x 460 um with two rows of four slices. North-row slices
+are placed mirrored about the x axis (MX), so that every slice has its spine
+edge on the central channel and its egress edge on the die's edge. A west
+strip of about 20 um holds the ingress, the registers, the time of day and the
+divider, with the AXI4-Lite pins and the clock at the southwest corner. The
+spine runs east in the 12 um channel between the rows; the stage registers
+sit in the vertical channels beside each column point, so that the central
+channel holds wires and clock buffers only. Every channel is 12 um wide or
+less.
+
+The central channel carries about 350 wires: 315 forward (data 256, descriptor
+56, valid, command and descriptor valid), 33 back (three credit wires per
+slice and the 9-bit reply), and the reset and test controls. It offers 701
+horizontal tracks (M2 264 beside the followpins, M4 250, M6 187), or about 526
+after the usual global-route derating, so it runs near 67%. Global route must
+show no overflow and under 80% use there.
+
+Clock budgets
+-------------
+
+``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
+included: about 280 ps for the top's trunk and 280 ps inside a slice, with 35
+ps spare. The trunk climbs the west strip to the channel and splits as an
+H-tree along it to the four columns; each column point feeds its north and
+south slice's clock pin and the top's registers nearby. ``lite_clk`` is fed
+from a trunk point and sized so that its registers arrive within about 60 ps
+of the ``core_clk`` mean, well inside its 714 ps limit. Skew stays within 100
+ps in each domain.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+A slice's spine inputs come from a stage register beside its clock pin, and
+its return outputs go to the same stage. Its egress leaves for a top port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - budget (from the mean clock arrival)
+     - reason
+   * - spine inputs
+     - input delay 300 ps
+     - stage clock-to-output (about 60 ps), up to 100 um of wire and two buffers
+   * - return outputs
+     - output delay 300 ps
+     - the same wire back to the stage register, and its setup
+   * - ``m_axis_*`` outputs
+     - output delay 570 ps
+     - the top's 470 ps and about 100 ps of top wire and port buffer
+   * - ``m_axis_tready``
+     - input delay 570 ps
+     - as above; it reaches only registers
+
+Power
+-----
+
+Supply enters through bumps on a 50 um grid over the whole top, VDD and VSS
+alternating, each modelled as source points on the M9 straps over the bump's
+footprint. The static drop limit of 3% at 1.25 times the virus power is 2.4%
+at the virus power, since static drop scales with current. It is shared as
+2.0% for the top, from the bumps to the slice pins, and 0.4% for a slice, fed
+at all its M6 pins. The macros are taken at 5 mW per 256x128 macro and 4 mW per
+64x256 macro at one access a cycle (estimates), 144 mW in all.
+
+Vt
+--
+
+SLVT cells are at most 28% of the cells at each level; LVT is unrestricted.

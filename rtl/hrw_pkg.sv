@@ -1,0 +1,17 @@
+package hrw_pkg;
+
+  // sizing
+  localparam int CONTEXTS = 8;
+  localparam int SLICES = 8;
+
+  // slice queues and buffer
+  localparam int BODY_WORDS = 256;
+  localparam int STREAM_DEPTH = 16;
+  localparam int READ_AHEAD_DEPTH = 8;
+  localparam int TEMPLATES = 64;
+
+  // frame limits in bytes
+  localparam int MIN_LENGTH = 60;
+  localparam int MAX_LENGTH = 8192;
+
+endpackage
