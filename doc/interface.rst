@@ -165,13 +165,14 @@ The last has ``tlast`` and ``tkeep`` with the low (H + L + 8) mod 32 lanes set
 (all 32 when that is zero). The bytes are the patched head, the frame, and the
 64-bit ingress timestamp, most significant byte first.
 
-Copies of one slice leave in the order of their frames' arrival and, within a
+``tvalid`` may drop inside a copy, when the slice waits for a body beat or
+for a stream credit that another slice holds back. Copies of one slice leave in the order of their frames' arrival and, within a
 frame, in copy order. There is no order between slices.
 
 Slice ports
 -----------
 
-In the slice's own frame, the spine edge is north and the egress edge south.
+In the slice's own frame, the spine band is the north end (spine pins on the west edge beside it, the clock on the north edge) and the egress edge is south.
 
 .. list-table::
    :header-rows: 1
@@ -189,27 +190,27 @@ In the slice's own frame, the spine edge is north and the egress edge south.
    * - ``spine_valid``, ``spine_cmd``, ``spine_data``
      - in
      - 1, 1, 256
-     - north
+     - west, north end
      - a data beat (``spine_cmd`` low) or a command beat
    * - ``spine_desc_valid``, ``spine_desc``
      - in
      - 1, 56
-     - north
+     - west, north end
      - descriptor word 0 when ``spine_desc_valid``; word 1 on ``spine_desc`` in the next cycle
    * - ``spine_take``
      - in
      - 1
-     - north
+     - west, north end
      - this slice takes the descriptor or the command beat of this cycle
    * - ``credit_word``, ``credit_context``, ``stream_ready``
      - out
      - 1, 1, 1
-     - north
+     - west, north end
      - one pulse returns one word, context or stream credit
    * - ``cfg_reply_valid``, ``cfg_reply``
      - out
      - 1, 8
-     - north
+     - west, north end
      - reply bytes of a command
    * - ``m_axis_tvalid``, ``m_axis_tready``
      - out, in
@@ -246,7 +247,7 @@ slice's bit of ``mask`` is set.
 The data beats of the frames follow in the order of their descriptors. A
 frame's first data beat comes at least two cycles after its word 0, and the
 descriptor of the next frame is not sent before the first data beat of the
-current one. A slice counts the data beats (``spine_valid`` high,
+current one (it may come in the same cycle). A slice counts the data beats (``spine_valid`` high,
 ``spine_cmd`` low) against the frame lengths of the descriptors it has seen
 and keeps the beats of the frames it took.
 
@@ -274,10 +275,11 @@ Bits 23:17 and 255:64 are zero. ``spine_take`` is high for the selected slice.
 The reply is six consecutive cycles of ``cfg_reply_valid`` with ``cfg_reply``
 carrying, in order, the tag, the status (0 OK, 1 error), and the read data
 from bits 7:0 up to bits 31:24 (zero for a write). A slice answers each
-command exactly once; the commit and the BIST start answer when they are done.
+command exactly once; a commit answers when it is done, and the BIST start
+as soon as BIST has started.
 
 Credits. The ingress starts each slice with 256 word credits, ``CONTEXTS``
-context credits and 16 stream credits. A slice pulses ``stream_ready`` once
+context credits and 24 stream credits. A slice pulses ``stream_ready`` once
 for every data beat that it takes, when the beat leaves its stream queue, and
 ``credit_context`` once and ``credit_word`` once per word of a frame's stored
 words after the last copy of the frame has left the merge.
@@ -332,6 +334,10 @@ unless the table says otherwise; registers are reset by ``rst_n``.
      - ``TOD_ADJUST``
      - WO
      - a signed value added once to the time of day; reads 0
+   * - 0x0024
+     - ``BIST_RELEASE``
+     - WO
+     - bit k lets the ingress send frames to slice k again once its BIST is done; reads 0
    * - 0x0030
      - ``FRAMES``
      - RO
@@ -418,9 +424,11 @@ Requests that meet
    * - a command beat and frames
      - the command goes between two frames' data; frames are not reordered
    * - window access to a slice in BIST
-     - SLVERR from the top, nothing is sent
+     - SLVERR from the top while BIST runs, nothing is sent; served again once BIST is done
+   * - window access and steady traffic
+     - the command stops further admission and goes out after the data of the frames already admitted
    * - BIST start and traffic
-     - frames for that slice wait at the ingress in order, with all frames behind them, until BIST ends
+     - frames for that slice wait at the ingress in order, with all frames behind them, until ``BIST_RELEASE``
    * - ``TOD_SET_HI`` and ``TOD_ADJUST`` in one cycle
      - cannot happen; AXI4-Lite writes are taken one at a time
    * - access in flight at ``rst_n``

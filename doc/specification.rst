@@ -48,7 +48,10 @@ Because ``lite_clk`` is derived from ``core_clk`` with a fixed phase, every
 path between the two clocks is an ordinary synchronous path of one core
 period, and no synchroniser sits between them. A register on ``lite_clk``
 changes only at a ``lite_clk`` edge, so the core side samples a lite-domain
-request in the core cycle after that edge and uses it once.
+request in the core cycle after that edge and uses it once. In the other
+direction, a core-side signal that the lite domain must see (a response, the
+core reset) is held until a ``lite_clk`` edge has taken it, because a pulse
+of one core cycle can fall between two ``lite_clk`` edges.
 
 Resets
 ------
@@ -112,9 +115,10 @@ Ingress
 ~~~~~~~
 
 ``hrw_ingress`` holds ``s_axis`` in a data FIFO of 12 beats, so that
-``s_axis_tready`` is a register (high while the FIFO has 3 or more free
-entries, and low in core reset). A beat with ``first`` also pushes its
-descriptor into a descriptor FIFO of four entries. Admission works on the head
+``s_axis_tready`` is a register (high while the data FIFO and the descriptor
+FIFO each have 3 or more free entries, and low in core reset). A beat with
+``first`` also pushes its descriptor into a descriptor FIFO of 12 entries,
+enough for 12 one-beat frames behind a blocked admission. Admission works on the head
 of the descriptor FIFO and the data engine on the head of the data FIFO, so
 the next frame can be admitted while the current one is sent.
 
@@ -123,17 +127,19 @@ mask, the slice is not held for BIST and the ingress holds at least one
 context credit and, for a frame of more than one copy, ceil(L/32) word
 credits. Admission takes those credits and sends word 0 and word 1 of the
 descriptor on the descriptor lanes, with the time of day of that cycle as the
-timestamp. The descriptor of the next frame waits until the first data beat of
-this one has been sent.
+timestamp. Word 0 of the next frame goes no earlier than the cycle in which
+the first data beat of this one is sent, so back-to-back frames of B beats
+take max(2, B) spine cycles each.
 
 The data engine sends the frame's ceil(L/32) beats, starting at least two
 cycles after word 0. Each beat needs one stream credit from every slice in
 the mask and takes it. Missing beats (the frame ended early) are sent as
 zeros; extra beats are discarded without being sent.
 
-Command beats from the register block go out between frames, when no frame's
-data is being sent and no admitted frame is waiting to start. An admitted
-frame does not wait for a command.
+Command beats from the register block go out between frames. A waiting
+command stops the admission of further frames, and goes out once the data of
+the frames already admitted has been sent, so a window access waits at most
+for one frame and the credits that frame needs.
 
 Spine
 ~~~~~
@@ -157,12 +163,12 @@ A copy is the patched head (H bytes, 0 to 64), the frame (L bytes, 60 to
 ceil((H+L+8)/32) beats.
 
 Copy 0 of every frame streams. ``hrw_body_writer`` pushes every data beat of
-a frame that the slice took into a stream queue of 16 beats, and writes it
+a frame that the slice took into a stream queue of 24 beats, and writes it
 into the body buffer only when the frame has more than one copy, because only
 copies 1 to c-1 read the buffer. The merge takes copy 0's body from the stream
 queue, and each beat popped returns a stream credit on ``stream_ready``.
 
-``hrw_copy_sched`` holds ``CONTEXTS`` (8) contexts in arrival order, each
+``hrw_copy_sched`` holds ``CONTEXTS`` (12) contexts in arrival order, each
 with the frame's start word, length, template base, copy count, TCI and
 timestamp. It issues copies in order, frame by frame and copy by copy, and
 reads the body words of copies 1 to c-1 into a read-ahead queue of eight
@@ -237,19 +243,37 @@ lanes one frame every two cycles.
    * - one copy, 60 bytes, no head, all slices
      - 2 beats per 3 output beats, descriptor lanes 2 cycles per frame
      - 1.0
+   * - 2 to 4 copies, 1,500 bytes, one slice
+     - below 0.5
+     - 0.94 to 0.99 (estimate from a cycle model; writes win the port and starve the read-ahead queue while the next frame arrives)
 
 Stream credits. A stream credit loops from the ingress's decision through
 the output register, the spine (5 cycles to column 3), the slice's input
 register and queue, the ``stream_ready`` register, and back (5 cycles): 13
-cycles for column 3. A queue of 16 beats is therefore enough for one beat a
-cycle, and it also bounds what a stalled MAC can leave waiting in the slice.
-A slice whose MAC stalls holds back every frame in whose mask it is, and the
-spine behind those frames.
+cycles for column 3. At one beat a cycle, 13 credits are always on their way,
+and the queue must also hold the beats that the scheduler looks at before it
+issues the next copy: the last words of the current copy and the first word
+of the next, about 8 cycles ahead of the output register. For a 1,500-byte
+broadcast with 64-byte heads, a 16-beat queue leaves 3 beats and gives about
+962 beats per 1,000 cycles; 18 to 20 beats are needed, and the queue has 24.
+The queue also bounds what a stalled MAC can leave waiting in the slice.
 
-Contexts. A frame holds its context from admission to its last trailer. With
-8 contexts and 60-byte single-copy frames (3 output beats), the contexts cover
-24 output beats against a round trip of about 19 cycles, so one beat a cycle
-holds. With 4 contexts it would not; ``CONTEXTS`` = 8 is used.
+Because every data beat needs a credit from each slice in its mask, a slice
+whose MAC stalls, or that is still busy with earlier copies, holds back every
+frame in whose mask it is, and the spine behind those frames. For example,
+with 4-copy 1,500-byte frames for slice 0, slice 0 and slice 1 in that order,
+the second frame for slice 0 waits in the spine until slice 0 has room for
+it, and slice 1's frame arrives only after that, although the spine itself
+was free. Slices are therefore coupled by the order of the frames.
+
+Contexts. A frame holds its context from admission at the ingress until its
+credit is back there. For 60-byte single-copy frames with heads of up to 28
+bytes (3 output beats) to column 3, that is: admission (0), first data beat
+sent (3), in the slice's stream queue (9), three beats in the output register
+(17 to 19), the credit pulse (19) and back at the ingress (24). One beat a
+cycle then needs 24 / 3 = 8 contexts with nothing to spare, and any further
+register in the loop breaks it, so ``CONTEXTS`` is 12. With 4 contexts the
+rate would be about 500 beats per 1,000 cycles.
 
 Templates
 ~~~~~~~~~
@@ -332,15 +356,19 @@ BIST
 
 A write of 1 to bit k of ``BIST_START`` holds slice k at the ingress: frames
 whose mask has bit k wait, in order, with the frames behind them. Once every
-credit of slice k is back (all contexts, 256 word credits and 16 stream
+credit of slice k is back (all contexts, 256 word credits and 24 stream
 credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
 ``hrw_mbist`` in the slice runs March C- on all four macros (the two body
 macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
-1 write 0; read 0. The BIST command is answered when the run ends, about
-2,600 cycles later. ``hrw_regs`` then reads the slice's ``STATUS``, sets
-``BIST_STATUS`` and releases the slice. BIST leaves the template macros
-cleared, so the templates must be loaded again.
+1 write 0; read 0. The slice answers the BIST command as soon as the run
+starts, so the reply path is free again at once. ``hrw_regs`` then reads the
+slice's ``STATUS`` between other window accesses until it shows done, about
+2,600 cycles later, and sets ``BIST_STATUS``. Window accesses to the slice
+answer SLVERR while its BIST runs and are served again once it is done. BIST
+leaves the template macros cleared and the descriptor table as it was, so the
+slice stays held at the ingress until ``BIST_RELEASE`` is written, which
+software does after loading the templates again.
 
 Test
 ----
@@ -359,8 +387,13 @@ Slice
 ~~~~~
 
 The slice is about 88 x 220 um (1:2.5) at 53% utilization. In its own frame
-the spine pins and the clock are on the north edge and the egress and scan
-chains on the south edge. The body buffer macros (16.72 x 84.0 um) stand
+the spine band is the north end and the egress and scan chains are on the
+south edge. The clock pin is centred on the north edge. The spine pins (about
+330, on M4 and M6) sit on the west edge in the top 30 um, facing the vertical
+channel where the column's stage register stands. On the north edge they
+would have to be reached along the central channel, and beside each stage
+that channel would carry the 656 wires of its two slices on top of the 315 of
+the through spine, about 1,000 wires against 526 derated tracks. The body buffer macros (16.72 x 84.0 um) stand
 against the west and east edges below the spine band, the west one mirrored
 so that both pin edges face inward, and the template macros (33.25 x 46.8 um)
 below them on the same edges. The patch, merge and egress logic fill the full
@@ -375,9 +408,10 @@ are placed mirrored about the x axis (MX), so that every slice has its spine
 edge on the central channel and its egress edge on the die's edge. A west
 strip of about 20 um holds the ingress, the registers, the time of day and the
 divider, with the AXI4-Lite pins and the clock at the southwest corner. The
-spine runs east in the 12 um channel between the rows; the stage registers
-sit in the vertical channels beside each column point, so that the central
-channel holds wires and clock buffers only. Every channel is 12 um wide or
+spine runs east in the 12 um channel between the rows; the stage register
+of column k sits in the vertical channel west of column k, beside the column
+point, and feeds the west-edge spine pins of its two slices directly, so that
+the central channel holds the through spine and clock buffers only. Every channel is 12 um wide or
 less.
 
 The central channel carries about 350 wires: 315 forward (data 256, descriptor
@@ -423,6 +457,12 @@ its return outputs go to the same stage. Its egress leaves for a top port.
    * - ``m_axis_tready``
      - input delay 570 ps
      - as above; it reaches only registers
+   * - every input, minimum
+     - input delay 20 ps
+     - the fastest stage or port register at the fast corner, so the slice repairs its own hold
+   * - every output, minimum
+     - output delay -60 ps
+     - the capturing register in the top may be clocked up to 50 ps after the mean, plus its hold
 
 Power
 -----

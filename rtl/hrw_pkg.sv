@@ -1,12 +1,13 @@
 package hrw_pkg;
 
   // sizing
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 12;
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
   localparam int SLICES = 8;
 
   // slice queues and buffer
   localparam int BODY_WORDS = 256;
-  localparam int STREAM_DEPTH = 16;
+  localparam int STREAM_DEPTH = 24;
   localparam int READ_AHEAD_DEPTH = 8;
   localparam int TEMPLATES = 64;
 
