@@ -1,0 +1,674 @@
+"""Writes the testbench cases of Rainy-HRW into tests/cases/, one folder per run."""
+
+import argparse
+import pathlib
+import random
+
+from hrw_model import (BEAT_BYTES, FULL_KEEP, HEAD_BYTES, SLICES, TEMPLATES, Beat, Descriptor, Ingress,
+                       Template, beats_for, copy_bytes, expected_copies)
+
+COMMAND = "make model (python3 model/hrw_cases.py)"
+
+# script operations, as decoded by the testbench
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_POLL = 0x03
+OP_SEND = 0x04
+OP_WAIT_COPIES = 0x05
+OP_WAIT = 0x06
+OP_TREADY = 0x07
+OP_GAP = 0x08
+OP_MEASURE = 0x09
+OP_RESET = 0x0A
+OP_STEP = 0x0B
+OP_WRITE_READ = 0x0C
+OP_READ_TOD = 0x0D
+OP_VERSIONS = 0x0E
+
+FIGURE_VIRUS = 0
+FIGURE_BROADCAST = 1
+FIGURE_SMALL = 2
+
+RESET_CORE = 1
+RESET_LITE = 2
+RESET_BOTH = 3
+IMMEDIATE = 0xFFFFFFFF
+
+OKAY = 0
+SLVERR = 2
+
+# top registers
+ID = 0x0000
+CONTROL = 0x0004
+BIST_START = 0x0008
+BIST_STATUS = 0x000C
+TOD_SET_LO = 0x0018
+TOD_SET_HI = 0x001C
+TOD_ADJUST = 0x0020
+FRAMES = 0x0030
+DROPPED = 0x0034
+SHORT = 0x0038
+LONG = 0x003C
+KEEP_ERRORS = 0x0040
+DISCARDED = 0x0044
+ID_VALUE = 0x48525701
+
+# slice window offsets
+HEAD_DESC = 0x40
+COMMIT = 0x44
+COPIES = 0x48
+STATUS = 0x4C
+BIST = 0x50
+
+
+def window(slice_index, offset):
+    return 0x1000 + 0x100 * slice_index + offset
+
+
+def run_of_lanes(count):
+    return (1 << count) - 1 if count else 0
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.beats = []
+        self.pending = []
+        self.script = []
+        self.records = []
+        self.data = []
+        self.data_index = {}
+        self.ingress = Ingress()
+        self.templates = [[Template() for _ in range(TEMPLATES)] for _ in range(SLICES)]
+        self.staging = [[None] * 16 for _ in range(SLICES)]
+        self.staged_descriptor = [None] * SLICES
+        self.copies_done = [0] * SLICES
+        self.primary_records = 0
+        self.phase = 0
+
+    # script
+    def op(self, code, a=0, b=0, c=0, d=0):
+        self.script.append((code, a, b, c, d))
+
+    def write(self, address, value, response=OKAY):
+        self.op(OP_WRITE, response, address, value & 0xFFFFFFFF)
+
+    def read(self, address, expect, mask=0xFFFFFFFF, response=OKAY):
+        """A read of DISCARDED also counts the beats that the testbench sent after a core reset."""
+        self.op(OP_READ, response, address, expect & mask, mask)
+
+    def poll(self, address, expect, mask, timeout):
+        self.op(OP_POLL, timeout, address, expect & mask, mask)
+
+    def wait(self, cycles):
+        self.op(OP_WAIT, 0, cycles)
+
+    def tready(self, slice_mask, low_probability):
+        self.op(OP_TREADY, slice_mask, int(low_probability * 65536))
+
+    def gaps(self, probability):
+        self.op(OP_GAP, 0, int(probability * 65536))
+
+    def measure(self, figure, slice_mask, warm_cycles):
+        self.op(OP_MEASURE, figure, slice_mask, warm_cycles)
+
+    def enable(self):
+        self.write(CONTROL, 1)
+
+    # templates
+    def stage(self, slice_index, template, words=None):
+        if words is None:
+            words = range((template.length + 3) // 4)
+        for word in words:
+            value = int.from_bytes(template.head[4 * word:4 * word + 4], "little")
+            self.write(window(slice_index, 4 * word), value)
+            self.staging[slice_index][word] = value
+        self.write(window(slice_index, HEAD_DESC), template.descriptor_word())
+        self.staged_descriptor[slice_index] = template
+
+    def commit(self, slice_index, index):
+        staged = self.staged_descriptor[slice_index]
+        if staged.length > HEAD_BYTES:
+            self.write(window(slice_index, COMMIT), index, SLVERR)
+            return
+        self.write(window(slice_index, COMMIT), index)
+        self.templates[slice_index][index] = self.committed(slice_index)
+
+    def committed(self, slice_index):
+        staged = self.staged_descriptor[slice_index]
+        words = self.staging[slice_index]
+        for word in range((staged.length + 3) // 4):
+            assert words[word] is not None, "head byte below the head length was never staged"
+        head = b"".join((value or 0).to_bytes(4, "little") for value in words)
+        return Template(head, staged.length, staged.offset, staged.vlan, staged.ipv4, staged.udp)
+
+    def load(self, slice_index, indices, template):
+        """Stages a head once and commits it to each index, with bytes 0 to 3 made different per index."""
+        self.stage(slice_index, template)
+        for number, index in enumerate(indices):
+            if number > 0 and template.length > 0:
+                value = self.random.getrandbits(32)
+                self.write(window(slice_index, 0), value)
+                self.staging[slice_index][0] = value
+            self.commit(slice_index, index)
+
+    # traffic
+    def frame(self, mask, copies, template, length, tci=None, payload=None, beat_count=None, keeps=None,
+              last=True):
+        if tci is None:
+            tci = self.random.getrandbits(16)
+        descriptor = Descriptor(mask, copies, template, tci, length)
+        count = max(1, beats_for(length)) if beat_count is None else beat_count
+        if payload is None:
+            payload = self.random.randbytes(count * BEAT_BYTES)
+        payload = payload.ljust(count * BEAT_BYTES, b"\0")
+        for i in range(count):
+            if keeps is not None:
+                keep = keeps[i]
+            elif i == count - 1 and length % BEAT_BYTES and count == beats_for(length):
+                keep = run_of_lanes(length % BEAT_BYTES)
+            else:
+                keep = FULL_KEEP
+            beat = Beat(payload[BEAT_BYTES * i:BEAT_BYTES * (i + 1)], keep, last and i == count - 1)
+            if i == 0:
+                beat.descriptor = descriptor
+            self.pending.append(beat)
+
+    def stray(self, count):
+        for _ in range(count):
+            self.pending.append(Beat(self.random.randbytes(BEAT_BYTES), self.random.getrandbits(32),
+                                     self.random.random() < 0.5))
+
+    def add_data(self, stream):
+        stream = stream.ljust(-(-len(stream) // BEAT_BYTES) * BEAT_BYTES, b"\0")
+        if stream not in self.data_index:
+            self.data_index[stream] = len(self.data)
+            for i in range(0, len(stream), BEAT_BYTES):
+                self.data.append(stream[i:i + BEAT_BYTES])
+        return self.data_index[stream]
+
+    def record(self, slice_index, stream, first_beat, kind=0, version=0, alternative=0):
+        self.records.append((slice_index, self.phase, kind, version, len(stream), self.add_data(stream),
+                             first_beat, alternative))
+        return len(self.records) - 1
+
+    def send(self, alternatives=None):
+        """Emits the pending beats; alternatives maps (slice, template) to a template that a commit
+        may have replaced the current one with while these frames are in flight."""
+        alternatives = alternatives or {}
+        frames = []
+        for beat in self.pending:
+            frames += self.ingress.push(beat)
+            self.beats.append(beat)
+        self.pending = []
+        assert self.ingress.open_frame is None, "a sent segment must end with a closed frame"
+        for frame in frames:
+            for slice_index, copy, index, stream in expected_copies(frame, self.templates):
+                alternative = 0
+                replacement = alternatives.get((slice_index, index))
+                if replacement is not None:
+                    new_stream = copy_bytes(replacement, frame.descriptor.tci, frame.body)
+                    alternative = self.record(slice_index, new_stream, frame.first_beat, 1, 1) + 1
+                self.record(slice_index, stream, frame.first_beat, 0, 0, alternative)
+                self.primary_records += 1
+                self.copies_done[slice_index] += 1
+        self.op(OP_SEND, 0, len(self.beats))
+
+    def wait_copies(self):
+        self.op(OP_WAIT_COPIES, 0, self.primary_records)
+
+    def check_counters(self, slices=range(SLICES)):
+        counters = self.ingress.counters
+        self.read(FRAMES, counters.frames)
+        self.read(DROPPED, counters.dropped)
+        self.read(SHORT, counters.short)
+        self.read(LONG, counters.long)
+        self.read(KEEP_ERRORS, counters.keep_errors)
+        self.read(DISCARDED, counters.discarded)
+        for slice_index in slices:
+            self.read(window(slice_index, COPIES), self.copies_done[slice_index])
+
+    def reset(self, kind, trigger=IMMEDIATE):
+        """A reset during traffic; a core reset skips the beats not yet sent of the current segment."""
+        self.op(OP_RESET, kind, trigger, len(self.beats))
+        if kind & RESET_CORE:
+            self.ingress.reset()
+            self.phase += 1
+            self.copies_done = [0] * SLICES
+            self.staging = [[None] * 16 for _ in range(SLICES)]
+            self.staged_descriptor = [None] * SLICES
+            for slice_templates in self.templates:
+                for template in slice_templates:
+                    template.length = 0
+                    template.offset = 0
+                    template.vlan = template.ipv4 = template.udp = False
+
+    def write_files(self, root):
+        folder = root / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"// Generated by {COMMAND}; do not edit\n"
+        assert len(self.beats) <= 8192 and len(self.data) <= 65536
+        assert len(self.records) <= 16384 and len(self.script) <= 4096
+
+        lines = [header]
+        for beat in self.beats:
+            value = int(beat.last) << 335 | beat.tuser() << 288 | beat.keep << 256
+            value |= int.from_bytes(beat.data, "little")
+            lines.append(f"{value:084x}\n")
+        (folder / "input.hex").write_text("".join(lines))
+
+        lines = [header]
+        for word in self.data:
+            lines.append(f"{int.from_bytes(word, 'little'):064x}\n")
+        (folder / "data.hex").write_text("".join(lines))
+
+        lines = [header]
+        for slice_index, phase, kind, version, length, start, first_beat, alternative in self.records:
+            value = slice_index << 120 | phase << 112 | kind << 104 | version << 96 | length << 80
+            value |= start << 48 | first_beat << 24 | alternative
+            lines.append(f"{value:032x}\n")
+        (folder / "copies.hex").write_text("".join(lines))
+
+        lines = [header]
+        for code, a, b, c, d in self.script + [(OP_END, 0, 0, 0, 0)]:
+            lines.append(f"{code:02x}{a:06x}{b:08x}{c:08x}{d:08x}\n")
+        (folder / "script.hex").write_text("".join(lines))
+
+        sizes = [len(self.beats), len(self.records), len(self.data), len(self.script) + 1]
+        (folder / "sizes.hex").write_text(header + "".join(f"{size:08x}\n" for size in sizes))
+
+
+# heads
+def tunnel_head(rng, length=64):
+    """Ethernet with an 802.1Q tag, IPv4 at offset 18, UDP, and a VXLAN-like header."""
+    head = bytearray(rng.randbytes(HEAD_BYTES))
+    head[12:14] = b"\x81\x00"
+    head[14:16] = b"\0\0"
+    head[16:18] = b"\x08\x00"
+    head[18:20] = b"\x45\x00"
+    head[20:22] = b"\0\0"
+    head[24:26] = b"\x40\x00"
+    head[26] = 64
+    head[27] = 17
+    head[28:30] = b"\0\0"
+    head[40:42] = b"\x12\xb5"
+    head[42:44] = b"\0\0"
+    head[44:46] = b"\0\0"
+    return Template(bytes(head), length, 18, True, True, True)
+
+
+def plain_head(rng, length, vlan=False):
+    head = bytearray(rng.randbytes(HEAD_BYTES))
+    if vlan:
+        head[12:14] = b"\x81\x00"
+    return Template(bytes(head), length, 0, vlan, False, False)
+
+
+def random_template(rng):
+    """A head of random length with the fields that fit inside it and do not overlap."""
+    length = rng.choice([0, 1, 13, 14, 18, 20, 31, 32, 33, 37, 46, 50, 63, 64, rng.randrange(65)])
+    head = rng.randbytes(HEAD_BYTES)
+    while True:
+        vlan = length >= 16 and rng.random() < 0.6
+        ipv4 = length >= 20 and rng.random() < 0.7
+        udp = length >= 28 and rng.random() < 0.5
+        room = length - (28 if udp else 20 if ipv4 else 0)
+        offset = rng.randrange(min(room, 63) + 1)
+        fields = [14, 15] if vlan else []
+        if ipv4:
+            fields += [offset + 2, offset + 3, offset + 10, offset + 11]
+        if udp:
+            fields += [offset + 24, offset + 25]
+        if len(fields) == len(set(fields)):
+            return Template(head, length, offset, vlan, ipv4, udp)
+
+
+def mid_frame_beat(case, start, rng):
+    """A beat of the sent stream after which its frame has at least six more beats."""
+    beats = case.beats
+    choices = [i for i in range(start, len(beats) - 6)
+               if all(beat.descriptor is None for beat in beats[i + 1:i + 7]) and not beats[i].last]
+    return rng.choice(choices)
+
+
+# runs
+def workload(case):
+    rng = case.random
+    for slice_index in range(SLICES):
+        case.load(slice_index, range(4), tunnel_head(rng))
+    case.enable()
+    for _ in range(70):
+        for slice_index in range(SLICES):
+            case.frame(1 << slice_index, 4, 0, 64)
+    case.send()
+    case.measure(FIGURE_VIRUS, 0xFF, 100)
+    case.wait_copies()
+    case.check_counters()
+
+
+def broadcast(case):
+    rng = case.random
+    head = tunnel_head(rng)
+    for slice_index in range(SLICES):
+        case.load(slice_index, [7], head)
+    case.enable()
+    for _ in range(32):
+        case.frame(0xFF, 1, 7, 1500)
+    case.send()
+    case.measure(FIGURE_BROADCAST, 0xFF, 100)
+    case.wait_copies()
+    case.check_counters()
+
+
+def small(case):
+    rng = case.random
+    case.enable()
+    for _ in range(420):
+        case.frame(1 << 3, 1, rng.randrange(TEMPLATES), 60)
+    case.send()
+    case.measure(FIGURE_SMALL, 1 << 3, 100)
+    case.wait_copies()
+    case.check_counters([3])
+
+
+def latency(case):
+    rng = case.random
+    case.load(3, range(4), plain_head(rng, 14))
+    case.load(4, range(4), plain_head(rng, 18, vlan=True))
+    case.load(7, range(4), tunnel_head(rng))
+    case.enable()
+    mask = 1 << 0 | 1 << 3 | 1 << 4 | 1 << 7
+    for copies_a, copies_b in ((4, 2), (2, 2), (1, 3), (3, 2)):
+        case.frame(mask, copies_a, 0, 64)
+        case.frame(mask, copies_b, 0, 254 * BEAT_BYTES)
+        case.send()
+        case.wait_copies()
+    for _ in range(2):
+        case.frame(mask, 2, 0, 64)
+        case.frame(mask, 2, 0, 254 * BEAT_BYTES - 17)
+    case.send()
+    case.wait_copies()
+    case.check_counters([0, 3, 4, 7])
+
+
+def config(case):
+    rng = case.random
+    for slice_index in (1, 6):
+        case.load(slice_index, range(4), tunnel_head(rng))
+    case.tready(1 << 1 | 1 << 6, 0.3)
+    case.enable()
+
+    for _ in range(60):
+        for slice_index in (1, 6):
+            case.frame(1 << slice_index, 4, 0, rng.choice([60, 64, 64, 95]))
+    shorter = Template(tunnel_head(rng).head, 50, 14, False, True, True)
+    same_length = tunnel_head(rng)
+    case.send(alternatives={(1, 2): shorter, (6, 0): same_length})
+    case.stage(1, shorter, range(16))
+    case.commit(1, 2)
+    case.stage(6, same_length)
+    case.commit(6, 0)
+
+    for _ in range(15):
+        for slice_index in (1, 6):
+            case.frame(1 << slice_index, 4, 0, rng.choice([60, 64, 64, 95]))
+    case.send()
+    case.wait_copies()
+    case.op(OP_VERSIONS, 1 << 1 | 1 << 6)
+    case.check_counters([1, 6])
+
+
+def bist(case):
+    rng = case.random
+    case.load(5, range(2), tunnel_head(rng))
+    case.load(2, [0], plain_head(rng, 30, vlan=True))
+    case.enable()
+
+    def traffic(count, allowed):
+        for _ in range(count):
+            mask = 0
+            while mask == 0:
+                mask = rng.getrandbits(8) & allowed
+            case.frame(mask, rng.choice([1, 1, 2]), 0, rng.choice([64, 300, 1500, 1500]))
+
+    traffic(12, 0xFF)
+    case.send()
+    case.wait_copies()
+
+    traffic(60, 0xFF & ~(1 << 5))
+    case.frame(1 << 5 | 1 << 1, 1, 40, 200)
+    traffic(5, 0xFF & ~(1 << 5))
+    case.send()
+    case.write(BIST_START, 1 << 5)
+    case.wait(300)
+    case.read(window(5, 0), 0, 0, SLVERR)
+    case.write(BIST_START, 1 << 5)
+    case.poll(BIST_STATUS, 1 << 13, 1 << 13, 20000)
+    case.read(BIST_STATUS, 1 << 21 | 1 << 13, 0xFFFFFF)
+    case.read(window(5, STATUS), 0x3, 0xF03)
+    case.wait_copies()
+
+    case.load(5, range(2), tunnel_head(rng))
+    traffic(20, 0xFF)
+    case.send()
+    case.wait_copies()
+    case.check_counters([1, 2, 5])
+
+
+def resets(case):
+    rng = case.random
+    short_head = plain_head(rng, 14)
+
+    def traffic(count):
+        for _ in range(count):
+            mask = rng.getrandbits(8) or 1
+            case.frame(mask, rng.choice([1, 2, 3]), 0, rng.choice([200, 700, 1500]))
+
+    # core reset alone
+    case.load(2, [0, 1, 2], short_head)
+    case.enable()
+    start = len(case.beats)
+    traffic(12)
+    case.send()
+    case.reset(RESET_CORE, mid_frame_beat(case, start + 60, rng))
+    case.read(ID, ID_VALUE)
+    case.wait(60)
+    case.read(DISCARDED, 0)
+    case.read(FRAMES, 0)
+    case.read(TOD_SET_LO, 0)
+    case.op(OP_READ_TOD)
+    case.load(2, [0, 1, 2], short_head)
+    case.enable()
+    traffic(6)
+    case.send()
+    case.wait_copies()
+
+    # lite reset alone
+    traffic(10)
+    case.send()
+    case.wait(rng.randrange(20, 300))
+    case.reset(RESET_LITE)
+    case.read(ID, ID_VALUE)
+    case.read(window(2, 0), case.staging[2][0])
+    case.wait_copies()
+    case.check_counters()
+
+    # both
+    start = len(case.beats)
+    traffic(10)
+    case.send()
+    case.reset(RESET_BOTH, mid_frame_beat(case, start + 60, rng))
+    case.read(ID, ID_VALUE)
+    case.wait(60)
+    case.read(DISCARDED, 0)
+    case.load(2, [0, 1, 2], short_head)
+    case.enable()
+    traffic(6)
+    case.send()
+    case.wait_copies()
+    case.check_counters()
+
+
+def resets_step(case):
+    for kind in (RESET_CORE, RESET_LITE, RESET_BOTH):
+        for access in (0, 1):
+            case.op(OP_STEP, kind, access)
+    case.read(ID, ID_VALUE)
+
+
+def mixed(case, loaded_slices):
+    rng = case.random
+    case.read(ID, ID_VALUE)
+    case.read(0x0024, 0, 0, SLVERR)
+    case.write(0x0028, 1, SLVERR)
+    case.read(0x0FFC, 0, 0, SLVERR)
+    case.read(BIST_START, 0)
+    case.read(TOD_ADJUST, 0)
+    case.read(window(0, BIST), 0, 0, SLVERR)
+    case.read(window(0, 0x54), 0, 0, SLVERR)
+    case.write(window(0, 0x80), 5, SLVERR)
+    case.op(OP_WRITE_READ, 0, TOD_SET_LO, 0x5A5A_1234)
+    high = rng.getrandbits(31)
+    case.write(TOD_SET_LO, 0x7FFF_F000)
+    case.write(TOD_SET_HI, high)
+    case.op(OP_READ_TOD)
+
+    used = {}
+    for slice_index in loaded_slices:
+        base = rng.randrange(TEMPLATES)
+        indices = [(base + n) % TEMPLATES for n in range(4)]
+        if slice_index == loaded_slices[0]:
+            indices = [62, 63, 0, 1]
+        for index in indices:
+            template = random_template(rng)
+            case.stage(slice_index, template, range(16))
+            case.commit(slice_index, index)
+        used[slice_index] = indices
+        case.read(window(slice_index, HEAD_DESC), template.descriptor_word(), 0x7_3F7F)
+    value = rng.getrandbits(32)
+    case.op(OP_WRITE_READ, 0, window(loaded_slices[0], 0x3C), value)
+    case.staging[loaded_slices[0]][15] = value
+    victim = loaded_slices[-1]
+    oversize = Template(rng.randbytes(HEAD_BYTES), 65, 0, False, False, False)
+    case.stage(victim, oversize, range(16))
+    case.commit(victim, used[victim][0])
+
+    case.tready(0xFF, 0.25)
+    case.gaps(0.2)
+    case.enable()
+
+    def template_base():
+        slice_index = rng.choice(loaded_slices)
+        return rng.choice(used[slice_index] + [rng.randrange(TEMPLATES)])
+
+    def normal(count):
+        for _ in range(count):
+            mask = rng.getrandbits(8) or 0x10
+            length = rng.choice([60, 61, 64, 65, 95, 96, 97, rng.randrange(60, 300), rng.randrange(300, 1600)])
+            case.frame(mask, rng.randrange(1, 5), template_base(), length)
+
+    case.stray(2)
+    normal(20)
+    case.frame(0x21, 2, template_base(), 59)
+    case.frame(0x42, 1, template_base(), 8193)
+    normal(3)
+    case.frame(0x00, 1, template_base(), 128)
+    case.frame(0x84, 3, template_base(), 0)
+    case.frame(0x18, 1, template_base(), 16383, beat_count=5)
+    normal(3)
+    case.stray(1)
+    case.frame(rng.getrandbits(8) | 1, 2, template_base(), 60, beat_count=2, keeps=[FULL_KEEP, 0])
+    case.frame(rng.getrandbits(8) | 2, 1, template_base(), 64, beat_count=3, keeps=[FULL_KEEP] * 2 + [0])
+    normal(3)
+    case.frame(rng.getrandbits(8) | 4, 1, template_base(), 8192, beat_count=257, keeps=[FULL_KEEP] * 256 + [0])
+    normal(2)
+    case.frame(rng.getrandbits(8) | 8, 2, template_base(), 200, beat_count=4)
+    case.frame(rng.getrandbits(8) | 8, 3, template_base(), 330, beat_count=7, last=False)
+    normal(2)
+    case.frame(rng.getrandbits(8) | 16, 1, template_base(), 100, beat_count=6)
+    case.frame(rng.getrandbits(8) | 32, 2, template_base(), 64, beat_count=2, keeps=[0xFFFF_FFEF, FULL_KEEP])
+    case.frame(rng.getrandbits(8) | 64, 1, template_base(), 90, beat_count=3, keeps=[FULL_KEEP] * 2 + [0x0000_00F0])
+    case.frame(rng.getrandbits(8) | 128, 4, template_base(), 90, beat_count=3, keeps=[FULL_KEEP] * 2 + [0x0000_000B])
+    case.frame(rng.getrandbits(8) | 1, 1, template_base(), 90, beat_count=3, keeps=[FULL_KEEP] * 2 + [0x0000_0003])
+    case.stray(3)
+    normal(16)
+    case.send()
+    case.wait(400)
+    case.write(TOD_ADJUST, 100000)
+    normal(20)
+    case.send()
+    case.wait_copies()
+    case.op(OP_READ_TOD)
+    case.check_counters()
+
+    case.write(TOD_ADJUST, -5000000)
+    case.op(OP_READ_TOD)
+    normal(6)
+    case.send()
+    case.wait_copies()
+
+
+def reuse(case):
+    rng = case.random
+    for slice_index in (0, 4):
+        case.load(slice_index, range(4), tunnel_head(rng))
+    case.tready(1 << 0 | 1 << 4, 0.3)
+    case.enable()
+    for _ in range(90):
+        for slice_index in (0, 4):
+            case.frame(1 << slice_index, 4, 0, rng.randrange(60, 97))
+    case.send()
+    case.wait_copies()
+    case.check_counters([0, 4])
+
+
+def stall(case):
+    rng = case.random
+    case.load(2, [0], tunnel_head(rng))
+    case.load(5, [0], Template(rng.randbytes(HEAD_BYTES), 37, 14, False, True, False))
+    case.tready(0xFF, 0.26)
+    case.enable()
+    case.frame(0xFF, 1, 0, 8192)
+    for _ in range(8):
+        case.frame(0xFF, 1, 0, 1500)
+    case.send()
+    case.wait_copies()
+    case.check_counters()
+
+
+RUNS = {
+    "workload": workload,
+    "broadcast": broadcast,
+    "small": small,
+    "latency": latency,
+    "config": config,
+    "bist": bist,
+    "resets": resets,
+    "resets_step": resets_step,
+    "mixed": lambda case: mixed(case, [0, 1, 2, 3]),
+    "mixed2": lambda case: mixed(case, [7, 5, 6]),
+    "reuse": reuse,
+    "stall": stall,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    root = pathlib.Path(arguments.out)
+    for number, name in enumerate(RUNS):
+        if name not in arguments.runs:
+            continue
+        case = Case(name, 1000 + number)
+        RUNS[name](case)
+        case.write_files(root)
+        print(f"{name}: {len(case.beats)} input beats, {case.primary_records} copies, "
+              f"{len(case.data)} data beats, {len(case.script)} operations")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,195 @@
+// AXI4-Lite slave on lite_clk that hands one access at a time to the core.
+// Address, write data and read address are each held in a one-entry buffer.
+// A complete write goes before a waiting read. The core samples request_start
+// once, in the core cycle after the lite_clk edge, and holds response_valid
+// for exactly one lite_clk edge. While the core is in reset nothing new is
+// accepted and a buffered or outstanding access ends with SLVERR.
+module hrw_axil (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_running,
+
+  // AXI4-Lite
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [15:0] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [15:0] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+
+  // request to the core
+  output logic        request_start,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_data,
+
+  // response from the core
+  input  logic        core_busy,
+  input  logic        response_valid,
+  input  logic        response_error,
+  input  logic [31:0] response_data
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } state_t;
+
+  state_t state;
+  logic write_address_full;
+  logic write_data_full;
+  logic read_address_full;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+  logic [15:0] read_address;
+
+  logic write_address_take;
+  logic write_data_take;
+  logic read_address_take;
+  logic write_done;
+  logic read_done;
+  logic write_address_full_next;
+  logic write_data_full_next;
+  logic read_address_full_next;
+  logic write_waiting;
+  logic dispatch;
+
+  // channel buffers
+  assign write_address_take = s_axil_awvalid && s_axil_awready;
+  assign write_data_take = s_axil_wvalid && s_axil_wready;
+  assign read_address_take = s_axil_arvalid && s_axil_arready;
+  assign write_done = s_axil_bvalid && s_axil_bready;
+  assign read_done = s_axil_rvalid && s_axil_rready;
+
+  assign write_address_full_next = write_address_take || (write_address_full && !write_done);
+  assign write_data_full_next = write_data_take || (write_data_full && !write_done);
+  assign read_address_full_next = read_address_take || (read_address_full && !read_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_address_full <= 1'b0;
+      write_data_full <= 1'b0;
+      read_address_full <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+    end else begin
+      write_address_full <= write_address_full_next;
+      write_data_full <= write_data_full_next;
+      read_address_full <= read_address_full_next;
+      s_axil_awready <= core_running && !write_address_full_next;
+      s_axil_wready <= core_running && !write_data_full_next;
+      s_axil_arready <= core_running && !read_address_full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_address_take) begin
+      write_address <= s_axil_awaddr;
+    end
+    if (write_data_take) begin
+      write_data <= s_axil_wdata;
+    end
+    if (read_address_take) begin
+      read_address <= s_axil_araddr;
+    end
+  end
+
+  // access sequence
+  assign write_waiting = write_address_full && write_data_full;
+  assign dispatch = (state == IDLE) && (write_waiting || read_address_full) && core_running && !core_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request_start <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      request_start <= dispatch;
+      case (state)
+        IDLE: begin
+          if (write_waiting && !core_running) begin
+            s_axil_bvalid <= 1'b1;
+            state <= WRITE_RESPONSE;
+          end else if (read_address_full && !write_waiting && !core_running) begin
+            s_axil_rvalid <= 1'b1;
+            state <= READ_RESPONSE;
+          end else if (dispatch) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!core_running || response_valid) begin
+            if (request_write) begin
+              s_axil_bvalid <= 1'b1;
+              state <= WRITE_RESPONSE;
+            end else begin
+              s_axil_rvalid <= 1'b1;
+              state <= READ_RESPONSE;
+            end
+          end
+        end
+        WRITE_RESPONSE: begin
+          if (s_axil_bready) begin
+            s_axil_bvalid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        READ_RESPONSE: begin
+          if (s_axil_rready) begin
+            s_axil_rvalid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // request fields
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      request_write <= write_waiting;
+      request_address <= write_waiting ? write_address : read_address;
+      request_data <= write_waiting ? write_data : 32'd0;
+    end
+  end
+
+  // response fields
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      s_axil_bresp <= RESP_SLVERR;
+      s_axil_rresp <= RESP_SLVERR;
+      s_axil_rdata <= 32'd0;
+    end else if (state == WAIT) begin
+      if (!core_running) begin
+        s_axil_bresp <= RESP_SLVERR;
+        s_axil_rresp <= RESP_SLVERR;
+        s_axil_rdata <= 32'd0;
+      end else if (response_valid) begin
+        s_axil_bresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+        s_axil_rresp <= response_error ? RESP_SLVERR : RESP_OKAY;
+        s_axil_rdata <= response_data;
+      end
+    end
+  end
+
+endmodule

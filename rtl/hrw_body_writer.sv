@@ -1,0 +1,105 @@
+// Attributes spine data beats to frames and feeds the stream queue and the body buffer.
+// A four-entry tracker holds, in descriptor order, whether each frame is ours, whether it
+// has more than one copy and how many beats it still owes. Every beat of a taken frame is
+// pushed into the stream queue for copy 0, and written into the body ring only when later
+// copies will read it back.
+module hrw_body_writer
+  import hrw_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+
+  // slice input register
+  input  logic         descriptor_valid,
+  input  logic         descriptor_take,
+  input  logic [13:0]  descriptor_length,
+  input  logic [1:0]   descriptor_copies_m1,
+  input  logic         data_valid,
+  input  logic [255:0] data,
+  output logic [8:0]   descriptor_words,
+
+  // stream queue
+  input  logic         stream_pop,
+  output logic [255:0] stream_data,
+  output logic         stream_ready,
+  output logic         stream_push,
+
+  // body buffer write port
+  output logic         body_write,
+  output logic [7:0]   body_address,
+  output logic [9:0]   write_count
+);
+
+  localparam int TRACKER_DEPTH = 4;
+
+  logic [TRACKER_DEPTH-1:0] tracker_taken;
+  logic [TRACKER_DEPTH-1:0] tracker_multiple;
+  logic [8:0]               tracker_beats [TRACKER_DEPTH];
+  logic [2:0]               tracker_count;
+  logic                     frame_done;
+  logic [2:0]               insert_index;
+  logic [4:0]               stream_count;
+
+  assign descriptor_words = descriptor_length[13:5] + {8'd0, descriptor_length[4:0] != 5'd0};
+
+  // tracker
+  assign frame_done = data_valid && tracker_beats[0] == 9'd1;
+  assign insert_index = tracker_count - (frame_done ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      if (descriptor_valid && insert_index == 3'(i)) begin
+        tracker_taken[i] <= descriptor_take;
+        tracker_multiple[i] <= descriptor_copies_m1 != 2'd0;
+        tracker_beats[i] <= descriptor_words;
+      end else if (frame_done && i < TRACKER_DEPTH - 1) begin
+        tracker_taken[i] <= tracker_taken[i+1];
+        tracker_multiple[i] <= tracker_multiple[i+1];
+        tracker_beats[i] <= tracker_beats[i+1];
+      end else if (data_valid && i == 0) begin
+        tracker_beats[i] <= tracker_beats[i] - 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tracker_count <= '0;
+    end else begin
+      tracker_count <= insert_index + (descriptor_valid ? 3'd1 : 3'd0);
+    end
+  end
+
+  // stream queue and body ring
+  assign stream_push = data_valid && tracker_taken[0];
+  assign body_write = stream_push && tracker_multiple[0];
+  assign body_address = write_count[7:0];
+  assign stream_ready = stream_count != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_count <= '0;
+    end else if (body_write) begin
+      write_count <= write_count + 10'd1;
+    end
+  end
+
+  hrw_fifo #(
+    .WIDTH(256),
+    .DEPTH(STREAM_DEPTH)
+  ) u_stream_queue (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .push(stream_push),
+    .push_data(data),
+    .pop(stream_pop),
+    .pop_data(stream_data),
+    .count(stream_count)
+  );
+
+  assert property (@(posedge clk) disable iff (reset) !(data_valid && tracker_count == 3'd0));
+  assert property (@(posedge clk) disable iff (reset) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
+
+endmodule

@@ -1,0 +1,552 @@
+// Holds the frame contexts in arrival order, issues their copies in order and keeps the
+// read-ahead queue filled. A two-stage candidate pipeline looks up the next copy's template
+// descriptor ahead of time; a copy is scheduled (its template read issued) when its first
+// output beat can be formed, the merge will have taken in every earlier copy by the time its
+// head arrives, and fewer than two heads wait for the merge. Contexts are released in order
+// after the trailer of their last copy, which returns their context and word credits.
+module hrw_copy_sched
+  import hrw_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_enable,
+
+  // descriptor word 0 now, word 1 in the next cycle
+  input  logic                    descriptor_valid,
+  input  logic                    descriptor_take,
+  input  logic [55:0]             descriptor_word,
+  input  logic [8:0]              descriptor_words,
+
+  // body writer
+  input  logic                    stream_push,
+  input  logic                    body_write,
+  input  logic [9:0]              write_count,
+
+  // body buffer read port
+  output logic                    body_read,
+  output logic [7:0]              body_read_address,
+  input  logic [255:0]            body_read_data,
+
+  // read-ahead queue to the merge
+  input  logic                    read_ahead_pop,
+  output logic [255:0]            read_ahead_data,
+  output logic                    read_ahead_ready,
+
+  // template descriptor lookup and commit
+  output logic [5:0]              lookup_template,
+  input  logic [6:0]              lookup_head_length,
+  input  logic [5:0]              lookup_offset,
+  input  logic [2:0]              lookup_flags,
+  input  logic                    commit_go,
+  input  logic                    bist_active,
+
+  // template address register and copy information
+  output logic                    schedule_valid,
+  output logic [5:0]              schedule_template,
+  output logic [CONTEXT_BITS-1:0] schedule_context,
+  output logic                    schedule_last,
+  output logic                    schedule_stream,
+  output logic [6:0]              schedule_head_length,
+  output logic [5:0]              schedule_offset,
+  output logic [2:0]              schedule_flags,
+  output logic [13:0]             schedule_length,
+  output logic [15:0]             schedule_tci,
+  output logic [8:0]              schedule_beats,
+  output logic [8:0]              schedule_words,
+
+  // merge
+  input  logic                    head_release,
+  input  logic                    copy_done,
+  input  logic                    copy_done_last,
+  input  logic [CONTEXT_BITS-1:0] trailer_context,
+  output logic [63:0]             trailer_timestamp,
+  input  logic                    merge_held,
+  input  logic                    first_beat_out,
+
+  // credits
+  output logic                    credit_context,
+  output logic                    credit_word
+);
+
+  localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
+
+  function automatic logic [CONTEXT_BITS-1:0] next_context(input logic [CONTEXT_BITS-1:0] index);
+    if (index == CONTEXT_BITS'(CONTEXTS - 1)) begin
+      return '0;
+    end
+    return index + 1'b1;
+  endfunction
+
+  // contexts
+  logic [5:0]  context_template [CONTEXTS];
+  logic [1:0]  context_copies_m1 [CONTEXTS];
+  logic [15:0] context_tci [CONTEXTS];
+  logic [13:0] context_length [CONTEXTS];
+  logic [8:0]  context_words [CONTEXTS];
+  logic [63:0] context_timestamp [CONTEXTS];
+
+  logic                    allocate;
+  logic                    allocate_second;
+  logic [CONTEXT_BITS-1:0] allocate_context;
+  logic [CONTEXT_BITS-1:0] second_context;
+  logic [CONTEXT_BITS-1:0] release_context;
+
+  assign allocate = descriptor_valid && descriptor_take;
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+    logic first_clk;
+    logic second_clk;
+
+    hrw_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(allocate && allocate_context == CONTEXT_BITS'(i)),
+      .test_enable(test_enable),
+      .gated_clk(first_clk)
+    );
+
+    hrw_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(allocate_second && second_context == CONTEXT_BITS'(i)),
+      .test_enable(test_enable),
+      .gated_clk(second_clk)
+    );
+
+    logic [5:0]  entry_template;
+    logic [1:0]  entry_copies_m1;
+    logic [15:0] entry_tci;
+    logic [13:0] entry_length;
+    logic [8:0]  entry_words;
+    logic [9:0]  entry_timestamp_low;
+    logic [53:0] entry_timestamp_high;
+
+    always_ff @(posedge first_clk) begin
+      entry_copies_m1 <= descriptor_word[9:8];
+      entry_template <= descriptor_word[15:10];
+      entry_tci <= descriptor_word[31:16];
+      entry_length <= descriptor_word[45:32];
+      entry_words <= descriptor_words;
+      entry_timestamp_low <= descriptor_word[55:46];
+    end
+
+    always_ff @(posedge second_clk) begin
+      entry_timestamp_high <= descriptor_word[53:0];
+    end
+
+    assign context_template[i] = entry_template;
+    assign context_copies_m1[i] = entry_copies_m1;
+    assign context_tci[i] = entry_tci;
+    assign context_length[i] = entry_length;
+    assign context_words[i] = entry_words;
+    assign context_timestamp[i] = {entry_timestamp_high, entry_timestamp_low};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      allocate_context <= '0;
+      allocate_second <= 1'b0;
+    end else begin
+      allocate_second <= allocate;
+      if (allocate) begin
+        allocate_context <= next_context(allocate_context);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      second_context <= allocate_context;
+    end
+  end
+
+  assign trailer_timestamp = context_timestamp[trailer_context];
+
+  // candidate generator
+  logic [CONTEXT_BITS-1:0] generate_context;
+  logic [1:0]              generate_copy;
+  logic [COUNT_BITS-1:0]   generate_pending;
+  logic                    generate_last;
+  logic [CONTEXT_BITS-1:0] issue_context;
+  logic [1:0]              issue_copy;
+  logic [COUNT_BITS-1:0]   issue_pending;
+  logic                    schedule;
+
+  logic                    a_valid;
+  logic [CONTEXT_BITS-1:0] a_context;
+  logic [1:0]              a_copy;
+  logic                    a_last;
+  logic [5:0]              a_template;
+  logic [8:0]              a_words;
+  logic [13:0]             a_length;
+  logic                    a_load;
+  logic                    a_to_b;
+
+  logic                    b_valid;
+  logic [CONTEXT_BITS-1:0] b_context;
+  logic [1:0]              b_copy;
+  logic                    b_last;
+  logic [5:0]              b_template;
+  logic [8:0]              b_words;
+  logic [13:0]             b_length;
+  logic [6:0]              b_head_length;
+  logic [5:0]              b_offset;
+  logic [2:0]              b_flags;
+  logic [2:0]              b_extra_beats;
+
+  logic [5:0]              residue_sum;
+  logic [2:0]              extra_beats;
+
+  assign generate_last = generate_copy == context_copies_m1[generate_context];
+  assign a_to_b = a_valid && !b_valid && !commit_go;
+  assign a_load = generate_pending != '0 && (!a_valid || a_to_b) && !commit_go;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      generate_context <= '0;
+      generate_copy <= '0;
+      generate_pending <= '0;
+    end else if (commit_go) begin
+      generate_context <= issue_context;
+      generate_copy <= issue_copy;
+      generate_pending <= issue_pending + COUNT_BITS'(allocate);
+    end else begin
+      if (a_load) begin
+        if (generate_last) begin
+          generate_context <= next_context(generate_context);
+          generate_copy <= '0;
+        end else begin
+          generate_copy <= generate_copy + 2'd1;
+        end
+      end
+      generate_pending <= generate_pending + COUNT_BITS'(allocate) - COUNT_BITS'(a_load && generate_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+    end else if (commit_go) begin
+      a_valid <= 1'b0;
+    end else if (a_load) begin
+      a_valid <= 1'b1;
+    end else if (a_to_b) begin
+      a_valid <= 1'b0;
+    end
+  end
+
+  logic a_clk;
+
+  hrw_clock_gate u_a_gate (
+    .clk(clk),
+    .enable(a_load),
+    .test_enable(test_enable),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_context <= generate_context;
+    a_copy <= generate_copy;
+    a_last <= generate_last;
+    a_template <= context_template[generate_context] + {4'd0, generate_copy};
+    a_words <= context_words[generate_context];
+    a_length <= context_length[generate_context];
+  end
+
+  // template descriptor lookup and the head's share of the beat count
+  assign lookup_template = a_template;
+  assign residue_sum = {1'b0, lookup_head_length[4:0]} + {1'b0, a_length[4:0]};
+  assign extra_beats = {1'b0, lookup_head_length[6:5]} + 3'd1 + ((residue_sum > 6'd24) ? 3'd1 : 3'd0) + ((residue_sum > 6'd56) ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+    end else if (commit_go) begin
+      b_valid <= 1'b0;
+    end else if (a_to_b) begin
+      b_valid <= 1'b1;
+    end else if (schedule) begin
+      b_valid <= 1'b0;
+    end
+  end
+
+  logic b_clk;
+
+  hrw_clock_gate u_b_gate (
+    .clk(clk),
+    .enable(a_to_b),
+    .test_enable(test_enable),
+    .gated_clk(b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_context <= a_context;
+    b_copy <= a_copy;
+    b_last <= a_last;
+    b_template <= a_template;
+    b_words <= a_words;
+    b_length <= a_length;
+    b_head_length <= lookup_head_length;
+    b_offset <= lookup_offset;
+    b_flags <= lookup_flags;
+    b_extra_beats <= extra_beats;
+  end
+
+  // scheduling decision
+  logic              b_stream;
+  logic [8:0]        b_beats;
+  logic [9:0]        drain_cycles;
+  logic [1:0]        heads_waiting;
+  logic signed [9:0] stream_available;
+  logic signed [9:0] read_ahead_available;
+  logic              body_ready;
+  logic              read_inflight;
+
+  assign b_stream = b_copy == 2'd0;
+  assign b_beats = b_length[13:5] + {6'd0, b_extra_beats};
+
+  assign body_ready = b_stream ? stream_available > 10'sd0 : read_ahead_available > 10'sd0;
+
+  assign schedule = b_valid
+      && !schedule_valid
+      && !commit_go
+      && !bist_active
+      && body_ready
+      && drain_cycles <= 10'd7
+      && (heads_waiting < 2'd2 || head_release);
+
+  // Cycles until the merge has emitted every scheduled beat, not counting cycles in which it
+  // is held. A new copy starts when both that time and its head's 6-cycle path have passed.
+  logic [9:0] copy_start;
+
+  assign copy_start = (drain_cycles < 10'd6) ? 10'd6 : drain_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_cycles <= '0;
+      heads_waiting <= '0;
+    end else begin
+      if (schedule) begin
+        drain_cycles <= copy_start + {1'b0, b_beats} - (merge_held ? 10'd0 : 10'd1);
+      end else if (!merge_held && drain_cycles != 10'd0) begin
+        drain_cycles <= drain_cycles - 10'd1;
+      end
+      heads_waiting <= heads_waiting + (schedule ? 2'd1 : 2'd0) - (head_release ? 2'd1 : 2'd0);
+    end
+  end
+
+  // body beats present beyond those owed to earlier scheduled copies
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_available <= '0;
+      read_ahead_available <= '0;
+    end else begin
+      stream_available <= stream_available
+          + (stream_push ? 10'sd1 : 10'sd0)
+          - ((schedule && b_stream) ? $signed({1'b0, b_words}) : 10'sd0);
+      read_ahead_available <= read_ahead_available
+          + (read_inflight ? 10'sd1 : 10'sd0)
+          - ((schedule && !b_stream) ? $signed({1'b0, b_words}) : 10'sd0);
+    end
+  end
+
+  // issue pointer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_context <= '0;
+      issue_copy <= '0;
+      issue_pending <= '0;
+    end else begin
+      if (schedule) begin
+        if (b_last) begin
+          issue_context <= next_context(issue_context);
+          issue_copy <= '0;
+        end else begin
+          issue_copy <= issue_copy + 2'd1;
+        end
+      end
+      issue_pending <= issue_pending + COUNT_BITS'(allocate) - COUNT_BITS'(schedule && b_last);
+    end
+  end
+
+  // template address register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      schedule_valid <= 1'b0;
+    end else begin
+      schedule_valid <= schedule;
+    end
+  end
+
+  // Candidate B reloads only in the cycle after it is scheduled, so a plain copy of it holds
+  // the scheduled copy for the two cycles that the template read and its decode need.
+  always_ff @(posedge clk) begin
+    schedule_template <= b_template;
+    schedule_context <= b_context;
+    schedule_last <= b_last;
+    schedule_stream <= b_stream;
+    schedule_head_length <= b_head_length;
+    schedule_offset <= b_offset;
+    schedule_flags <= b_flags;
+    schedule_length <= b_length;
+    schedule_tci <= context_tci[b_context];
+    schedule_beats <= b_beats;
+    schedule_words <= b_words;
+  end
+
+  // read-ahead engine
+  logic [CONTEXT_BITS-1:0] read_context;
+  logic [COUNT_BITS-1:0]   read_pending;
+  logic                    read_loaded;
+  logic [1:0]              read_copy;
+  logic [1:0]              read_copies_m1;
+  logic [8:0]              read_words;
+  logic [8:0]              read_left;
+  logic [9:0]              read_address;
+  logic [9:0]              read_start;
+  logic [9:0]              read_distance;
+  logic [3:0]              read_ahead_count;
+  logic                    read_load;
+  logic                    read_skip;
+  logic                    read_room;
+  logic                    read_written;
+  logic                    read_word_last;
+  logic                    read_copy_last;
+  logic                    read_context_done;
+
+  assign read_load = read_pending != '0 && !read_loaded;
+  assign read_skip = read_load && context_copies_m1[read_context] == 2'd0;
+  assign read_room = ({1'b0, read_ahead_count} + (read_inflight ? 5'd1 : 5'd0)) < 5'(READ_AHEAD_DEPTH);
+  assign read_distance = write_count - read_address;
+  assign read_written = !read_distance[9] && read_distance != 10'd0;
+  assign read_word_last = read_left == 9'd1;
+  assign read_copy_last = read_copy == read_copies_m1;
+  assign body_read = read_loaded && !body_write && !bist_active && read_room && read_written;
+  assign body_read_address = read_address[7:0];
+  assign read_context_done = read_skip || (body_read && read_word_last && read_copy_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_context <= '0;
+      read_pending <= '0;
+      read_loaded <= 1'b0;
+      read_address <= '0;
+      read_inflight <= 1'b0;
+    end else begin
+      read_inflight <= body_read;
+      read_pending <= read_pending + COUNT_BITS'(allocate) - COUNT_BITS'(read_context_done);
+      if (read_context_done) begin
+        read_context <= next_context(read_context);
+      end
+      if (read_load && !read_skip) begin
+        read_loaded <= 1'b1;
+      end else if (body_read && read_word_last && read_copy_last) begin
+        read_loaded <= 1'b0;
+      end
+      if (body_read) begin
+        if (read_word_last && !read_copy_last) begin
+          read_address <= read_start;
+        end else begin
+          read_address <= read_address + 10'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_copy <= 2'd1;
+      read_copies_m1 <= context_copies_m1[read_context];
+      read_words <= context_words[read_context];
+      read_left <= context_words[read_context];
+      read_start <= read_address;
+    end else if (body_read) begin
+      if (read_word_last) begin
+        read_copy <= read_copy + 2'd1;
+        read_left <= read_words;
+      end else begin
+        read_left <= read_left - 9'd1;
+      end
+    end
+  end
+
+  hrw_fifo #(
+    .WIDTH(256),
+    .DEPTH(READ_AHEAD_DEPTH)
+  ) u_read_ahead_queue (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .push(read_inflight),
+    .push_data(body_read_data),
+    .pop(read_ahead_pop),
+    .pop_data(read_ahead_data),
+    .count(read_ahead_count)
+  );
+
+  assign read_ahead_ready = read_ahead_count != 4'd0;
+
+  // context release and credit return
+  logic       release_event;
+  logic [8:0] pending_words;
+  logic [8:0] released_words;
+
+  assign released_words = (context_copies_m1[release_context] != 2'd0) ? context_words[release_context] : 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_event <= 1'b0;
+      release_context <= '0;
+      pending_words <= '0;
+      credit_context <= 1'b0;
+      credit_word <= 1'b0;
+    end else begin
+      release_event <= copy_done && copy_done_last;
+      credit_context <= release_event;
+      credit_word <= pending_words != 9'd0;
+      if (release_event) begin
+        release_context <= next_context(release_context);
+      end
+      pending_words <= pending_words
+          + (release_event ? released_words : 9'd0)
+          - ((pending_words != 9'd0) ? 9'd1 : 9'd0);
+    end
+  end
+
+  // Scheduling bound: the first beat of every copy reaches the slice output register within
+  // 9 cycles of its template read being issued, leaving out cycles in which the merge is held.
+  logic [4:0] effective_time;
+  logic [4:0] schedule_time [4];
+  logic [2:0] schedule_time_count;
+  logic [2:0] schedule_time_index;
+
+  assign schedule_time_index = schedule_time_count - (first_beat_out ? 3'd1 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      effective_time <= '0;
+      schedule_time_count <= '0;
+    end else begin
+      if (!merge_held) begin
+        effective_time <= effective_time + 5'd1;
+      end
+      schedule_time_count <= schedule_time_index + (schedule ? 3'd1 : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (schedule && schedule_time_index == 3'(i)) begin
+        schedule_time[i] <= effective_time;
+      end else if (first_beat_out && i < 3) begin
+        schedule_time[i] <= schedule_time[i+1];
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+      first_beat_out |-> schedule_time_count != 3'd0 && (effective_time - schedule_time[0]) <= 5'd9);
+  assert property (@(posedge clk) disable iff (reset)
+      schedule |-> b_context == issue_context && b_copy == issue_copy);
+  assert property (@(posedge clk) disable iff (reset)
+      copy_done && copy_done_last |-> trailer_context == release_context);
+
+endmodule

@@ -1,0 +1,34 @@
+include = "signoff/hrw_slice.limits.toml"
+design = "designs/hrw_slice.json"
+
+[files]
+synth = "build/hrw_slice/1_synth.v"
+odb = "build/hrw_slice/6_final.odb"
+gds = "build/hrw_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hrw_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hrw_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
