@@ -48,9 +48,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=broadcast",
+      "+test=mixed +seed=1",
+      "+test=mixed2 +seed=2",
+      "+test=latency",
+      "+test=config +seed=3",
+      "+test=bist +seed=4",
+      "+test=resets +seed=5",
+      "+test=resets_step",
+      "+test=reuse +seed=6",
+      "+test=stall +seed=7",
+      "+test=small"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -39,7 +39,7 @@ module hrw_body_writer
   logic [2:0]               tracker_count;
   logic                     frame_done;
   logic [2:0]               insert_index;
-  logic [4:0]               stream_count;
+  logic [$clog2(STREAM_DEPTH+1)-1:0] stream_count;
 
   assign descriptor_words = descriptor_length[13:5] + {8'd0, descriptor_length[4:0] != 5'd0};
 
@@ -75,7 +75,7 @@ module hrw_body_writer
   assign stream_push = data_valid && tracker_taken[0];
   assign body_write = stream_push && tracker_multiple[0];
   assign body_address = write_count[7:0];
-  assign stream_ready = stream_count != 5'd0;
+  assign stream_ready = stream_count != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -315,9 +315,20 @@ module hrw_copy_sched
 
   // Cycles until the merge has emitted every scheduled beat, not counting cycles in which it
   // is held. A new copy starts when both that time and its head's 6-cycle path have passed.
-  logic [9:0] copy_start;
+  // Every sum is formed from registers, so the late schedule decision only selects one.
+  logic [9:0]        copy_start;
+  logic [9:0]        drain_scheduled;
+  logic [9:0]        drain_scheduled_held;
+  logic [9:0]        drain_next;
+  logic signed [9:0] stream_pushed;
+  logic signed [9:0] stream_claimed;
+  logic signed [9:0] read_ahead_pushed;
+  logic signed [9:0] read_ahead_claimed;
 
   assign copy_start = (drain_cycles < 10'd6) ? 10'd6 : drain_cycles;
+  assign drain_scheduled_held = copy_start + {1'b0, b_beats};
+  assign drain_scheduled = drain_scheduled_held - 10'd1;
+  assign drain_next = (merge_held || drain_cycles == 10'd0) ? drain_cycles : drain_cycles - 10'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -325,26 +336,27 @@ module hrw_copy_sched
       heads_waiting <= '0;
     end else begin
       if (schedule) begin
-        drain_cycles <= copy_start + {1'b0, b_beats} - (merge_held ? 10'd0 : 10'd1);
-      end else if (!merge_held && drain_cycles != 10'd0) begin
-        drain_cycles <= drain_cycles - 10'd1;
+        drain_cycles <= merge_held ? drain_scheduled_held : drain_scheduled;
+      end else begin
+        drain_cycles <= drain_next;
       end
       heads_waiting <= heads_waiting + (schedule ? 2'd1 : 2'd0) - (head_release ? 2'd1 : 2'd0);
     end
   end
 
   // body beats present beyond those owed to earlier scheduled copies
+  assign stream_pushed = stream_available + (stream_push ? 10'sd1 : 10'sd0);
+  assign stream_claimed = stream_pushed - $signed({1'b0, b_words});
+  assign read_ahead_pushed = read_ahead_available + (read_inflight ? 10'sd1 : 10'sd0);
+  assign read_ahead_claimed = read_ahead_pushed - $signed({1'b0, b_words});
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_available <= '0;
       read_ahead_available <= '0;
     end else begin
-      stream_available <= stream_available
-          + (stream_push ? 10'sd1 : 10'sd0)
-          - ((schedule && b_stream) ? $signed({1'b0, b_words}) : 10'sd0);
-      read_ahead_available <= read_ahead_available
-          + (read_inflight ? 10'sd1 : 10'sd0)
-          - ((schedule && !b_stream) ? $signed({1'b0, b_words}) : 10'sd0);
+      stream_available <= (schedule && b_stream) ? stream_claimed : stream_pushed;
+      read_ahead_available <= (schedule && !b_stream) ? read_ahead_claimed : read_ahead_pushed;
     end
   end
 
@@ -403,7 +415,7 @@ module hrw_copy_sched
   logic [9:0]              read_address;
   logic [9:0]              read_start;
   logic [9:0]              read_distance;
-  logic [3:0]              read_ahead_count;
+  logic [$clog2(READ_AHEAD_DEPTH+1)-1:0] read_ahead_count;
   logic                    read_load;
   logic                    read_skip;
   logic                    read_room;
@@ -414,7 +426,7 @@ module hrw_copy_sched
 
   assign read_load = read_pending != '0 && !read_loaded;
   assign read_skip = read_load && context_copies_m1[read_context] == 2'd0;
-  assign read_room = ({1'b0, read_ahead_count} + (read_inflight ? 5'd1 : 5'd0)) < 5'(READ_AHEAD_DEPTH);
+  assign read_room = 32'(read_ahead_count) + 32'(read_inflight) < READ_AHEAD_DEPTH;
   assign read_distance = write_count - read_address;
   assign read_written = !read_distance[9] && read_distance != 10'd0;
   assign read_word_last = read_left == 9'd1;
@@ -482,7 +494,7 @@ module hrw_copy_sched
     .count(read_ahead_count)
   );
 
-  assign read_ahead_ready = read_ahead_count != 4'd0;
+  assign read_ahead_ready = read_ahead_count != '0;
 
   // context release and credit return
   logic       release_event;

@@ -1,10 +1,11 @@
 // Top register block on core_clk. An access from hrw_axil is taken once, in
 // the core cycle after the lite_clk edge that raised it, and answered from the
 // top registers or sent to a slice window as a command beat with a new tag;
-// the command ends with the six reply bytes that carry its tag. The BIST
-// sequencer holds each started slice at the ingress, waits until all its
-// credits are back, and then runs the BIST command and the STATUS read
-// through the same command path, one slice at a time.
+// the command ends with the six reply bytes that carry its tag. The same
+// single command path carries the BIST commands: each slice in BIST is held
+// at the ingress, gets its BIST command once its credits are back, and then
+// has its STATUS read now and then until the run is done, while window
+// accesses to the other slices go on.
 module hrw_regs
   import hrw_pkg::*;
 (
@@ -88,13 +89,13 @@ module hrw_regs
   assign window_slice = access_address[10:8];
   assign window_offset = access_address[7:0];
   assign register_index = access_address[7:2];
-  assign window_refused = (window_offset == OFFSET_BIST) || bist_hold[window_slice];
+  assign window_refused = (window_offset == OFFSET_BIST) || bist_running[window_slice];
   assign window_start = access_decode && window_space && (access_address[1:0] == 2'b00) && !window_refused;
   assign top_done = access_decode && !window_start;
 
   always_comb begin
     case (register_index)
-      6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07, 6'h08,
+      6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09,
       6'h0C, 6'h0D, 6'h0E, 6'h0F, 6'h10, 6'h11: register_mapped = 1'b1;
       default: register_mapped = 1'b0;
     endcase
@@ -197,7 +198,7 @@ module hrw_regs
     endcase
   end
 
-  // command path, shared by window accesses and the BIST sequencer
+  // command path, shared by window accesses and the BIST commands
   typedef enum logic [1:0] {
     COMMAND_IDLE,
     COMMAND_SEND,
@@ -206,26 +207,44 @@ module hrw_regs
 
   command_state_t command_state;
   logic        command_for_window;
+  logic [2:0]  command_slice;
   logic [7:0]  tag;
   logic        window_pending;
-  logic        bist_request;
-  logic        bist_request_write;
+  logic [7:0]  bist_start_due;
+  logic [7:0]  bist_poll_due;
+  logic [7:0]  bist_request;
   logic [2:0]  bist_slice;
+  logic        bist_slice_start;
   logic        command_done;
   logic        reply_ok;
   logic [31:0] reply_data;
   logic        command_issue;
+  logic        bist_issue;
   logic [63:0] window_word;
   logic [63:0] bist_word;
   logic [7:0]  window_select;
   logic [7:0]  bist_select;
 
+  // lowest slice first among the BIST commands that are due
+  assign bist_request = bist_start_due | bist_poll_due;
+
+  always_comb begin
+    bist_slice = 3'd0;
+    for (int slice = 7; slice >= 0; slice--) begin
+      if (bist_request[slice]) begin
+        bist_slice = 3'(slice);
+      end
+    end
+  end
+
+  assign bist_slice_start = bist_start_due[bist_slice];
   assign window_select = 8'b1 << window_slice;
   assign bist_select = 8'b1 << bist_slice;
   assign window_word = {access_write ? access_data : 32'd0, access_address[7:0], 7'd0, access_write, tag, window_select};
-  assign bist_word = {32'd0, bist_request_write ? OFFSET_BIST : OFFSET_STATUS, 7'd0, bist_request_write, tag, bist_select};
+  assign bist_word = {32'd0, bist_slice_start ? OFFSET_BIST : OFFSET_STATUS, 7'd0, bist_slice_start, tag, bist_select};
 
-  assign command_issue = (command_state == COMMAND_IDLE) && (window_pending || bist_request);
+  assign command_issue = (command_state == COMMAND_IDLE) && (window_pending || (bist_request != 8'd0));
+  assign bist_issue = command_issue && !window_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,6 +281,7 @@ module hrw_regs
   always_ff @(posedge clk) begin
     if (command_issue) begin
       command_for_window <= window_pending;
+      command_slice <= bist_slice;
       command_word <= window_pending ? window_word : bist_word;
     end
   end
@@ -353,91 +373,127 @@ module hrw_regs
     end
   end
 
-  // BIST sequencer
+  // BIST, one sequence per slice
+  localparam int POLL_BITS = 8;
+
   typedef enum logic [2:0] {
-    BIST_IDLE,
+    BIST_OFF,
+    BIST_ARM,
     BIST_DRAIN,
-    BIST_RUN,
-    BIST_STATUS,
-    BIST_STATUS_WAIT
+    BIST_SEND,
+    BIST_START_WAIT,
+    BIST_POLL_WAIT,
+    BIST_POLL,
+    BIST_POLL_REPLY
   } bist_state_t;
 
-  bist_state_t bist_state;
-  logic [2:0]  bist_next_slice;
-  logic        bist_run_ok;
-  logic [7:0]  bist_start;
-  logic        bist_command_done;
+  logic [POLL_BITS-1:0] poll_timer;
+  logic                 poll_tick;
+  logic                 bist_start_write;
+  logic                 bist_release_write;
 
-  assign bist_start = (write_enable && (register_index == 6'h02)) ? (access_data[7:0] & ~bist_running) : 8'd0;
-  assign bist_hold = bist_running;
-  assign bist_command_done = command_done && !command_for_window;
+  assign bist_start_write = write_enable && (register_index == 6'h02);
+  assign bist_release_write = write_enable && (register_index == 6'h09);
 
-  always_comb begin
-    bist_next_slice = 3'd0;
-    for (int slice = 7; slice >= 0; slice--) begin
-      if (bist_running[slice]) begin
-        bist_next_slice = 3'(slice);
-      end
+  // STATUS is read at most once per 256 cycles, about ten times in a run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poll_timer <= '0;
+    end else begin
+      poll_timer <= poll_timer - POLL_BITS'(1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_state <= BIST_IDLE;
-      bist_request <= 1'b0;
-      bist_running <= '0;
-      bist_done <= '0;
-      bist_passed <= '0;
-    end else begin
-      bist_running <= bist_running | bist_start;
-      bist_done <= bist_done & ~bist_start;
-      bist_passed <= bist_passed & ~bist_start;
+  assign poll_tick = poll_timer == '0;
 
-      if (command_issue && !window_pending) begin
-        bist_request <= 1'b0;
+  for (genvar slice = 0; slice < 8; slice++) begin : g_bist
+    bist_state_t state;
+    logic        start;
+    logic        issued;
+    logic        answered;
+    logic        finished;
+
+    assign start = bist_start_write && access_data[slice] && (state == BIST_OFF);
+    assign issued = bist_issue && (bist_slice == 3'(slice));
+    assign answered = command_done && !command_for_window && (command_slice == 3'(slice));
+    assign finished = answered && (!reply_ok || ((state == BIST_POLL_REPLY) && reply_data[0]));
+
+    // The hold reaches the admission check a cycle after it is set, so the
+    // credits are looked at only from the cycle after that.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= BIST_OFF;
+      end else begin
+        case (state)
+          BIST_OFF: begin
+            if (start) begin
+              state <= BIST_ARM;
+            end
+          end
+          BIST_ARM: begin
+            state <= BIST_DRAIN;
+          end
+          BIST_DRAIN: begin
+            if (credits_idle[slice]) begin
+              state <= BIST_SEND;
+            end
+          end
+          BIST_SEND: begin
+            if (issued) begin
+              state <= BIST_START_WAIT;
+            end
+          end
+          BIST_START_WAIT: begin
+            if (finished) begin
+              state <= BIST_OFF;
+            end else if (answered) begin
+              state <= BIST_POLL_WAIT;
+            end
+          end
+          BIST_POLL_WAIT: begin
+            if (poll_tick) begin
+              state <= BIST_POLL;
+            end
+          end
+          BIST_POLL: begin
+            if (issued) begin
+              state <= BIST_POLL_REPLY;
+            end
+          end
+          BIST_POLL_REPLY: begin
+            if (finished) begin
+              state <= BIST_OFF;
+            end else if (answered) begin
+              state <= BIST_POLL_WAIT;
+            end
+          end
+          default: begin
+            state <= BIST_OFF;
+          end
+        endcase
       end
-
-      case (bist_state)
-        BIST_IDLE: begin
-          if (bist_running != 8'd0) begin
-            bist_slice <= bist_next_slice;
-            bist_state <= BIST_DRAIN;
-          end
-        end
-        BIST_DRAIN: begin
-          if (credits_idle[bist_slice]) begin
-            bist_request <= 1'b1;
-            bist_request_write <= 1'b1;
-            bist_state <= BIST_RUN;
-          end
-        end
-        BIST_RUN: begin
-          if (bist_command_done) begin
-            bist_run_ok <= reply_ok;
-            bist_state <= BIST_STATUS;
-          end
-        end
-        BIST_STATUS: begin
-          bist_request <= 1'b1;
-          bist_request_write <= 1'b0;
-          bist_state <= BIST_STATUS_WAIT;
-        end
-        // STATUS is read again until it shows the run done
-        BIST_STATUS_WAIT: begin
-          if (bist_command_done && reply_ok && !reply_data[0]) begin
-            bist_state <= BIST_STATUS;
-          end else if (bist_command_done) begin
-            bist_running[bist_slice] <= 1'b0;
-            bist_done[bist_slice] <= 1'b1;
-            bist_passed[bist_slice] <= bist_run_ok && reply_ok && reply_data[1];
-            bist_state <= BIST_IDLE;
-          end
-        end
-        default: begin
-          bist_state <= BIST_IDLE;
-        end
-      endcase
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bist_hold[slice] <= 1'b0;
+        bist_done[slice] <= 1'b0;
+        bist_passed[slice] <= 1'b0;
+      end else if (start) begin
+        bist_hold[slice] <= 1'b1;
+        bist_done[slice] <= 1'b0;
+        bist_passed[slice] <= 1'b0;
+      end else if (finished) begin
+        bist_done[slice] <= 1'b1;
+        bist_passed[slice] <= reply_ok && reply_data[1];
+      end else if (bist_release_write && access_data[slice] && (state == BIST_OFF)) begin
+        bist_hold[slice] <= 1'b0;
+      end
+    end
+
+    assign bist_running[slice] = state != BIST_OFF;
+    assign bist_start_due[slice] = state == BIST_SEND;
+    assign bist_poll_due[slice] = state == BIST_POLL;
   end
 
 endmodule

@@ -195,8 +195,11 @@ module hrw_slice_regs (
     end
   end
 
+  // The top merges the slices' reply bytes by OR, so an idle slice must drive zero.
   always_ff @(posedge clk) begin
-    if (reply_load) begin
+    if (reset) begin
+      reply_shift <= '0;
+    end else if (reply_load) begin
       reply_shift <= reply_bytes;
     end else if (reply_valid) begin
       reply_shift <= {8'd0, reply_shift[47:8]};

@@ -119,8 +119,8 @@ module hrw_top
     .sync_rst_n(lite_reset_n)
   );
 
-  // The divider must see lite_rst_n released while lite_clk is stopped, so it
-  // takes its own copy of that reset on core_clk.
+  // The divider takes its own copy of lite_rst_n on core_clk, because the
+  // copy on lite_clk depends on the clock that the divider makes.
   logic lite_reset_core_n;
 
   hrw_reset_sync u_lite_reset_core_sync (
@@ -130,14 +130,22 @@ module hrw_top
     .sync_rst_n(lite_reset_core_n)
   );
 
+  logic lite_full_rate;
+
   hrw_clock_div u_clock_div (
     .clk(clk),
     .core_rst_n(core_reset_n),
     .lite_rst_n(lite_reset_core_n),
     .scan_en(scan_en),
     .lite_clk(lite_clk),
-    .lite_phase(lite_phase)
+    .lite_phase(lite_phase),
+    .full_rate(lite_full_rate)
   );
+
+  // the AXI4-Lite slave is held in reset while lite_clk runs at the core rate
+  logic lite_slave_reset_n;
+
+  assign lite_slave_reset_n = lite_reset_n && (test_mode || !lite_full_rate);
 
   // configuration
   logic        request_start;
@@ -152,7 +160,7 @@ module hrw_top
   // s_axil_wstrb is ignored: every write writes the whole register
   hrw_axil u_axil (
     .clk(lite_clk),
-    .rst_n(lite_reset_n),
+    .rst_n(lite_slave_reset_n),
     .core_running(core_reset_n),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
