@@ -162,7 +162,7 @@ Each copy leaves its egress stream as one AXI4-Stream frame of
 ceil((H + L + 8)/32) beats, where H is the head length of the copy's template
 and L the frame's ``length``. Every beat but the last has ``tkeep`` all ones.
 The last has ``tlast`` and ``tkeep`` with the low (H + L + 8) mod 32 lanes set
-(all 32 when that is zero). The bytes are the patched head, the frame, and the
+(all 32 when that is zero), and its other lanes are zero. The bytes are the patched head, the frame, and the
 64-bit ingress timestamp, most significant byte first.
 
 ``tvalid`` may drop inside a copy, when the slice waits for a body beat or

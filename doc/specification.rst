@@ -380,6 +380,42 @@ all 36 on top ports. No chain ends on a synchroniser's first stage. Clock
 gates are ``ICGx1`` behind ``hrw_clock_gate``, with the test enable on
 ``scan_en``. In the RTL the scan ports exist and ``scan_out`` is tied low.
 
+Size
+----
+
+The requirements estimate about 24,000 cells for a slice and 13,000 for the
+top's own logic. The first synthesis (Yosys, ASAP7 SS, delay-driven mapping)
+gave 42,700 cells for a slice, of which 15,900 are flops, and 19,100 for the
+top, of which 6,650 are flops. The storage that the function needs sets the
+flop count, and a flop in ASAP7 comes with its input mux or gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - flops
+   * - stream queue, 24 x 256 bits
+     - 6,144
+   * - read-ahead queue, 8 x 256 bits
+     - 2,048
+   * - head register, patch stage and two-entry head buffer, 64 bytes each
+     - about 2,600
+   * - rotate, residue select, output register and skid, 256 bits each
+     - about 1,300
+   * - staging registers, descriptor table, 12 contexts
+     - about 2,600
+   * - ingress data FIFO, 12 x 258 bits (top)
+     - 3,096
+   * - spine stages, 4 x 316 bits (top)
+     - 1,264
+
+``CONTEXTS`` moves the slice by about 110 flops a context, so no setting in
+the accepted range brings the slice near 24,000 cells, and the smallest
+settings lose the rate for small frames. The planned sizes are therefore
+about 43,000 cells for a slice and 19,000 for the top's own logic, both below the
+sizes that the sign-off limits lock (48,000 and 26,000). The slice outline follows from the
+measured area in the floorplan below.
+
 Floorplan
 ---------
 

@@ -5,7 +5,7 @@ import pathlib
 import random
 
 from hrw_model import (BEAT_BYTES, FULL_KEEP, HEAD_BYTES, SLICES, TEMPLATES, Beat, Descriptor, Ingress,
-                       Template, beats_for, copy_bytes, expected_copies)
+                       Template, beats_for, copy_bytes, expected_copies, unsent_bytes)
 
 COMMAND = "make model (python3 model/hrw_cases.py)"
 
@@ -25,14 +25,19 @@ OP_STEP = 0x0B
 OP_WRITE_READ = 0x0C
 OP_READ_TOD = 0x0D
 OP_VERSIONS = 0x0E
+OP_READ_AT = 0x0F
+OP_JOIN = 0x10
 
 FIGURE_VIRUS = 0
 FIGURE_BROADCAST = 1
 FIGURE_SMALL = 2
+FIGURE_COPIES = 1
 
 RESET_CORE = 1
 RESET_LITE = 2
 RESET_BOTH = 3
+KIND_ALTERNATIVE = 1
+KIND_AFTER_RELEASE = 2
 IMMEDIATE = 0xFFFFFFFF
 
 OKAY = 0
@@ -46,6 +51,7 @@ BIST_STATUS = 0x000C
 TOD_SET_LO = 0x0018
 TOD_SET_HI = 0x001C
 TOD_ADJUST = 0x0020
+BIST_RELEASE = 0x0024
 FRAMES = 0x0030
 DROPPED = 0x0034
 SHORT = 0x0038
@@ -60,6 +66,12 @@ COMMIT = 0x44
 COPIES = 0x48
 STATUS = 0x4C
 BIST = 0x50
+
+
+# A window read during steady traffic waits for the admitted frames' data only; the bound allows an
+# idle read of slice 7 (about 30 cycles) and the data of two 1,500-byte frames (94 cycles).
+WINDOW_READ_DELAY = 500
+WINDOW_READ_BOUND = 200
 
 
 def window(slice_index, offset):
@@ -87,6 +99,7 @@ class Case:
         self.copies_done = [0] * SLICES
         self.primary_records = 0
         self.phase = 0
+        self.deferred = []
 
     # script
     def op(self, code, a=0, b=0, c=0, d=0):
@@ -113,6 +126,14 @@ class Case:
 
     def measure(self, figure, slice_mask, warm_cycles):
         self.op(OP_MEASURE, figure, slice_mask, warm_cycles)
+
+    def read_later(self, delay, address, expect, bound):
+        """A read that runs beside the next operations, issued after delay cycles; the answer must be OKAY
+        with the value and come within bound cycles. A join must follow before the next access."""
+        self.op(OP_READ_AT, delay, address, expect, bound)
+
+    def join(self):
+        self.op(OP_JOIN)
 
     def enable(self):
         self.write(CONTROL, 1)
@@ -144,14 +165,10 @@ class Case:
         head = b"".join((value or 0).to_bytes(4, "little") for value in words)
         return Template(head, staged.length, staged.offset, staged.vlan, staged.ipv4, staged.udp)
 
-    def load(self, slice_index, indices, template):
-        """Stages a head once and commits it to each index, with bytes 0 to 3 made different per index."""
-        self.stage(slice_index, template)
-        for number, index in enumerate(indices):
-            if number > 0 and template.length > 0:
-                value = self.random.getrandbits(32)
-                self.write(window(slice_index, 0), value)
-                self.staging[slice_index][0] = value
+    def load(self, slice_index, indices, templates):
+        """Stages and commits one template per index."""
+        for index, template in zip(indices, templates):
+            self.stage(slice_index, template)
             self.commit(slice_index, index)
 
     # traffic
@@ -189,32 +206,47 @@ class Case:
                 self.data.append(stream[i:i + BEAT_BYTES])
         return self.data_index[stream]
 
-    def record(self, slice_index, stream, first_beat, kind=0, version=0, alternative=0):
-        self.records.append((slice_index, self.phase, kind, version, len(stream), self.add_data(stream),
+    def record(self, slice_index, stream, unsent, first_beat, kind=0, version=0, alternative=0):
+        """The expected beats are followed by one word with the unsent bytes of the copy's last beat."""
+        padded = stream.ljust(-(-len(stream) // BEAT_BYTES) * BEAT_BYTES, b"\0")
+        self.records.append((slice_index, self.phase, kind, version, len(stream), self.add_data(padded + unsent),
                              first_beat, alternative))
         return len(self.records) - 1
 
-    def send(self, alternatives=None):
+    def send(self, alternatives=None, defer=False):
         """Emits the pending beats; alternatives maps (slice, template) to a template that a commit
-        may have replaced the current one with while these frames are in flight."""
-        alternatives = alternatives or {}
+        may have replaced the current one with while these frames are in flight. Deferred frames wait
+        at the ingress, and their copies are taken from the templates at release()."""
         frames = []
         for beat in self.pending:
             frames += self.ingress.push(beat)
             self.beats.append(beat)
         self.pending = []
         assert self.ingress.open_frame is None, "a sent segment must end with a closed frame"
+        self.op(OP_SEND, 0, len(self.beats))
+        if defer:
+            self.deferred += frames
+        else:
+            self.expect(frames, alternatives or {}, 0)
+
+    def expect(self, frames, alternatives, kind):
         for frame in frames:
-            for slice_index, copy, index, stream in expected_copies(frame, self.templates):
+            for slice_index, copy, index, stream, unsent in expected_copies(frame, self.templates):
                 alternative = 0
                 replacement = alternatives.get((slice_index, index))
                 if replacement is not None:
                     new_stream = copy_bytes(replacement, frame.descriptor.tci, frame.body)
-                    alternative = self.record(slice_index, new_stream, frame.first_beat, 1, 1) + 1
-                self.record(slice_index, stream, frame.first_beat, 0, 0, alternative)
+                    alternative = self.record(slice_index, new_stream, unsent_bytes(replacement, frame),
+                                              frame.first_beat, KIND_ALTERNATIVE, 1) + 1
+                self.record(slice_index, stream, unsent, frame.first_beat, kind, 0, alternative)
                 self.primary_records += 1
                 self.copies_done[slice_index] += 1
-        self.op(OP_SEND, 0, len(self.beats))
+
+    def release(self, slice_mask):
+        """BIST_RELEASE; the deferred frames are sent only after it, with the templates as they are now."""
+        self.write(BIST_RELEASE, slice_mask)
+        self.expect(self.deferred, {}, KIND_AFTER_RELEASE)
+        self.deferred = []
 
     def wait_copies(self):
         self.op(OP_WAIT_COPIES, 0, self.primary_records)
@@ -230,9 +262,10 @@ class Case:
         for slice_index in slices:
             self.read(window(slice_index, COPIES), self.copies_done[slice_index])
 
-    def reset(self, kind, trigger=IMMEDIATE):
-        """A reset during traffic; a core reset skips the beats not yet sent of the current segment."""
-        self.op(OP_RESET, kind, trigger, len(self.beats))
+    def reset(self, kind, trigger=IMMEDIATE, copies_before=0):
+        """A reset during traffic; a core reset skips the beats not yet sent of the current segment.
+        The reset waits until copies_before copies in all have been seen."""
+        self.op(OP_RESET, kind, trigger, len(self.beats), copies_before)
         if kind & RESET_CORE:
             self.ingress.reset()
             self.phase += 1
@@ -245,10 +278,14 @@ class Case:
                     template.offset = 0
                     template.vlan = template.ipv4 = template.udp = False
 
+    def copies_of_frames_before(self, beat_index):
+        return sum(1 for record in self.records if not record[2] & KIND_ALTERNATIVE and record[6] < beat_index)
+
     def write_files(self, root):
         folder = root / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = f"// Generated by {COMMAND}; do not edit\n"
+        assert not self.deferred, "deferred frames were never released"
         assert len(self.beats) <= 8192 and len(self.data) <= 65536
         assert len(self.records) <= 16384 and len(self.script) <= 4096
 
@@ -281,22 +318,24 @@ class Case:
 
 
 # heads
-def tunnel_head(rng, length=64):
-    """Ethernet with an 802.1Q tag, IPv4 at offset 18, UDP, and a VXLAN-like header."""
+def tunnel_head(rng, offset=18, vlan=True, udp=True):
+    """A 64-byte tunnel head: Ethernet, an 802.1Q tag if vlan, IPv4 at offset and UDP, the rest random."""
     head = bytearray(rng.randbytes(HEAD_BYTES))
-    head[12:14] = b"\x81\x00"
-    head[14:16] = b"\0\0"
-    head[16:18] = b"\x08\x00"
-    head[18:20] = b"\x45\x00"
-    head[20:22] = b"\0\0"
-    head[24:26] = b"\x40\x00"
-    head[26] = 64
-    head[27] = 17
-    head[28:30] = b"\0\0"
-    head[40:42] = b"\x12\xb5"
-    head[42:44] = b"\0\0"
-    head[44:46] = b"\0\0"
-    return Template(bytes(head), length, 18, True, True, True)
+    if vlan:
+        head[12:14] = b"\x81\x00"
+    head[offset - 2:offset] = b"\x08\x00"
+    head[offset] = 0x45
+    head[offset + 9] = 17
+    return Template(bytes(head), HEAD_BYTES, offset, vlan, True, udp)
+
+
+# The four heads of a slice differ in every byte and in their fields, so that a copy that takes
+# the wrong template, or a field patched at the wrong place, shows in the bytes.
+TUNNELS = ((18, True, True), (14, False, True), (22, True, True), (30, False, True))
+
+
+def tunnel_heads(rng, count=4):
+    return [tunnel_head(rng, *TUNNELS[n % len(TUNNELS)]) for n in range(count)]
 
 
 def plain_head(rng, length, vlan=False):
@@ -337,13 +376,15 @@ def mid_frame_beat(case, start, rng):
 def workload(case):
     rng = case.random
     for slice_index in range(SLICES):
-        case.load(slice_index, range(4), tunnel_head(rng))
+        case.load(slice_index, range(4), tunnel_heads(rng))
     case.enable()
-    for _ in range(70):
+    for _ in range(90):
         for slice_index in range(SLICES):
             case.frame(1 << slice_index, 4, 0, 64)
     case.send()
+    case.read_later(WINDOW_READ_DELAY, window(7, 0), case.staging[7][0], WINDOW_READ_BOUND)
     case.measure(FIGURE_VIRUS, 0xFF, 100)
+    case.join()
     case.wait_copies()
     case.check_counters()
 
@@ -352,12 +393,14 @@ def broadcast(case):
     rng = case.random
     head = tunnel_head(rng)
     for slice_index in range(SLICES):
-        case.load(slice_index, [7], head)
+        case.load(slice_index, [7], [head])
     case.enable()
-    for _ in range(32):
+    for _ in range(40):
         case.frame(0xFF, 1, 7, 1500)
     case.send()
+    case.read_later(WINDOW_READ_DELAY, window(7, 0), case.staging[7][0], WINDOW_READ_BOUND)
     case.measure(FIGURE_BROADCAST, 0xFF, 100)
+    case.join()
     case.wait_copies()
     case.check_counters()
 
@@ -366,18 +409,27 @@ def small(case):
     rng = case.random
     case.enable()
     for _ in range(420):
-        case.frame(1 << 3, 1, rng.randrange(TEMPLATES), 60)
+        case.frame(0xFF, 1, rng.randrange(TEMPLATES), 60)
     case.send()
-    case.measure(FIGURE_SMALL, 1 << 3, 100)
+    case.measure(FIGURE_SMALL, 0xFF, 100)
     case.wait_copies()
-    case.check_counters([3])
+
+    # several copies of 1,500-byte frames to one slice, an open rate
+    case.load(3, range(4), tunnel_heads(rng))
+    for copies, count in ((2, 16), (3, 11), (4, 8)):
+        for _ in range(count):
+            case.frame(1 << 3, copies, 0, 1500)
+        case.send()
+        case.measure(FIGURE_COPIES + copies, 1 << 3, 200)
+        case.wait_copies()
+    case.check_counters()
 
 
 def latency(case):
     rng = case.random
-    case.load(3, range(4), plain_head(rng, 14))
-    case.load(4, range(4), plain_head(rng, 18, vlan=True))
-    case.load(7, range(4), tunnel_head(rng))
+    case.load(3, range(4), [plain_head(rng, 14) for _ in range(4)])
+    case.load(4, range(4), [plain_head(rng, 18, vlan=True) for _ in range(4)])
+    case.load(7, range(4), tunnel_heads(rng))
     case.enable()
     mask = 1 << 0 | 1 << 3 | 1 << 4 | 1 << 7
     for copies_a, copies_b in ((4, 2), (2, 2), (1, 3), (3, 2)):
@@ -396,7 +448,7 @@ def latency(case):
 def config(case):
     rng = case.random
     for slice_index in (1, 6):
-        case.load(slice_index, range(4), tunnel_head(rng))
+        case.load(slice_index, range(4), tunnel_heads(rng))
     case.tready(1 << 1 | 1 << 6, 0.3)
     case.enable()
 
@@ -422,35 +474,53 @@ def config(case):
 
 def bist(case):
     rng = case.random
-    case.load(5, range(2), tunnel_head(rng))
-    case.load(2, [0], plain_head(rng, 30, vlan=True))
+    held = 1 << 5 | 1 << 2
+    case.load(5, range(3), tunnel_heads(rng, 3))
+    case.load(2, [0], [plain_head(rng, 30, vlan=True)])
+    marker = rng.getrandbits(32)
+    case.write(window(1, 0), marker)
     case.enable()
 
-    def traffic(count, allowed):
-        for _ in range(count):
-            mask = 0
+    def traffic(count, allowed, first=0):
+        for number in range(count):
+            mask = first if number == 0 and first else 0
             while mask == 0:
                 mask = rng.getrandbits(8) & allowed
-            case.frame(mask, rng.choice([1, 1, 2]), 0, rng.choice([64, 300, 1500, 1500]))
+            case.frame(mask, rng.choice([1, 2, 3]), 0, rng.choice([64, 300, 1500, 1500]))
 
     traffic(12, 0xFF)
     case.send()
     case.wait_copies()
 
-    traffic(60, 0xFF & ~(1 << 5))
-    case.frame(1 << 5 | 1 << 1, 1, 40, 200)
-    traffic(5, 0xFF & ~(1 << 5))
+    # BIST on two slices while the others carry traffic
+    traffic(30, 0xFF & ~held)
     case.send()
-    case.write(BIST_START, 1 << 5)
-    case.wait(300)
+    case.write(BIST_START, held)
+    traffic(24, 0xFF, first=1 << 5 | 1 << 0)
+    case.send(defer=True)
+    case.poll(BIST_STATUS, held, held, 20000)
+    case.wait(100)
     case.read(window(5, 0), 0, 0, SLVERR)
+    case.read(window(2, COPIES), 0, 0, SLVERR)
+    case.read(window(1, 0), marker)
+    case.read(BIST_STATUS, held, held << 8 | held)
     case.write(BIST_START, 1 << 5)
-    case.poll(BIST_STATUS, 1 << 13, 1 << 13, 20000)
-    case.read(BIST_STATUS, 1 << 21 | 1 << 13, 0xFFFFFF)
+    case.wait_copies()
+    case.poll(BIST_STATUS, held << 8, held << 8, 20000)
+    case.read(BIST_STATUS, held << 16 | held << 8, 0xFFFFFF)
     case.read(window(5, STATUS), 0x3, 0xF03)
+    case.read(window(2, STATUS), 0x3, 0xF03)
+    case.read(window(5, COPIES), case.copies_done[5])
+
+    # BIST clears the template macros and keeps the descriptors; index 2 of slice 5 stays cleared
+    for slice_index in (5, 2):
+        for template in case.templates[slice_index]:
+            template.head = bytes(HEAD_BYTES)
+    case.load(5, range(2), tunnel_heads(rng, 2))
+    case.load(2, [0], [plain_head(rng, 46, vlan=True)])
+    case.release(held)
     case.wait_copies()
 
-    case.load(5, range(2), tunnel_head(rng))
     traffic(20, 0xFF)
     case.send()
     case.wait_copies()
@@ -466,20 +536,21 @@ def resets(case):
             mask = rng.getrandbits(8) or 1
             case.frame(mask, rng.choice([1, 2, 3]), 0, rng.choice([200, 700, 1500]))
 
-    # core reset alone
-    case.load(2, [0, 1, 2], short_head)
+    # core reset alone, once the copies of the first four frames have been seen
+    case.load(2, [0, 1, 2], [short_head] * 3)
     case.enable()
     start = len(case.beats)
     traffic(12)
     case.send()
-    case.reset(RESET_CORE, mid_frame_beat(case, start + 60, rng))
+    fifth = [i for i in range(start, len(case.beats)) if case.beats[i].descriptor][4]
+    case.reset(RESET_CORE, mid_frame_beat(case, start + 60, rng), case.copies_of_frames_before(fifth))
     case.read(ID, ID_VALUE)
     case.wait(60)
     case.read(DISCARDED, 0)
     case.read(FRAMES, 0)
     case.read(TOD_SET_LO, 0)
     case.op(OP_READ_TOD)
-    case.load(2, [0, 1, 2], short_head)
+    case.load(2, [0, 1, 2], [short_head] * 3)
     case.enable()
     traffic(6)
     case.send()
@@ -499,11 +570,12 @@ def resets(case):
     start = len(case.beats)
     traffic(10)
     case.send()
-    case.reset(RESET_BOTH, mid_frame_beat(case, start + 60, rng))
+    third = [i for i in range(start, len(case.beats)) if case.beats[i].descriptor][2]
+    case.reset(RESET_BOTH, mid_frame_beat(case, start + 60, rng), case.copies_of_frames_before(third))
     case.read(ID, ID_VALUE)
     case.wait(60)
     case.read(DISCARDED, 0)
-    case.load(2, [0, 1, 2], short_head)
+    case.load(2, [0, 1, 2], [short_head] * 3)
     case.enable()
     traffic(6)
     case.send()
@@ -521,8 +593,9 @@ def resets_step(case):
 def mixed(case, loaded_slices):
     rng = case.random
     case.read(ID, ID_VALUE)
-    case.read(0x0024, 0, 0, SLVERR)
-    case.write(0x0028, 1, SLVERR)
+    case.read(BIST_RELEASE, 0)
+    case.read(0x0028, 0, 0, SLVERR)
+    case.write(0x002C, 1, SLVERR)
     case.read(0x0FFC, 0, 0, SLVERR)
     case.read(BIST_START, 0)
     case.read(TOD_ADJUST, 0)
@@ -613,7 +686,7 @@ def mixed(case, loaded_slices):
 def reuse(case):
     rng = case.random
     for slice_index in (0, 4):
-        case.load(slice_index, range(4), tunnel_head(rng))
+        case.load(slice_index, range(4), tunnel_heads(rng))
     case.tready(1 << 0 | 1 << 4, 0.3)
     case.enable()
     for _ in range(90):
@@ -626,8 +699,8 @@ def reuse(case):
 
 def stall(case):
     rng = case.random
-    case.load(2, [0], tunnel_head(rng))
-    case.load(5, [0], Template(rng.randbytes(HEAD_BYTES), 37, 14, False, True, False))
+    case.load(2, [0], [tunnel_head(rng)])
+    case.load(5, [0], [Template(rng.randbytes(HEAD_BYTES), 37, 14, False, True, False)])
     case.tready(0xFF, 0.26)
     case.enable()
     case.frame(0xFF, 1, 0, 8192)

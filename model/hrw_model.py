@@ -68,6 +68,7 @@ class Frame:
     descriptor: Descriptor
     beats: list = field(default_factory=list)
     body: bytes = b""
+    last_beat: bytes = bytes(BEAT_BYTES)
     dropped: bool = False
     short: bool = False
     long: bool = False
@@ -119,6 +120,22 @@ def patch_head(template, tci, frame_length):
 def copy_bytes(template, tci, body):
     """A copy on the wire, with the trailer left as zeros (the timestamp is open)."""
     return patch_head(template, tci, len(body)) + body + bytes(TRAILER_BYTES)
+
+
+def unsent_bytes(template, frame):
+    """The frame's last-beat bytes past its length, at the lanes of the copy's last beat where they would
+    land unmasked; only lanes with tkeep low are kept, and zero means no such byte."""
+    head = template.length
+    length = frame.descriptor.length
+    total = head + length + TRAILER_BYTES
+    last = (total - 1) // BEAT_BYTES
+    end = beats_for(length) * BEAT_BYTES
+    lanes = bytearray(BEAT_BYTES)
+    for lane in range(total % BEAT_BYTES or BEAT_BYTES, BEAT_BYTES):
+        offset = BEAT_BYTES * last + lane - head
+        if length <= offset < end:
+            lanes[lane] = frame.last_beat[offset - end + BEAT_BYTES]
+    return bytes(lanes)
 
 
 def keep_is_run(keep):
@@ -177,6 +194,8 @@ class Ingress:
 
         body = b"".join(beat.data for beat in frame.beats[:wanted])
         frame.body = body.ljust(wanted * BEAT_BYTES, b"\0")[:descriptor.length]
+        if received >= wanted:
+            frame.last_beat = frame.beats[wanted - 1].data
         return frame
 
 
@@ -192,5 +211,6 @@ def expected_copies(frame, templates):
         for copy in range(descriptor.copies):
             index = (descriptor.template + copy) % TEMPLATES
             template = templates[slice_index][index]
-            result.append((slice_index, copy, index, copy_bytes(template, descriptor.tci, frame.body)))
+            result.append((slice_index, copy, index, copy_bytes(template, descriptor.tci, frame.body),
+                           unsent_bytes(template, frame)))
     return result

@@ -360,11 +360,15 @@ module hrw_merge
   end
 
   // residue select
+  // Null lanes of the last beat are zeroed, so that no byte past the frame's
+  // length leaves the slice.
   logic [255:0] selected;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      if (trailer_lanes[i]) begin
+      if (last_beat && !last_keep[i]) begin
+        selected[8*i +: 8] = 8'h00;
+      end else if (trailer_lanes[i]) begin
         selected[8*i +: 8] = trailer_bytes[8*i +: 8];
       end else if (head_all || (head_part && low_lanes[i])) begin
         selected[8*i +: 8] = head_half[8*i +: 8];

@@ -34,17 +34,27 @@ module hrw_tb;
   localparam logic [7:0] OP_WRITE_READ = 8'h0C;
   localparam logic [7:0] OP_READ_TOD = 8'h0D;
   localparam logic [7:0] OP_VERSIONS = 8'h0E;
+  localparam logic [7:0] OP_READ_AT = 8'h0F;
+  localparam logic [7:0] OP_JOIN = 8'h10;
 
   localparam logic [15:0] ADDRESS_TOD_LO = 16'h0010;
   localparam logic [15:0] ADDRESS_TOD_HI = 16'h0014;
   localparam logic [15:0] ADDRESS_TOD_SET_LO = 16'h0018;
   localparam logic [15:0] ADDRESS_TOD_SET_HI = 16'h001C;
   localparam logic [15:0] ADDRESS_TOD_ADJUST = 16'h0020;
+  localparam logic [15:0] ADDRESS_BIST_RELEASE = 16'h0024;
   localparam logic [15:0] ADDRESS_DISCARDED = 16'h0044;
   localparam logic [15:0] ADDRESS_SLICE7_HEAD0 = 16'h1700;
   localparam logic [15:0] ADDRESS_SLICE7_HEAD1 = 16'h1704;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+  localparam int KIND_ALTERNATIVE = 1;
+  localparam int KIND_AFTER_RELEASE = 2;
+
+  // Lanes with tkeep low may hold anything, and a byte there can equal an unsent byte by chance, so
+  // only this many matching lanes, or all of at least the minimum, count as unsent bytes emitted.
+  localparam int UNSENT_MATCHES = 6;
+  localparam int UNSENT_MINIMUM = 3;
 
   // case data
   logic [335:0] input_beats [MAX_INPUT];
@@ -235,6 +245,7 @@ module hrw_tb;
   int lite_low_cycles;
   bit reset_armed;
   int reset_kind;
+  int reset_copies;
   logic [31:0] reset_trigger;
   longint reset_cycle;
   bit reset_resume;
@@ -276,6 +287,8 @@ module hrw_tb;
   bit hold_for_core;
   logic [31:0] tod_set_low;
   longint tod_write_value;
+  longint release_at;
+  int background_reads;
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -351,6 +364,9 @@ module hrw_tb;
     int position;
     logic [31:0] keep_expected;
     logic [255:0] expected;
+    logic [255:0] unsent;
+    int sources;
+    int matching;
     length = record_bytes(index);
     beats = (length + 31) / 32;
     reason = "";
@@ -370,6 +386,24 @@ module hrw_tb;
     if (last !== (beat == beats - 1)) begin
       reason = $sformatf("beat %0d of %0d tlast seen %b", beat, beats, last);
       return 1'b0;
+    end
+    if (beat == beats - 1 && length % 32 != 0) begin
+      unsent = expect_data[record_start(index) + beats];
+      sources = 0;
+      matching = 0;
+      for (int lane = length % 32; lane < 32; lane++) begin
+        if (unsent[8 * lane +: 8] != 8'd0) begin
+          sources++;
+          if (data[8 * lane +: 8] === unsent[8 * lane +: 8]) begin
+            matching++;
+          end
+        end
+      end
+      if (matching >= UNSENT_MATCHES || (matching == sources && matching >= UNSENT_MINIMUM)) begin
+        reason = $sformatf("last beat carries %0d of the frame's %0d unsent bytes in lanes with tkeep low",
+                           matching, sources);
+        return 1'b0;
+      end
     end
     for (int lane = 0; lane < 32; lane++) begin
       position = 32 * beat + lane;
@@ -458,6 +492,10 @@ module hrw_tb;
       end
       if (!input_accepted[record_first_beat(index)]) begin
         fail($sformatf("slice %0d copy %0d (record %0d) before its frame was sent", s, copies_seen[s], index));
+      end
+      if ((record_kind(index) & KIND_AFTER_RELEASE) != 0 && (release_at < 0 || cycle <= release_at)) begin
+        fail($sformatf("slice %0d copy %0d (record %0d) of a frame held for BIST before BIST_RELEASE", s,
+                       copies_seen[s], index));
       end
       busy[s] = 1'b1;
       record_index[s] = index;
@@ -571,12 +609,16 @@ module hrw_tb;
 
   // reset engine at a clock edge, after the handshakes of the edge
   task automatic drive_resets(input bit beat_accepted, input int beat_index);
-    if (reset_armed && !reset_started) begin
+    if (reset_armed && !reset_started && resolved >= reset_copies) begin
       if ((reset_trigger == IMMEDIATE && cycle >= reset_cycle) ||
-          (reset_trigger != IMMEDIATE && beat_accepted && beat_index == int'(reset_trigger)) ||
-          (reset_trigger != IMMEDIATE && beat_index > int'(reset_trigger))) begin
+          (reset_trigger != IMMEDIATE && beat_accepted && beat_index >= int'(reset_trigger) &&
+           inside_frame(beat_index))) begin
         reset_started = 1'b1;
         reset_asserted_at = cycle;
+        if (reset_trigger != IMMEDIATE) begin
+          $display("reset %0d at cycle %0d, after input beat %0d and %0d copies", reset_kind, cycle, beat_index,
+                   resolved);
+        end
         if (reset_kind & 1) begin
           core_left = CORE_RESET_CYCLES;
           rst_n <= 1'b0;
@@ -611,6 +653,11 @@ module hrw_tb;
       end
     end
   endtask
+
+  // a beat after which its frame goes on for at least one more beat
+  function automatic bit inside_frame(input int index);
+    return index + 1 < input_limit && !input_beats[index][335] && !input_beats[index + 1][334];
+  endfunction
 
   task automatic abort_master();
     s_axil_awvalid <= 1'b0;
@@ -699,6 +746,9 @@ module hrw_tb;
     if (write_busy && address_sent && data_sent && !write_tod_started) begin
       write_tod_started = 1'b1;
       tod_write_started();
+      if (write_address == ADDRESS_BIST_RELEASE && release_at < 0) begin
+        release_at = cycle;
+      end
     end
     if (s_axil_bvalid) begin
       if (write_busy && address_sent && data_sent && write_address_at < cycle && write_data_at < cycle) begin
@@ -767,6 +817,7 @@ module hrw_tb;
       reset_armed = 1'b1;
       reset_started = 1'b0;
       reset_kind = step_kind;
+      reset_copies = 0;
       reset_trigger = IMMEDIATE;
       reset_cycle = cycle + step_delay;
       reset_resume = 1'b0;
@@ -940,12 +991,16 @@ module hrw_tb;
     string name;
     string window;
     longint fewest;
+    longint beats_before [8];
     bit started;
+    for (int s = 0; s < 8; s++) begin
+      beats_before[s] = beats_out[s];
+    end
     started = 1'b0;
     while (!started) begin
       started = 1'b1;
       for (int s = 0; s < 8; s++) begin
-        if (mask[s] && beats_out[s] == 0) begin
+        if (mask[s] && beats_out[s] == beats_before[s]) begin
           started = 1'b0;
         end
       end
@@ -974,20 +1029,47 @@ module hrw_tb;
         name = "broadcast_beats_per_kcycle";
         window = "broadcast";
       end
-      default: begin
+      2: begin
         name = "small_frame_beats_per_kcycle";
         window = "small_frame";
+      end
+      default: begin
+        window = $sformatf("copies%0d", figure - 1);
+        name = {window, "_beats_per_kcycle"};
       end
     endcase
     $display("FIGURE %s %0d", name, fewest);
     $display("FIGURE %s_start_ns %0.3f", window, measure_start_ns);
     $display("FIGURE %s_end_ns %0.3f", window, measure_end_ns);
+
+    // the rate of several copies to one slice is an estimate in the specification and only printed
     for (int s = 0; s < 8; s++) begin
-      if (mask[s] && measure_count[s] < 1000) begin
+      if (figure <= 2 && mask[s] && measure_count[s] < 1000) begin
         fail($sformatf("slice %0d emitted %0d beats in the 1,000-cycle window of %s", s, measure_count[s],
                        window));
       end
     end
+  endtask
+
+  // a read beside the script, with a bound on its time from issue to answer
+  task automatic read_later(input int delay, input logic [15:0] address, input logic [31:0] expected,
+                            input int bound);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    longint issued;
+    wait_cycles(delay);
+    issued = cycle;
+    axi_read(address, value, response, aborted);
+    $display("window read of %h issued at cycle %0d answered in %0d cycles", address, issued, cycle - issued);
+    if (aborted || response !== RESPONSE_OKAY || value !== expected) begin
+      fail($sformatf("read of %h during traffic answered %b with %h, expected %h", address, response, value,
+                     expected));
+    end
+    if (cycle - issued > bound) begin
+      fail($sformatf("read of %h during traffic took %0d cycles, more than %0d", address, cycle - issued, bound));
+    end
+    background_reads--;
   endtask
 
   task automatic wait_lite_reset_done();
@@ -1228,7 +1310,7 @@ module hrw_tb;
     end
     for (int i = record_count - 1; i >= 0; i--) begin
       next_record[i] = -1;
-      if (record_kind(i) == 0) begin
+      if ((record_kind(i) & KIND_ALTERNATIVE) == 0) begin
         next_record[i] = queue_head[record_slice(i)];
         queue_head[record_slice(i)] = i;
       end
@@ -1246,6 +1328,7 @@ module hrw_tb;
     lite_high_cycles = 0;
     reset_armed = 1'b0;
     reset_kind = 0;
+    reset_copies = 0;
     reset_trigger = IMMEDIATE;
     reset_cycle = 0;
     reset_resume = 1'b0;
@@ -1285,6 +1368,8 @@ module hrw_tb;
     hold_for_core = 1'b0;
     tod_set_low = '0;
     tod_write_value = 0;
+    release_at = -1;
+    background_reads = 0;
 
     // ports
     clk = 1'b0;
@@ -1382,6 +1467,7 @@ module hrw_tb;
         end
         OP_RESET: begin
           reset_kind = int'(a);
+          reset_copies = int'(d);
           reset_trigger = b;
           reset_cycle = cycle;
           input_resume = int'(c);
@@ -1421,6 +1507,21 @@ module hrw_tb;
         OP_READ_TOD: begin
           read_tod();
         end
+        OP_READ_AT: begin
+          automatic int delay = int'(a);
+          automatic logic [15:0] address = b[15:0];
+          automatic logic [31:0] expected = c;
+          automatic int bound = int'(d);
+          background_reads++;
+          fork
+            read_later(delay, address, expected, bound);
+          join_none
+        end
+        OP_JOIN: begin
+          while (background_reads > 0) begin
+            @(posedge clk);
+          end
+        end
         OP_VERSIONS: begin
           for (int s = 0; s < 8; s++) begin
             if (a[s] && !(seen_old[s] && seen_new[s])) begin
@@ -1446,7 +1547,7 @@ module hrw_tb;
     int count;
     count = 0;
     for (int i = 0; i < record_count; i++) begin
-      if (record_kind(i) == 0) begin
+      if ((record_kind(i) & KIND_ALTERNATIVE) == 0) begin
         count++;
       end
     end
