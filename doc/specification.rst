@@ -40,7 +40,12 @@ Hold is met at the fast corner too.
 ``ICGx1`` every second cycle, so ``lite_clk`` has one rising edge every two
 core cycles, aligned with a ``core_clk`` rising edge. In ``shift`` the gate's
 test enable (``scan_en``) passes every edge. The toggle register runs while
-``rst_n`` is asserted, so that the AXI4-Lite port can still answer. The
+``rst_n`` is asserted, so that the AXI4-Lite port can still answer. While
+both resets are asserted the toggle is held high, so ``lite_clk`` runs at the
+core rate and ``lite_phase`` stays high; only registers held in reset are
+clocked then, and the AXI4-Lite slave leaves reset only at the first
+divide-by-2 edge after that. This gives the slave a defined state after
+power-up, which a stopped clock could not. The
 output ``lite_phase`` is the toggle register itself: it is high in the core
 cycle that ends on a ``lite_clk`` rising edge.
 
@@ -79,6 +84,12 @@ spine stages, one register per stage, so that column k's slices leave reset
 k+2 cycles after the ingress, in step with the first beat that the ingress can
 send them. In ``test_mode`` each synchronised reset is taken straight from its
 port, so that the tester holds it during shift.
+
+The AXI4-Lite outputs are in their reset state by the sixth rising edge of
+``clk`` after ``lite_rst_n`` falls, and by the fourth when ``rst_n`` is low
+too. The slave takes a new access only when it is idle and the core can take
+the access at once, so a write whose address and data were accepted always
+reaches the core.
 
 The minimum length of ``rst_n`` covers the synchroniser (2 cycles), one full
 ``lite_clk`` period in which the AXI4-Lite slave sees the core in reset (2
@@ -363,8 +374,13 @@ macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
 1 write 0; read 0. The slice answers the BIST command as soon as the run
 starts, so the reply path is free again at once. ``hrw_regs`` then reads the
-slice's ``STATUS`` between other window accesses until it shows done, about
-2,600 cycles later, and sets ``BIST_STATUS``. Window accesses to the slice
+slice's ``STATUS`` every 256 cycles, between other window accesses, until it
+shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices
+can run BIST at once. A waiting window access goes before a BIST command, and
+among BIST commands the lowest slice goes first. An error reply ends a run as
+done and not passed. ``BIST_START`` to a slice that is done but not released
+runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still runs is
+ignored. Done and passed stay set until the next start or core reset. Window accesses to the slice
 answer SLVERR while its BIST runs and are served again once it is done. BIST
 leaves the template macros cleared and the descriptor table as it was, so the
 slice stays held at the ingress until ``BIST_RELEASE`` is written, which

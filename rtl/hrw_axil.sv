@@ -1,9 +1,11 @@
 // AXI4-Lite slave on lite_clk that hands one access at a time to the core.
-// Address, write data and read address are each held in a one-entry buffer.
-// A complete write goes before a waiting read. The core samples request_start
-// once, in the core cycle after the lite_clk edge, and holds response_valid
-// for exactly one lite_clk edge. While the core is in reset nothing new is
-// accepted and a buffered or outstanding access ends with SLVERR.
+// Address, write data and read address are each held in a one-entry buffer,
+// and a complete write goes before a waiting read. The core samples
+// request_start once, in the core cycle after the lite_clk edge, and holds
+// response_valid for exactly one lite_clk edge. While the core is in reset
+// nothing new is accepted and a buffered or outstanding access ends with
+// SLVERR. A reset of this slave drops whatever it holds, and a late response
+// of the core then finds it idle and is ignored.
 module hrw_axil (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,6 +53,7 @@ module hrw_axil (
   } state_t;
 
   state_t state;
+  state_t state_next;
   logic write_address_full;
   logic write_data_full;
   logic read_address_full;
@@ -68,6 +71,7 @@ module hrw_axil (
   logic read_address_full_next;
   logic write_waiting;
   logic dispatch;
+  logic accept_next;
 
   // channel buffers
   assign write_address_take = s_axil_awvalid && s_axil_awready;
@@ -79,6 +83,12 @@ module hrw_axil (
   assign write_address_full_next = write_address_take || (write_address_full && !write_done);
   assign write_data_full_next = write_data_take || (write_data_full && !write_done);
   assign read_address_full_next = read_address_take || (read_address_full && !read_done);
+
+  // A new access is accepted only when it can go to the core at the next
+  // edge, so that a write whose address and data were both accepted reaches
+  // the core before a reset of this slave can drop it. Write data is not
+  // taken while a read waits, because the read would go first.
+  assign accept_next = core_running && !core_busy && (state_next == IDLE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,9 +102,9 @@ module hrw_axil (
       write_address_full <= write_address_full_next;
       write_data_full <= write_data_full_next;
       read_address_full <= read_address_full_next;
-      s_axil_awready <= core_running && !write_address_full_next;
-      s_axil_wready <= core_running && !write_data_full_next;
-      s_axil_arready <= core_running && !read_address_full_next;
+      s_axil_awready <= accept_next && !write_address_full_next;
+      s_axil_wready <= accept_next && !write_data_full_next && !read_address_full_next;
+      s_axil_arready <= accept_next && !read_address_full_next;
     end
   end
 
@@ -114,6 +124,43 @@ module hrw_axil (
   assign write_waiting = write_address_full && write_data_full;
   assign dispatch = (state == IDLE) && (write_waiting || read_address_full) && core_running && !core_busy;
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (write_waiting && !core_running) begin
+          state_next = WRITE_RESPONSE;
+        end else if (read_address_full && !write_waiting && !core_running) begin
+          state_next = READ_RESPONSE;
+        end else if (dispatch) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (!core_running || response_valid) begin
+          if (request_write) begin
+            state_next = WRITE_RESPONSE;
+          end else begin
+            state_next = READ_RESPONSE;
+          end
+        end
+      end
+      WRITE_RESPONSE: begin
+        if (s_axil_bready) begin
+          state_next = IDLE;
+        end
+      end
+      READ_RESPONSE: begin
+        if (s_axil_rready) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -121,46 +168,10 @@ module hrw_axil (
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
+      state <= state_next;
       request_start <= dispatch;
-      case (state)
-        IDLE: begin
-          if (write_waiting && !core_running) begin
-            s_axil_bvalid <= 1'b1;
-            state <= WRITE_RESPONSE;
-          end else if (read_address_full && !write_waiting && !core_running) begin
-            s_axil_rvalid <= 1'b1;
-            state <= READ_RESPONSE;
-          end else if (dispatch) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (!core_running || response_valid) begin
-            if (request_write) begin
-              s_axil_bvalid <= 1'b1;
-              state <= WRITE_RESPONSE;
-            end else begin
-              s_axil_rvalid <= 1'b1;
-              state <= READ_RESPONSE;
-            end
-          end
-        end
-        WRITE_RESPONSE: begin
-          if (s_axil_bready) begin
-            s_axil_bvalid <= 1'b0;
-            state <= IDLE;
-          end
-        end
-        READ_RESPONSE: begin
-          if (s_axil_rready) begin
-            s_axil_rvalid <= 1'b0;
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      s_axil_bvalid <= state_next == WRITE_RESPONSE;
+      s_axil_rvalid <= state_next == READ_RESPONSE;
     end
   end
 

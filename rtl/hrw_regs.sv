@@ -4,7 +4,7 @@
 // the command ends with the six reply bytes that carry its tag. The same
 // single command path carries the BIST commands: each slice in BIST is held
 // at the ingress, gets its BIST command once its credits are back, and then
-// has its STATUS read now and then until the run is done, while window
+// has its STATUS read every 256 cycles until the run is done, while window
 // accesses to the other slices go on.
 module hrw_regs
   import hrw_pkg::*;
@@ -83,6 +83,7 @@ module hrw_regs
   logic       top_done;
   logic       register_mapped;
   logic [5:0] register_index;
+  logic [7:0] bist_running;
 
   assign top_space = access_address[15:12] == 4'h0;
   assign window_space = access_address[15:11] == 5'b00010;
@@ -111,7 +112,6 @@ module hrw_regs
   // top registers
   logic [31:0] tod_set_low;
   logic [31:0] tod_set_high;
-  logic [7:0]  bist_running;
   logic [7:0]  bist_done;
   logic [7:0]  bist_passed;
   logic [31:0] frames;
@@ -466,9 +466,6 @@ module hrw_regs
             end else if (answered) begin
               state <= BIST_POLL_WAIT;
             end
-          end
-          default: begin
-            state <= BIST_OFF;
           end
         endcase
       end

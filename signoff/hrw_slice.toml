@@ -14,6 +14,19 @@ sdc = ["constraints/hrw_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/hrw_slice_shift.sdc"]
 
+# slice port budgets, from the specification's slice port budgets table
+[[timing.port]]
+name = "*"
+input_ns = [0.020, 0.300]
+output_ns = [-0.060, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+input_ns = [0.020, 0.570]
+output_ns = [-0.060, 0.570]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
