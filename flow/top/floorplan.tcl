@@ -1,0 +1,249 @@
+# hrw_top floorplan: slices, rows, taps, pins and spine stage regions
+source flow/top/load.tcl
+
+read_physical_views
+read_timing_views
+read_verilog $build/1_synth.v
+link_design hrw_top
+read_wire_settings
+read_flow_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set slices [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hrw_slice"} continue
+  $inst getName
+}]]
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+# die
+# Slices sit in two rows of four behind a west strip of 20 um, with channels
+# of at most 12 um between them, and the die follows from the slice outline.
+# The north row is mirrored so that every spine edge faces the central channel.
+# Slice x origins stay on the 48 nm M5 pitch, so that their north and south
+# pins sit on the top's tracks; the vertical channels then come out a little
+# under 12 um.
+set west_strip 20.0
+set channel 12.0
+set east_margin 2.0
+set pin_pitch 0.048
+set column_pitch [expr {floor(($slice_width + $channel) / $pin_pitch) * $pin_pitch}]
+set first_column [expr {ceil($west_strip / $pin_pitch) * $pin_pitch}]
+set east_edge [expr {$first_column + 3 * $column_pitch + $slice_width}]
+set die_width [expr {ceil(($east_edge + $east_margin) / (4 * $site_width)) * 4 * $site_width}]
+
+# The south row stands on a multiple of 192 nm, where both the M4 (48 nm) and
+# M6 (64 nm) tracks repeat, so its west-edge pins keep their slice tracks. The
+# mirrored north row puts its top edge 24 nm past a multiple of 48 nm, which
+# keeps its M4 pins on track; its M6 pins then sit 8 nm off the top's M6
+# tracks, since no origin suits both layers under MX.
+set margin 3.84
+set south_row_y $margin
+set central_low [expr {$south_row_y + $slice_height}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_offset [expr {round(0.024 * $dbu)}]
+set north_top [expr {(round(($central_low + $channel + $slice_height) * $dbu) - $m4_offset) / $m4_pitch * $m4_pitch + $m4_offset}]
+set north_top [expr {$north_top / double($dbu)}]
+set north_row_y [expr {$north_top - $slice_height}]
+set central_high $north_row_y
+set die_height [expr {ceil(($north_top + $margin) / (2 * $row_height)) * 2 * $row_height}]
+puts [format "slice %.3f x %.3f um, die %.3f x %.3f um, central channel %.3f to %.3f um" \
+  $slice_width $slice_height $die_width $die_height $central_low $central_high]
+
+# The rows stop one row short of the north and south edges, so that the edge
+# rails and their vias lie inside the die.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# slices
+foreach name $slices {
+  regexp {u_slice_(\d+)} $name -> index
+  set column [expr {$index % 4}]
+  set x [expr {$first_column + $column * $column_pitch}]
+  if {$index < 4} {
+    place_macro -macro_name $name -location [list $x $north_row_y] -orientation MX
+  } else {
+    place_macro -macro_name $name -location [list $x $south_row_y] -orientation R0
+  }
+}
+
+# rows around the slices
+cut_rows -halo_width_x 0.5 -halo_width_y 0.54
+
+# The central channel carries the spine and the clock trunk only, so it keeps
+# rows just where it crosses the vertical channels and the west strip.
+set row_spans [list [list 0 $first_column]]
+foreach column {1 2 3} {
+  set high [expr {$first_column + $column * $column_pitch}]
+  lappend row_spans [list [expr {$high - $column_pitch + $slice_width}] $high]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_low [expr {[$box yMin] / double($dbu)}]
+  set row_high [expr {[$box yMax] / double($dbu)}]
+  set row_west [expr {[$box xMin] / double($dbu)}]
+  set row_east [expr {[$box xMax] / double($dbu)}]
+  set in_channel [expr {$row_high > $central_low && $row_low < $central_high}]
+  set in_east_margin [expr {$row_west >= $east_edge - 0.6}]
+  if {!$in_channel && !$in_east_margin} continue
+
+  set site [$row getSite]
+  set site_width_dbu [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  if {!$in_channel} continue
+  set part 0
+  foreach span $row_spans {
+    lassign $span low high
+    set x0 [expr {max(int(ceil($low * $dbu / $site_width_dbu)) * $site_width_dbu, [$box xMin])}]
+    set x1 [expr {min(int(floor($high * $dbu / $site_width_dbu)) * $site_width_dbu, [$box xMax])}]
+    set sites [expr {($x1 - $x0) / $site_width_dbu}]
+    if {$sites < 10} continue
+    odb::dbRow_create $block ${name}_$part $site $x0 $origin_y $orient HORIZONTAL $sites $site_width_dbu
+    incr part
+  }
+}
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0.5 -halo_width_y 0.54
+
+# Egress and slice scan ports stand at the x of the slice pin that they
+# connect to, on the edge beside the slice, so each runs straight across the
+# margin through its port buffer.
+proc on_track {value offset pitch} {
+  return [expr {round(($value - $offset) / $pitch) * $pitch + $offset}]
+}
+set edge_pin_size {0.024 0.4}
+foreach name $slices {
+  regexp {u_slice_(\d+)} $name -> index
+  set edge_y [expr {$index < 4 ? $die_height : 0.0}]
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(m_axis_|scan_in|scan_out)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} continue
+    set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}]
+    foreach bterm $bterms {
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list [on_track $x 0.012 0.048] $edge_y] \
+        -pin_size $edge_pin_size -force_to_die_boundary
+    }
+  }
+}
+
+# West edge ports are spread evenly over a span of the edge, in port order.
+proc place_west_pins {names low high} {
+  set count [llength $names]
+  set step [expr {($high - $low) / $count}]
+  set i 0
+  foreach name $names {
+    set y [on_track [expr {$low + ($i + 0.5) * $step}] 0.012 0.048]
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.4 0.024} -force_to_die_boundary
+    incr i
+  }
+}
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+}
+
+# packet buffer stream, centred on the spine's start
+set stream_low [expr {($central_low + $central_high) / 2 - 100}]
+place_west_pins [port_names s_axis_*] $stream_low [expr {$stream_low + 200}]
+
+# top scan chains and test controls above the stream
+set test_names [concat [port_names {scan_en test_mode}] [lmap bit {0 1 2 3} {string cat scan_in\[$bit\]}] \
+  [lmap bit {0 1 2 3} {string cat scan_out\[$bit\]}]]
+place_west_pins $test_names [expr {$stream_low + 205}] [expr {$stream_low + 215}]
+
+# AXI4-Lite at the southwest corner, with the clock, resets and lite_phase on
+# the south edge below the west strip
+place_west_pins [port_names s_axil_*] 6 100
+set x 2.0
+foreach name {clk rst_n lite_rst_n lite_phase} {
+  place_pin -pin_name $name -layer M5 -location [list [on_track $x 0.012 0.048] 0] -pin_size $edge_pin_size \
+    -force_to_die_boundary
+  set x [expr {$x + 3.0}]
+}
+
+# Each spine stage stays in the vertical channel west of its column, beside
+# its slices' spine pins, above and below the channel crossing, which is left
+# to the clock buffers. The fences reach 4 um past the deepest spine pin.
+set pin_depth 0.0
+foreach mterm [$slice_master getMTerms] {
+  if {![regexp {^(spine_|rst_n|credit_|stream_ready|cfg_reply)} [$mterm getName]]} continue
+  set pin_depth [expr {max($pin_depth, $slice_height - [[$mterm getBBox] yMin] / double($dbu))}]
+}
+set reach [expr {$pin_depth + 4.0}]
+puts [format "spine pins within %.1f um of the spine edge, stage fences reach %.1f um" $pin_depth $reach]
+foreach stage {0 1 2 3} {
+  set east [expr {$first_column + $stage * $column_pitch}]
+  set west [expr {$east - $column_pitch + $slice_width}]
+  set region [odb::dbRegion_create $block spine_stage_$stage]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int(($central_low - $reach) * $dbu)}] \
+    [expr {int($east * $dbu)}] [expr {int($central_low * $dbu)}]
+  odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int($central_high * $dbu)}] \
+    [expr {int($east * $dbu)}] [expr {int(($central_high + $reach) * $dbu)}]
+  set group [odb::dbGroup_create $region spine_stage_$stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_spine_stage_$stage/* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "spine stage $stage: $members cells fenced"
+}
+
+# Every stage output that leaves its stage drives two slice pins beside it
+# and the next stage a column pitch away, along a central channel without
+# rows, where a repeater could not stay. Its inverter or buffer is therefore
+# sized to drive the whole wire, inside the fence.
+set db [ord::get_db]
+set resized 0
+set unsized {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_spine_stage_(\d)/} [$inst getName] -> stage]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set leaves [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {![string match u_spine_stage_$stage/* [[$load getInst] getName]]} {
+        set leaves 1
+      }
+    }
+    if {!$leaves} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(INV|BUF)x([0-9]+)_ASAP7_75t_(\w+)$} $master -> kind size flavour]} {
+      if {$size < 4} {
+        $inst swapMaster [$db findMaster ${kind}x4_ASAP7_75t_$flavour]
+        incr resized
+      }
+    } else {
+      lappend unsized "[$inst getName] ($master)"
+    }
+  }
+}
+puts "spine stage outputs: $resized drivers sized to x4, [llength $unsized] left as they are"
+foreach entry $unsized {
+  puts "  not sized: $entry"
+}
+
+# reports
+report_design_area
+write_db $build/2_floorplan.odb

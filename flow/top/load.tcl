@@ -1,0 +1,46 @@
+# views shared by the top's OpenROAD stages
+source flow/common/platform.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+proc read_physical_views {} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::env(TOP_SLICE_LEF)
+}
+
+proc read_timing_views {} {
+  global platform_dir corners
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}[dict keys $corners]
+  foreach corner [dict keys $corners] {
+    foreach file [cell_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $::env(TOP_SLICE_LIB_[string toupper $corner])
+  }
+}
+
+# The kit gives M8 and M9 no resistance, which stops power-grid analysis
+# (PSM-0021), so they get the extraction rules' values.
+proc read_wire_settings {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_flow_constraints {} {
+  read_sdc $::env(TOP_SDC)
+}
+
+proc load_stage {database} {
+  read_timing_views
+  read_db $database
+  read_wire_settings
+  read_flow_constraints
+}

@@ -1,0 +1,108 @@
+# hrw_top power grid and bump map
+source flow/top/load.tcl
+load_stage $build/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The top's own rows take followpins on M1 and M2, joined straight to the M7
+# straps. M7 comes every 10 um so that each 12 um vertical channel holds one
+# VDD and VSS pair, and wide M8 and M9 carry the supply from the bumps.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.456 -pitch 10.0 -offset 2.728
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+
+# Cut pitches keep the vias to the kit's V6 spacing and V8 rules.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices, fed at their M6 pins by every M7 strap that crosses them
+define_pdn_grid -macro -name slice -cells hrw_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Bumps are 16 um pads on a 50 um grid, centred on the die, with VDD and VSS
+# alternating along both axes. Each pad feeds the M9 straps of its net under
+# its footprint, at four points a strap.
+set bump_pitch 50.0
+set pad_size 16.0
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set columns [expr {int(floor($die_width / $bump_pitch))}]
+set rows [expr {int(floor($die_height / $bump_pitch))}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+proc strap_centres {net_name layer_name} {
+  global block dbu
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  return $centres
+}
+
+set bump_file [open $build/3_bumps.csv w]
+puts $bump_file "bump,net,x_um,y_um,points"
+set points {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  set straps($net) [strap_centres $net M9]
+}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set count 0
+    foreach strap $straps($net) {
+      lassign $strap strap_x strap_low strap_high
+      if {abs($strap_x - $x) > $pad_size / 2} continue
+      foreach step {-6 -2 2 6} {
+        set point_y [expr {$y + $step}]
+        if {$point_y < $strap_low || $point_y > $strap_high} continue
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        incr count
+      }
+    }
+    if {!$count} {
+      error "bump at $x $y has no $net strap under it"
+    }
+    puts $bump_file [format "B%d_%d,%s,%.3f,%.3f,%d" $row $column $net $x $y $count]
+  }
+}
+close $bump_file
+
+set toml [open $build/3_bumps.toml w]
+puts $toml "# hrw_top bumps: source points on the M9 straps under each 16 um pad"
+puts $toml "\[power.sources\]"
+foreach net {VDD VSS} {
+  puts $toml "$net = \["
+  puts $toml "  [join [dict get $points $net] ",\n  "],"
+  puts $toml "\]"
+}
+close $toml
+puts "bumps: [expr {$rows * $columns}], points VDD [llength [dict get $points VDD]] VSS [llength [dict get $points VSS]]"
+
+write_db $build/3_pdn.odb
