@@ -27,6 +27,7 @@ OP_READ_TOD = 0x0D
 OP_VERSIONS = 0x0E
 OP_READ_AT = 0x0F
 OP_JOIN = 0x10
+OP_BIST = 0x11
 
 FIGURE_VIRUS = 0
 FIGURE_BROADCAST = 1
@@ -73,6 +74,12 @@ BIST = 0x50
 WINDOW_READ_DELAY = 500
 WINDOW_READ_BOUND = 200
 
+# March C- touches every word ten times, and the 256-word body macros have one port, so BIST on an
+# idle slice cannot be done sooner. The run takes about 2,600 cycles; the top then starts and polls
+# the slices one window access (about 40 cycles) at a time, which the upper bound allows for eight.
+BIST_SHORTEST = 10 * 256
+BIST_LONGEST = 3200
+
 
 def window(slice_index, offset):
     return 0x1000 + 0x100 * slice_index + offset
@@ -100,6 +107,7 @@ class Case:
         self.primary_records = 0
         self.phase = 0
         self.deferred = []
+        self.bist_passed = set()
 
     # script
     def op(self, code, a=0, b=0, c=0, d=0):
@@ -134,6 +142,15 @@ class Case:
 
     def join(self):
         self.op(OP_JOIN)
+
+    def timed_bist(self, slice_mask):
+        """BIST on idle slices, polled in BIST_STATUS and held to its time bounds."""
+        self.op(OP_BIST, slice_mask, BIST_SHORTEST, BIST_LONGEST)
+        for slice_index in range(SLICES):
+            if slice_mask >> slice_index & 1:
+                self.bist_passed.add(slice_index)
+                for template in self.templates[slice_index]:
+                    template.head = bytes(HEAD_BYTES)
 
     def enable(self):
         self.write(CONTROL, 1)
@@ -262,6 +279,11 @@ class Case:
         for slice_index in slices:
             self.read(window(slice_index, COPIES), self.copies_done[slice_index])
 
+        # a slice's STATUS is zero until its BIST has passed; its value after a core reset is open
+        if self.phase == 0:
+            for slice_index in slices:
+                self.read(window(slice_index, STATUS), 0x3 if slice_index in self.bist_passed else 0, 0xF03)
+
     def reset(self, kind, trigger=IMMEDIATE, copies_before=0):
         """A reset during traffic; a core reset skips the beats not yet sent of the current segment.
         The reset waits until copies_before copies in all have been seen."""
@@ -345,9 +367,10 @@ def plain_head(rng, length, vlan=False):
     return Template(bytes(head), length, 0, vlan, False, False)
 
 
-def random_template(rng):
+def random_template(rng, length=None):
     """A head of random length with the fields that fit inside it and do not overlap."""
-    length = rng.choice([0, 1, 13, 14, 18, 20, 31, 32, 33, 37, 46, 50, 63, 64, rng.randrange(65)])
+    if length is None:
+        length = rng.choice([0, 1, 13, 14, 18, 20, 31, 32, 33, 37, 46, 50, 63, 64, rng.randrange(65)])
     head = rng.randbytes(HEAD_BYTES)
     while True:
         vlan = length >= 16 and rng.random() < 0.6
@@ -362,6 +385,42 @@ def random_template(rng):
             fields += [offset + 24, offset + 25]
         if len(fields) == len(set(fields)):
             return Template(head, length, offset, vlan, ipv4, udp)
+
+
+def template_group(index):
+    """Indices that differ in one bit have different parities, so they never share a group."""
+    return bin(index).count("1") % 2 + 2 * (index >> 5 & 1)
+
+
+def load_every_template(case, slice_index, lengths):
+    """Commits all 64 templates of a slice, one head per group of template_group(), after a refused
+    commit of an oversized head. A commit that writes the wrong index then shows in the copies."""
+    rng = case.random
+    oversize = Template(bytes(HEAD_BYTES), rng.randrange(HEAD_BYTES + 1, 128), 0, False, False, False)
+    case.write(window(slice_index, HEAD_DESC), oversize.descriptor_word())
+    case.staged_descriptor[slice_index] = oversize
+    case.read(window(slice_index, HEAD_DESC), oversize.descriptor_word(), 0x7_3F7F)
+    case.commit(slice_index, rng.randrange(TEMPLATES))
+    for group, length in enumerate(lengths):
+        case.stage(slice_index, random_template(rng, length), range(16) if group == 0 else None)
+        for index in range(TEMPLATES):
+            if template_group(index) == group:
+                case.commit(slice_index, index)
+
+
+def every_template_traffic(case, mask):
+    rng = case.random
+    for base in range(0, TEMPLATES, 4):
+        case.frame(mask, 4, base, rng.choice([60, 64, 95, 96, 97, rng.randrange(60, 400)]))
+
+
+def time_of_day_carries(case):
+    """The time of day set just below a carry into bits 48 and 62."""
+    for high in (0x0000_FFFF, 0x3FFF_FFFF):
+        case.write(TOD_SET_LO, 0xFFFF_FF00)
+        case.write(TOD_SET_HI, high)
+        case.wait(300)
+        case.op(OP_READ_TOD)
 
 
 def mid_frame_beat(case, start, rng):
@@ -507,6 +566,7 @@ def bist(case):
     case.write(BIST_START, 1 << 5)
     case.wait_copies()
     case.poll(BIST_STATUS, held << 8, held << 8, 20000)
+    case.bist_passed |= {5, 2}
     case.read(BIST_STATUS, held << 16 | held << 8, 0xFFFFFF)
     case.read(window(5, STATUS), 0x3, 0xF03)
     case.read(window(2, STATUS), 0x3, 0xF03)
@@ -525,6 +585,23 @@ def bist(case):
     case.send()
     case.wait_copies()
     case.check_counters([1, 2, 5])
+
+    # slice 7 alone and then the other five, each timed from an idle start
+    rest = 0xFF & ~held & ~(1 << 7)
+    case.timed_bist(1 << 7)
+    case.read(BIST_STATUS, 0x80_8000, 0x80_8080)
+    case.read(BIST_STATUS, 0, rest * 0x1_0101)
+    case.timed_bist(rest)
+    case.read(BIST_STATUS, (rest | 0x80) * 0x1_0100, (rest | 0x80) * 0x1_0101)
+    for slice_index in range(SLICES):
+        if (rest | 0x80) >> slice_index & 1:
+            case.read(window(slice_index, STATUS), 0x3, 0xF03)
+    case.load(0, [0], [plain_head(rng, 30, vlan=True)])
+    case.release(rest | 0x80)
+    traffic(16, 0xFF)
+    case.send()
+    case.wait_copies()
+    case.check_counters()
 
 
 def resets(case):
@@ -588,6 +665,7 @@ def resets_step(case):
         for access in (0, 1):
             case.op(OP_STEP, kind, access)
     case.read(ID, ID_VALUE)
+    time_of_day_carries(case)
 
 
 def mixed(case, loaded_slices):
@@ -696,6 +774,15 @@ def reuse(case):
     case.wait_copies()
     case.check_counters([0, 4])
 
+    # bursts of two-beat frames to one slice at a time hold every context of that slice
+    for _ in range(2):
+        for slice_index in range(SLICES):
+            for _ in range(16):
+                case.frame(1 << slice_index, 4, 0, rng.choice([60, 64]))
+    case.send()
+    case.wait_copies()
+    case.check_counters()
+
 
 def stall(case):
     rng = case.random
@@ -706,6 +793,16 @@ def stall(case):
     case.frame(0xFF, 1, 0, 8192)
     for _ in range(8):
         case.frame(0xFF, 1, 0, 1500)
+    case.send()
+    case.wait_copies()
+    case.check_counters()
+
+    # every template index of every slice, with head lengths that give the merge many shifts
+    for slice_index in range(SLICES):
+        lengths = [64, 25 + 3 * slice_index % 7, 57 + 5 * slice_index % 7,
+                   (0, 1, 13, 20, 33, 37, 46, 50)[slice_index]]
+        load_every_template(case, slice_index, lengths)
+    every_template_traffic(case, 0xFF)
     case.send()
     case.wait_copies()
     case.check_counters()

@@ -36,7 +36,10 @@ module hrw_tb;
   localparam logic [7:0] OP_VERSIONS = 8'h0E;
   localparam logic [7:0] OP_READ_AT = 8'h0F;
   localparam logic [7:0] OP_JOIN = 8'h10;
+  localparam logic [7:0] OP_BIST = 8'h11;
 
+  localparam logic [15:0] ADDRESS_BIST_START = 16'h0008;
+  localparam logic [15:0] ADDRESS_BIST_STATUS = 16'h000C;
   localparam logic [15:0] ADDRESS_TOD_LO = 16'h0010;
   localparam logic [15:0] ADDRESS_TOD_HI = 16'h0014;
   localparam logic [15:0] ADDRESS_TOD_SET_LO = 16'h0018;
@@ -1072,6 +1075,48 @@ module hrw_tb;
     background_reads--;
   endtask
 
+  // BIST on idle slices, with its time from the start write to done in BIST_STATUS held to bounds
+  task automatic timed_bist(input logic [7:0] mask, input int shortest, input int longest);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit aborted;
+    longint started;
+    longint checked_at;
+    longint seen_at;
+    write_checked(ADDRESS_BIST_START, {24'd0, mask}, RESPONSE_OKAY);
+    started = write_address_at > write_data_at ? write_address_at : write_data_at;
+    checked_at = started;
+    forever begin
+      axi_read(ADDRESS_BIST_STATUS, value, response, aborted);
+      if (aborted || response !== RESPONSE_OKAY) begin
+        fail($sformatf("BIST_STATUS read answered %b", response));
+        return;
+      end
+      if ((value[15:8] & mask) == mask) begin
+        break;
+      end
+      checked_at = read_address_at;
+      if (cycle - started > ACCESS_TIMEOUT) begin
+        fail($sformatf("BIST of slices %h not done after %0d cycles (status %h)", mask, cycle - started, value));
+        return;
+      end
+    end
+    seen_at = read_response_at;
+    if ((value[7:0] & mask) != 8'd0 || (value[23:16] & mask) != mask) begin
+      fail($sformatf("BIST of slices %h done with status %h: still running or not passed", mask, value));
+    end
+    $display("BIST of slices %h done within %0d to %0d cycles of its start", mask, checked_at - started,
+             seen_at - started);
+    if (seen_at - started < shortest) begin
+      fail($sformatf("BIST of slices %h done within %0d cycles, the March C- run needs %0d", mask,
+                     seen_at - started, shortest));
+    end
+    if (checked_at - started > longest) begin
+      fail($sformatf("BIST of slices %h not done after %0d cycles, more than %0d", mask, checked_at - started,
+                     longest));
+    end
+  endtask
+
   task automatic wait_lite_reset_done();
     while (lite_left > 0 || !reset_started || (step_kind == 1 && core_left > 0)) begin
       @(posedge clk);
@@ -1521,6 +1566,9 @@ module hrw_tb;
           while (background_reads > 0) begin
             @(posedge clk);
           end
+        end
+        OP_BIST: begin
+          timed_bist(a[7:0], int'(b), int'(c));
         end
         OP_VERSIONS: begin
           for (int s = 0; s < 8; s++) begin
