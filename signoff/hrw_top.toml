@@ -2,6 +2,9 @@ include = "signoff/hrw_top.limits.toml"
 design = "designs/hrw_top.json"
 patience = 4
 
+[vars]
+slice_views = "build/hrw_slice"
+
 [files]
 synth = "build/hrw_top/1_synth.v"
 odb = "build/hrw_top/6_final.odb"
@@ -15,6 +18,15 @@ sdc = ["constraints/hrw_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hrw_top_shift.sdc"]
 
+# Ports the specification leaves to the team: lite_phase and, in shift, the
+# scan ports; every port gets the driver and load that the SDC sets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -25,9 +37,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "hrw_slice"
-lef = "build/hrw_slice/hrw_slice.lef"
-gds = "build/hrw_slice/6_final.gds"
-lib = { slow = "build/hrw_slice/hrw_slice_slow.lib", fast = "build/hrw_slice/hrw_slice_fast.lib", typical = "build/hrw_slice/hrw_slice_typical.lib" }
+lef = "$slice_views/hrw_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/hrw_slice_slow.lib", fast = "$slice_views/hrw_slice_fast.lib", typical = "$slice_views/hrw_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
