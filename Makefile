@@ -17,14 +17,19 @@ SLICE_ENV := env SLICE_BUILD=$(SLICE_BUILD) SLICE_RTL="$(SLICE_RTL)" SLICE_SDC=$
 	SLICE_PERIOD_PS=$(SLICE_PERIOD_PS) FLOW_THREADS=$(SLICE_THREADS) FLOW_HOME=$(FLOW_HOME)
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_VIEWS := slow fast typical
+SLICE_ABSTRACT := $(SLICE_BUILD)/hrw_slice.lef $(foreach view,$(SLICE_VIEWS),$(SLICE_BUILD)/hrw_slice_$(view).lib)
 
-.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-congestion slice-early slice-clean
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-congestion slice-clock-tree slice-global-route slice-abstract slice-ci slice-place-checks slice-early slice-clean
 slice: slice-place slice-congestion
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/3_pdn.odb
 slice-place: $(SLICE_BUILD)/4_place.odb
 slice-congestion: $(SLICE_BUILD)/reports/congestion.txt
+slice-clock-tree: $(SLICE_BUILD)/5_clock_tree.odb
+slice-global-route: $(SLICE_BUILD)/6_1_global_route.odb
+slice-abstract: $(SLICE_ABSTRACT)
 
 $(SLICE_STAMPS)/synth: FORCE
 	$(call content_stamp,$@,$(SLICE_RTL) flow/slice/synth.tcl flow/common/platform.tcl,$(SLICE_RTL) $(SLICE_PERIOD_PS))
@@ -72,6 +77,54 @@ $(SLICE_BUILD)/reports/congestion.txt: $(SLICE_STAMPS)/congestion
 	$(call run_stage,$(SLICE_LOGS)/4_4_congestion.log,1800,$(SLICE_ENV) $(OPENROAD) -no_init -exit flow/slice/congestion.tcl)
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(SLICE_LOGS)/4_4_congestion.log > $@
 
+# Clock tree, with setup and hold repair on the propagated clock
+$(SLICE_STAMPS)/clock_tree: $(SLICE_BUILD)/4_place.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_SDC) flow/slice/clock_tree.tcl $(SLICE_COMMON) flow/common/clock.tcl flow/common/scan_order.tcl,$(SLICE_THREADS))
+
+$(SLICE_BUILD)/5_clock_tree.odb: $(SLICE_STAMPS)/clock_tree
+	$(call run_stage,$(SLICE_LOGS)/5_clock_tree.log,3600,$(SLICE_ENV) $(OPENROAD) -no_init -exit flow/slice/clock_tree.tcl)
+
+# Global route on M2 to M6, repaired on its parasitics
+$(SLICE_STAMPS)/global_route: $(SLICE_BUILD)/5_clock_tree.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_SDC) flow/slice/global_route.tcl $(SLICE_COMMON) flow/common/clock.tcl,$(SLICE_THREADS))
+
+$(SLICE_BUILD)/6_1_global_route.odb: $(SLICE_STAMPS)/global_route
+	$(call run_stage,$(SLICE_LOGS)/6_1_global_route.log,3600,$(SLICE_ENV) $(OPENROAD) -no_init -exit flow/slice/global_route.tcl)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(SLICE_LOGS)/6_1_global_route.log | tail -n 14 > $(SLICE_BUILD)/reports/global_route_overflow.txt
+
+# Abstract for the top: the LEF and a Liberty view for each corner, each
+# written in an OpenROAD session of its own.
+
+$(SLICE_STAMPS)/abstract: $(SLICE_BUILD)/6_1_global_route.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_SDC) flow/slice/abstract.tcl $(SLICE_COMMON),$(SLICE_THREADS))
+
+$(SLICE_BUILD)/hrw_slice.lef: $(SLICE_STAMPS)/abstract
+	$(call run_stage,$(SLICE_LOGS)/7_abstract_lef.log,900,$(SLICE_ENV) SLICE_VIEW=lef $(OPENROAD) -no_init -exit flow/slice/abstract.tcl)
+
+$(SLICE_BUILD)/hrw_slice_%.lib: $(SLICE_STAMPS)/abstract
+	$(call run_stage,$(SLICE_LOGS)/7_abstract_$*.log,900,$(SLICE_ENV) SLICE_VIEW=$* $(OPENROAD) -no_init -exit flow/slice/abstract.tcl)
+
+# Continuous integration: the flow through global placement in its own
+# folder, which fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply, in every mode's
+# constraints.
+SLICE_CI_BUILD ?= build/ci/hrw_slice
+SLICE_CHECK_SDC := $(SLICE_SDC):1 constraints/hrw_slice_func.sdc:1 constraints/hrw_slice_shift.sdc:0
+
+slice-ci:
+	$(MAKE) SLICE_BUILD=$(SLICE_CI_BUILD) slice-place-checks
+
+slice-place-checks: $(SLICE_BUILD)/4_1_global_place.odb
+	@for entry in $(SLICE_CHECK_SDC); do \
+	  sdc=$${entry%:*}; \
+	  log=$(SLICE_LOGS)/check_place_$$(basename $$sdc .sdc).log; \
+	  echo "check_place $$sdc"; \
+	  if ! $(SLICE_ENV) CHECK_SDC=$$sdc CHECK_ENDPOINTS=$${entry#*:} timeout 900 $(OPENROAD) -no_init -exit flow/slice/check_place.tcl > $$log 2>&1 \
+	    || ! grep -q "placed database checks: pass" $$log; then \
+	    grep -i "error" $$log | tail -5; echo "failed: $$log"; exit 1; \
+	  fi; \
+	done
+
 # Sign-off's early checks on the placed database, once its configuration exists.
 slice-early: $(SLICE_BUILD)/4_place.odb
 	@if [ ! -f signoff/hrw_slice.toml ]; then echo "signoff/hrw_slice.toml does not exist"; exit 1; fi
@@ -81,3 +134,4 @@ slice-clean:
 	rm -rf $(SLICE_BUILD)
 
 -include flow/top/top.mk
+include flow/ci.mk

@@ -56,10 +56,12 @@ set_output_delay {*}$lite_outside -min 0 [get_ports s_axil_* -filter "direction 
 set_output_delay {*}$core_outside -max 520 [get_ports lite_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports lite_phase]
 
-# scan chains carry no data in this mode; held as the edges beside them
-set_input_delay {*}$core_outside -max 470 [get_ports scan_in*]
+# Scan chains carry no data in this mode. A slice's chain ports keep 300 ps
+# of the cycle for its own side, as its other test ports do, so the top's
+# scan ports get 200 ps outside and about 100 ps of margin wire and buffer.
+set_input_delay {*}$core_outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Both resets are asynchronous inputs into two-stage synchronisers. Their

@@ -3,7 +3,7 @@
 # floorplan and scan targets
 
 CI_BUILD := build/ci
-CI_JOBS ?= 12
+CI_JOBS ?= 6
 
 .PHONY: ci ci-function ci-slice ci-early ci-floorplan
 ci: ci-function ci-slice ci-early ci-floorplan

@@ -52,7 +52,36 @@ where the stage is placement.
      - 22,883
      - 3,360
 
+   * - 4
+     - slice, spine pins on the west edge
+     - global route
+     - -58.6
+     - -5,280
+     - -5.5
+     - none
+     - not run
+     - 56,479
+     - 10,189
+   * - 5
+     - top, slice abstract of run 4's first global route
+     - placement, trial global route
+     - +11.6 (placement), -5.1 (trial route)
+     - 0, -5.1
+     - -5.6 (before the tree)
+     - 3,846 at the channel crossings
+     - not run
+     - 22,901
+     - 3,428
+
 The records below give the cause and the fix of each.
+
+.. image:: slice_place.png
+   :width: 180
+
+The slice after placement in run 4 (``build/hrw_slice/4_place.def``, drawn by
+``scripts/layout_picture.py``): the body buffer macros against the west and
+east edges below the spine band, the template macros below them, and the
+merge and egress logic in the southern part.
 
 Run 1: first slice placement
 ----------------------------
@@ -92,8 +121,54 @@ other side: beside each stage the channel would have to carry its two slices'
 floorplan: the spine pins move to the west edge of each slice at its spine
 end, next to the stage register in the vertical channel.
 
+Run 4: slice clock tree and global route
+----------------------------------------
+
+The spine pins moved to the west edge (M4 and M6, in the northmost part),
+the port minimum budgets went in (20 ps in, -60 ps out), and the flow gained
+a clock tree, post-tree repair and a global route on M2 to M6. The first
+tree's hold repair added about 12,600 buffers (66,106 cells); a second
+attempt, with the SRAM clock pins on the register tree, ended with 56,479
+cells and hold met after the tree (+0.6 ps at FF). The global route has no
+overflow (M3 49%, M2 43%). Setup after global route is -58.6 ps at SS with
+estimated parasitics, against +2.4 ps after the tree, so the route costs
+about 60 ps and timing is not closed yet. The tree's insertion at SS is 304
+to 374 ps (mean 340 ps), over the 280 ps that the clock budget gives the
+slice, with 70 ps of spread:
+
+.. code-block:: text
+
+   flops, ss late      15947 pins  min  304.0  mean  339.5  max  373.7  spread  69.7 ps
+   sram clock pins     4 pins      min  356.9  mean  361.6  max  364.5  spread   7.6 ps
+
+The abstract for the top (LEF and one Liberty a corner, each written in its
+own session) was written from the first global route of this run, at -22 ps.
+
+Run 5: top on the real slice abstract
+-------------------------------------
+
+The die is derived from the slice LEF: 510.4 x 579.4 um, channels of 11.96 and
+11.98 um. The stage outputs are sized up inside their fences, so the spine
+paths that failed in run 3 now meet setup at placement (+11.6 ps). The
+central channel holds at most 347 nets on 747 tracks (46.5% raw, 76.7% by the
+router's own count, under 80%). Global route, however, does not converge:
+3,846 overflows, all in the vertical channels where they cross the central
+channel (y 280 to 310 um). Each stage feeds its north and its south slice, so
+about 330 nets cross the central channel vertically at every column, and the
+spine inputs and the returns run along the vertical channel too: 575 nets
+just north of the crossing in channel 1, against about 560 derated vertical
+tracks in 12 um. The flow's own route had reached iteration 22 of 100 after
+770 s and was stopped; the figures come from a trial route with 10
+iterations. This is a fault of the floorplan plan, not of the flow settings.
+The candidates are the stage registers at the crossing itself (which puts
+cells in the central channel, against the plan), wider channels (against the
+12 um limit), or a pin plan that splits the slices' spine pins between the
+vertical channels on both sides of a column; none is chosen yet.
+
 Unchecked so far
 ----------------
 
-No level has a routed database yet, so DRC, LVS, IR drop and extracted timing
-have not been run.
+No level has a detailed-routed database yet, so DRC, LVS, antennas, IR drop,
+power and extracted timing have not been run. The top has no clock tree and
+no scan chains of its own yet. Gate-level simulation, equivalence and
+crossings have not been run at either level.

@@ -41,17 +41,46 @@ set first_column [expr {ceil($west_strip / $pin_pitch) * $pin_pitch}]
 set east_edge [expr {$first_column + 3 * $column_pitch + $slice_width}]
 set die_width [expr {ceil(($east_edge + $east_margin) / (4 * $site_width)) * 4 * $site_width}]
 
-# The south row stands on a multiple of 192 nm, where both the M4 (48 nm) and
-# M6 (64 nm) tracks repeat, so its west-edge pins keep their slice tracks. The
-# mirrored north row puts its top edge 24 nm past a multiple of 48 nm, which
-# keeps its M4 pins on track; its M6 pins then sit 8 nm off the top's M6
-# tracks, since no origin suits both layers under MX.
-set margin 3.84
-set south_row_y $margin
-set central_low [expr {$south_row_y + $slice_height}]
+# The slice's west-edge pins sit on its own M4 and M6 tracks, and both
+# layers take wires on their tracks only. The top's M6 tracks are offset so
+# that both layers repeat together every 192 nm from the south row's origin,
+# and the mirrored north row is placed where its M4 pins fall on track. Its
+# M6 pins then fall on track too only when the slice's M4 and M6 offsets
+# agree modulo 8 nm; the kit's own offsets (12 and 16 nm) do not.
+proc pin_offset {master layer_name pitch} {
+  foreach mterm [$master getMTerms] {
+    if {![string match spine_* [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          return [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+        }
+      }
+    }
+  }
+  error "no spine pin of hrw_slice on $layer_name"
+}
 set m4_pitch [expr {round(0.048 * $dbu)}]
-set m4_offset [expr {round(0.024 * $dbu)}]
-set north_top [expr {(round(($central_low + $channel + $slice_height) * $dbu) - $m4_offset) / $m4_pitch * $m4_pitch + $m4_offset}]
+set m6_pitch [expr {round(0.064 * $dbu)}]
+set m4_offset [expr {round(0.012 * $dbu)}]
+set slice_m4 [pin_offset $slice_master M4 $m4_pitch]
+set slice_m6 [pin_offset $slice_master M6 $m6_pitch]
+set m6_offset [expr {($slice_m6 - $slice_m4 + $m4_offset + $m6_pitch) % $m6_pitch}]
+set repeat [expr {round(0.192 * $dbu)}]
+
+set margin 3.84
+set south_row_y [expr {(round(3.84 * $dbu) / $repeat * $repeat + ($m4_offset - $slice_m4 + $repeat) % $m4_pitch) / double($dbu)}]
+set central_low [expr {$south_row_y + $slice_height}]
+set mirror_offset [expr {($m4_offset + $slice_m4) % $m4_pitch}]
+set north_top [expr {(round(($central_low + $channel + $slice_height) * $dbu) - $mirror_offset) / $m4_pitch * $m4_pitch + $mirror_offset}]
+set m6_aligned [expr {($north_top - $slice_m6 - $m6_offset) % $m6_pitch == 0}]
+for {set step 0} {$step < 4 && !$m6_aligned} {incr step} {
+  set candidate [expr {$north_top - $step * $m4_pitch}]
+  if {($candidate - $slice_m6 - $m6_offset) % $m6_pitch == 0} {
+    set north_top $candidate
+    set m6_aligned 1
+  }
+}
 set north_top [expr {$north_top / double($dbu)}]
 set north_row_y [expr {$north_top - $slice_height}]
 set central_high $north_row_y
@@ -64,13 +93,24 @@ puts [format "slice %.3f x %.3f um, die %.3f x %.3f um, central channel %.3f to 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {$m6_offset / double($dbu)}] -y_pitch 0.064
+puts [format "slice pin offsets M4 %d nm M6 %d nm, top M6 track offset %d nm, north row M6 pins %s" \
+  $slice_m4 $slice_m6 $m6_offset [expr {$m6_aligned ? "on track" : "off track"}]]
 
 # slices
 foreach name $slices {
   regexp {u_slice_(\d+)} $name -> index
   set column [expr {$index % 4}]
   set x [expr {$first_column + $column * $column_pitch}]
-  if {$index < 4} {
+  if {$index < 4 && !$m6_aligned} {
+    set inst [$block findInst $name]
+    $inst setOrient MX
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts "warning: $name placed with its M6 pins off the top's M6 tracks"
+  } elseif {$index < 4} {
     place_macro -macro_name $name -location [list $x $north_row_y] -orientation MX
   } else {
     place_macro -macro_name $name -location [list $x $south_row_y] -orientation R0
@@ -180,7 +220,9 @@ foreach name {clk rst_n lite_rst_n lite_phase} {
 
 # Each spine stage stays in the vertical channel west of its column, beside
 # its slices' spine pins, above and below the channel crossing, which is left
-# to the clock buffers. The fences reach 4 um past the deepest spine pin.
+# to the clock buffers. The fences reach 4 um past the deepest spine pin and
+# take the half of the channel next to the slices, so that stage 0 leaves the
+# west strip beside it to the ingress.
 set pin_depth 0.0
 foreach mterm [$slice_master getMTerms] {
   if {![regexp {^(spine_|rst_n|credit_|stream_ready|cfg_reply)} [$mterm getName]]} continue
@@ -190,7 +232,7 @@ set reach [expr {$pin_depth + 4.0}]
 puts [format "spine pins within %.1f um of the spine edge, stage fences reach %.1f um" $pin_depth $reach]
 foreach stage {0 1 2 3} {
   set east [expr {$first_column + $stage * $column_pitch}]
-  set west [expr {$east - $column_pitch + $slice_width}]
+  set west [expr {$east - ($column_pitch - $slice_width) / 2}]
   set region [odb::dbRegion_create $block spine_stage_$stage]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int(($central_low - $reach) * $dbu)}] \

@@ -7,9 +7,10 @@ set reports $build/reports
 file mkdir $reports
 set cell_libraries [cell_liberty_files ss]
 
-# cells, the slice abstract, and the slice's macros, which the slice's RTL
-# names even as a black box
-foreach file [concat $cell_libraries [list $::env(TOP_SLICE_LIB_SS)] $macro_libs] {
+# Cells and the slice's macros, which the slice's RTL names even as a black
+# box. The slice itself comes from its RTL ports, so the netlist does not
+# depend on the slice's views.
+foreach file [concat $cell_libraries $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $file
 }
 
@@ -71,7 +72,7 @@ opt_clean -purge
 # reports
 tee -o $reports/synth_check.txt check -mapped
 set stat_liberty {}
-foreach file [concat $cell_libraries [list $::env(TOP_SLICE_LIB_SS)]] {
+foreach file $cell_libraries {
   lappend stat_liberty -liberty $file
 }
 tee -o $reports/synth_stat.txt stat {*}$stat_liberty

@@ -22,8 +22,8 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_TIME_LIMIT := 3600
 
-$(TOP_STAMPS)/synth: flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL) $(TOP_SLICE_LIB_SS) FORCE
-	$(call content_stamp,$@,flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL) $(TOP_SLICE_LIB_SS),$(TOP_RTL) $(TOP_PERIOD_PS))
+$(TOP_STAMPS)/synth: flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL) FORCE
+	$(call content_stamp,$@,flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL),$(TOP_RTL) $(TOP_PERIOD_PS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
 	$(call run_stage,$(TOP_LOGS)/synth.log,$(TOP_TIME_LIMIT),$(YOSYS) -c flow/top/synth.tcl)
@@ -58,3 +58,11 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-groute: $(TOP_BUILD)/5_groute.odb
+
+# Continuous integration takes the top through synthesis only, into a folder
+# of its own, since the slice's views do not exist at that point.
+TOP_CI_BUILD ?= build/ci/hrw_top
+
+.PHONY: top-ci
+top-ci:
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(TOP_CI_BUILD)

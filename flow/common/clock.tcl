@@ -1,0 +1,161 @@
+# Clock tree procedures: SRAM clock pins and insertion figures
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops, so their clock pins leave the net for the build.
+# Returns {instance pin net} for each pin taken off.
+proc detach_macro_clock_pins {clock_pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no connected $clock_pin"
+    }
+    lappend detached [list $inst $clock_pin [$iterm getNet]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc instance_driving {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The leaf nets of the tree from the root net: nets driven by a tree buffer
+# that reach flop clock pins, with no clock gate on the way up to the root.
+proc ungated_leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set reaches_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set reaches_flop 1
+      }
+    }
+    set driver [instance_driving $net]
+    if {$reaches_flop && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each detached SRAM clock pin gets a buffer of the leaf size beside it, fed
+# from the net that feeds the nearest leaf buffer, so that the SRAM is clocked
+# as one more leaf of the register tree.
+proc hang_macro_clock_pins {detached root_net_name} {
+  set block [ord::get_db_block]
+  set root_net [$block findNet $root_net_name]
+  set leaves [ungated_leaf_nets $root_net]
+  if {![llength $leaves]} {
+    error "no ungated leaf nets under $root_net_name"
+  }
+  foreach entry $detached {
+    lassign $entry inst pin_name net
+    set iterm [$inst findITerm $pin_name]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearest {}
+    set best 1e18
+    foreach leaf $leaves {
+      set driver [[instance_driving $leaf] getInst]
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $driver
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    # beside the pin, on the side of the macro that the pins face
+    set macro_box [$inst getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set step [expr {2 * $units}]
+    set x [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? [$macro_box xMin] - $step : [$macro_box xMax] + $step}]
+    set name "[$inst getName]_clock_buffer"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    [$buffer findITerm A] connect $feed
+    set clock_net [odb::dbNet_create $block "${name}_net"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: clocked by %s beside the leaf of %s (%.1f um away)" [$inst getName] $name \
+      [$nearest getName] [expr {$best / double($units)}]]
+  }
+}
+
+# Clock arrival at each pin: the late arrival at the slow corner and the early
+# arrival at the fast one, in ps.
+proc clock_arrivals {pins} {
+  set figures {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late eq "NULL" || $early eq "NULL"} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend figures [list [sta::time_sta_ui [$late arrival]] [sta::time_sta_ui [$early arrival]]]
+  }
+  return $figures
+}
+
+proc spread_line {label figures index} {
+  set values [lmap entry $figures {lindex $entry $index}]
+  set count [llength $values]
+  return [format "%-28s %6d pins  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" $label $count \
+    [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / $count}] \
+    [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+# Insertion delay at the flops and the SRAMs, and the timer's own skew, into
+# a report file; the lines are also printed.
+proc report_clock_insertion {report_file} {
+  report_worst_slack -max -digits 1
+  set flops [clock_arrivals [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]]
+  set sram_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  set srams [clock_arrivals $sram_pins]
+  set lines [list \
+    [spread_line "flops, ss late" $flops 0] \
+    [spread_line "flops, ff early" $flops 1] \
+    [spread_line "sram clock pins, ss late" $srams 0] \
+    [spread_line "sram clock pins, ff early" $srams 1]]
+  set handle [open $report_file w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+  foreach {check corner} {setup ss hold ff} {
+    utl::redirectFileAppendBegin $report_file
+    report_clock_skew -$check -scenes $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
+    utl::redirectFileEnd
+  }
+}

@@ -1,0 +1,65 @@
+# hrw_slice clock tree, then setup and hold repair on the propagated clock
+source flow/common/platform.tcl
+source flow/common/helpers.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+source flow/common/scan.tcl
+source flow/common/scan_order.tcl
+
+set build $::env(SLICE_BUILD)
+set reports $build/reports
+open_stage $build/4_place.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
+set_routing_limits
+set block [ord::get_db_block]
+
+# tree
+# SLVT BUFx12f buffers keep the insertion near the 280 ps that the slice's
+# share of the clock budget allows; the SRAMs join the tree afterwards.
+set sram_clocks [detach_macro_clock_pins clk]
+repair_clock_inverters
+set tree_buffer BUFx12f_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+hang_macro_clock_pins $sram_clocks clk
+detailed_placement
+
+# scan chains along the clock leaves
+set lengths [restitch_scan_chains_by_clock 4]
+set handle [open $reports/scan_chains.txt w]
+puts $handle "chains [llength $lengths], lengths $lengths, stitched by clock leaf"
+close $handle
+
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+report_clock_insertion $reports/clock_tree_insertion.txt
+report_stage clock_tree_built $reports/summary.txt
+
+# repair
+# Hold is repaired at the fast corner with 10 ps to spare, because hold
+# inside the slice reads 4 to 6 ps worse in flat timing across the levels.
+# The kit's delay cells (HB*xp67) are freed for hold alone.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $delay_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_connections
+
+# reports
+estimate_parasitics -placement
+report_clock_insertion $reports/clock_tree_insertion.txt
+report_stage clock_tree $reports/summary.txt
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/clock_tree_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 \
+  -digits 1 > $reports/clock_tree_hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_electrical.txt
+
+save_stage $build/5_clock_tree.odb
