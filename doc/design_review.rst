@@ -190,3 +190,8 @@ body port.
      - ``tvalid`` can drop inside a copy, and the interface did not say so.
      - Stated in the interface.
      - none
+   * - 29
+     - serious
+     - Found by the top's global route after row 16's fix: each stage feeds both slices of its column, so about 330 nets cross the central channel vertically at every column, and with the spine inputs and returns along the vertical channel, 575 nets pass just north of a crossing against about 560 derated vertical tracks. 3,846 overflows.
+     - None chosen yet. Candidates: stage registers at the crossing, or the spine pins split between the vertical channels on both sides of a column.
+     - top global route (open)

@@ -185,7 +185,7 @@ In the slice's own frame, the spine band is the north end (spine pins on the wes
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - north
+     - north (``clk``), west, north end (``rst_n``)
      - core clock; synchronous reset, active low
    * - ``spine_valid``, ``spine_cmd``, ``spine_data``
      - in

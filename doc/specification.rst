@@ -438,10 +438,14 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is about 88 x 220 um (1:2.5) at 53% utilization. In its own frame
+The slice outline comes from its measured area: the cell area after scan,
+grown by 15% for repair, buffering and the clock tree, plus 5,921 um2 of
+macros, at 53% utilization and 1:2.5. With 9,000 um2 of cells after scan that
+is 113.1 x 279.7 um, against the 88 x 220 um that the first plan drew from
+the size estimate. In its own frame
 the spine band is the north end and the egress and scan chains are on the
 south edge. The clock pin is centred on the north edge. The spine pins (about
-330, on M4 and M6) sit on the west edge in the top 30 um, facing the vertical
+330, alternating M4 and M6) sit on the west edge in the top 32 um, facing the vertical
 channel where the column's stage register stands. On the north edge they
 would have to be reached along the central channel, and beside each stage
 that channel would carry the 656 wires of its two slices on top of the 315 of
@@ -455,7 +459,9 @@ macro channels. The outline is fixed at RTL freeze from the measured area.
 Top
 ~~~
 
-The top is about 410 x 460 um with two rows of four slices. North-row slices
+The top is derived from the slice outline: a 20 um west strip, four columns
+of slices with channels of at most 12 um, and thin north and south margins
+give 510.4 x 579.4 um, with two rows of four slices. North-row slices
 are placed mirrored about the x axis (MX), so that every slice has its spine
 edge on the central channel and its egress edge on the die's edge. A west
 strip of about 20 um holds the ingress, the registers, the time of day and the

@@ -55,13 +55,13 @@ where the stage is placement.
    * - 4
      - slice, spine pins on the west edge
      - global route
-     - -58.6
-     - -5,280
      - -5.5
+     - -29
+     - +1.1
      - none
      - not run
-     - 56,479
-     - 10,189
+     - 56,676
+     - 10,212
    * - 5
      - top, slice abstract of run 4's first global route
      - placement, trial global route
@@ -129,20 +129,31 @@ the port minimum budgets went in (20 ps in, -60 ps out), and the flow gained
 a clock tree, post-tree repair and a global route on M2 to M6. The first
 tree's hold repair added about 12,600 buffers (66,106 cells); a second
 attempt, with the SRAM clock pins on the register tree, ended with 56,479
-cells and hold met after the tree (+0.6 ps at FF). The global route has no
-overflow (M3 49%, M2 43%). Setup after global route is -58.6 ps at SS with
-estimated parasitics, against +2.4 ps after the tree, so the route costs
-about 60 ps and timing is not closed yet. The tree's insertion at SS is 304
-to 374 ps (mean 340 ps), over the 280 ps that the clock budget gives the
-slice, with 70 ps of spread:
+cells and hold met after the tree (+0.6 ps at FF). The difference was the
+scan order: chains stitched by location alone linked flops on clock leaves up
+to 70 ps apart, which cost 5,868 hold buffers; stitching again after the tree
+so that consecutive flops share a leaf cut that to 828. The global route has
+no overflow (29% use, M3 49%, M2 43%). After repair and a fresh route, setup
+misses by 5.5 ps at SS (TNS -29 ps) with estimated parasitics and hold holds
+by 1.1 ps at FF, short of the 10 ps margin wanted for flat timing. The worst
+paths are wide selects into a wide stage in one cycle: the stream and
+read-ahead queue read selects into ``u_merge.rotate_data``, the merge's
+``order_stream`` into the same register, and the checksum compressor in
+``u_field_patch``. 137 slew violations remain on the scan-enable tree after
+the route. The tree's insertion at SS is 317 to 388 ps (mean 352 ps, about 32
+ps of it the port's driving cell), over the 280 ps that the clock budget
+gives the slice, with 71 ps of spread; the builder adds about 58 delay
+buffers to balance branches behind the 148 clock gates:
 
 .. code-block:: text
 
-   flops, ss late      15947 pins  min  304.0  mean  339.5  max  373.7  spread  69.7 ps
-   sram clock pins     4 pins      min  356.9  mean  361.6  max  364.5  spread   7.6 ps
+   flops, ss late      15947 pins  min  317  mean  352  max  388  spread  71 ps
+   sram clock pins     4 pins      min  367  mean  375  max  380
 
 The abstract for the top (LEF and one Liberty a corner, each written in its
-own session) was written from the first global route of this run, at -22 ps.
+own session with the clock's driving cell left out) comes from this global
+route. The top's run 5 used an earlier abstract from the same flow, with the
+same outline and pins.
 
 Run 5: top on the real slice abstract
 -------------------------------------

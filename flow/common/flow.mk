@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-FLOW_COMMON := flow/common/platform.tcl flow/common/helpers.tcl flow/common/scan.tcl
+FLOW_COMMON := flow/common/platform.tcl flow/common/procs.tcl flow/common/scan.tcl
 
 # $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the
 # content of FILES or the SETTINGS text change, so a stage that depends on

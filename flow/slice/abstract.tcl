@@ -1,6 +1,6 @@
 # hrw_slice abstract for the top: the LEF, or the Liberty view of one corner
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 
 set build $::env(SLICE_BUILD)
 set view $::env(SLICE_VIEW)

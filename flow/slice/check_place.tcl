@@ -1,6 +1,6 @@
 # hrw_slice checks on the globally placed database, for continuous integration
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 source flow/common/checks.tcl
 
 set build $::env(SLICE_BUILD)

@@ -1,6 +1,6 @@
 # hrw_slice clock tree, then setup and hold repair on the propagated clock
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl

@@ -1,6 +1,6 @@
 # hrw_slice congestion estimate: a global route of the placed database, not saved
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 
 set build $::env(SLICE_BUILD)
 open_stage $build/4_place.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)

@@ -1,6 +1,6 @@
 # hrw_slice floorplan
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 

@@ -1,6 +1,6 @@
 # hrw_slice global placement and scan chains
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 source flow/common/scan.tcl
 
 set build $::env(SLICE_BUILD)

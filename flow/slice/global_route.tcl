@@ -1,6 +1,6 @@
 # hrw_slice global route on M2 to M6, with repair on its parasitics
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
 

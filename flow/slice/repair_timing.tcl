@@ -1,6 +1,6 @@
 # hrw_slice setup repair ahead of the clock tree
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 
 set build $::env(SLICE_BUILD)
 set reports $build/reports

@@ -1,6 +1,6 @@
 # hrw_slice electrical repair and detailed placement
 source flow/common/platform.tcl
-source flow/common/helpers.tcl
+source flow/common/procs.tcl
 
 set build $::env(SLICE_BUILD)
 open_stage $build/4_1_global_place.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
