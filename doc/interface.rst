@@ -407,6 +407,22 @@ commits nothing. Any other offset answers SLVERR.
 Offset 0x50 (``BIST``) is used by the top to start BIST and answers SLVERR
 from ``s_axil``.
 
+Register rules
+--------------
+
+- An address whose bits 1:0 are not zero answers SLVERR, at the top and in
+  the windows. An error response carries zero read data.
+- A write to a read-only register answers OKAY and changes nothing; a read of
+  a write-only register answers OKAY with zero, except window offset 0x50,
+  which answers SLVERR.
+- The staged head and descriptor stay as they are after a ``COMMIT``, so one
+  staged head can be committed to several indices; a core reset clears them.
+- ``COPIES`` counts copies whose last beat has been taken by the MAC.
+- A write of ``TOD_SET_HI`` or ``TOD_ADJUST`` has taken effect when its write
+  response is given.
+- After BIST a template macro holds zeros, so a copy that uses a template
+  not loaded again carries a zero head, patched as its descriptor says.
+
 Requests that meet
 ------------------
 
