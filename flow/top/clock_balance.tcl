@@ -103,3 +103,55 @@ proc delay_ahead {iterms name master} {
   return $buffer
 }
 
+
+# Each tap whose registers arrive more than 15 ps off the slices' register
+# mean (their clock pins plus the slow view's tree) loses buffers of its
+# delay chain, up to the one whose input arrival comes nearest the gap, or
+# gains delay buffers ahead of it where it is early. The clock stage balances
+# on estimated wires; along the channel the routed taps came out up to
+# 160 ps apart (runs 12 and 13), so this runs again on routed wires. Returns
+# the nets whose loads changed; new buffers are named after the stage.
+proc rebalance_taps {stage} {
+  set block [ord::get_db_block]
+  set target [expr {[mean_late_arrival [get_pins -of_objects [get_cells -filter "ref_name == hrw_slice"] -filter "name == clk"]] +
+    [slice_insertion $::env(TOP_SLICE_LIB_SS)]}]
+  set rebalanced {}
+  set added 0
+  dict for {tap pins} [tap_registers] {
+    set mean [mean_late_arrival $pins]
+    set gap [expr {$mean - $target}]
+    set inst [$block findInst $tap]
+    set tap_arrival [lindex [clock_arrivals [list [get_pins $tap/A]]] 0 0]
+    set removed 0
+    set inserted 0
+    if {$gap > 15} {
+      set best 0
+      set best_error $gap
+      set chain [tap_delay_chain $tap]
+      for {set index 0} {$index < [llength $chain]} {incr index} {
+        set arrival [lindex [clock_arrivals [list [get_pins [[lindex $chain $index] getName]/A]]] 0 0]
+        set error [expr {abs($gap - ($tap_arrival - $arrival))}]
+        if {$error < $best_error} {
+          set best [expr {$index + 1}]
+          set best_error $error
+        }
+      }
+      foreach buffer [lrange $chain 0 [expr {$best - 1}]] {
+        dict set rebalanced [[remove_buffer $buffer] getName] 1
+        incr removed
+      }
+    } elseif {$gap < -15} {
+      set root [list [$inst findITerm A]]
+      for {set index 0} {$index < int(-$gap / 20.0 + 0.5)} {incr index} {
+        set buffer [delay_ahead $root clock_rebalance_${stage}_[incr added] BUFx16f_ASAP7_75t_SL]
+        set root [list [$buffer findITerm A]]
+        dict set rebalanced [[[$buffer findITerm A] getNet] getName] 1
+        incr inserted
+      }
+    }
+    puts [format "$stage clock: %-32s %5d registers at %.1f ps against %.1f, %d delay buffers out, %d in" \
+      $tap [llength $pins] $mean $target $removed $inserted]
+  }
+  puts "$stage clock: $added delay buffers added"
+  return [dict keys $rebalanced]
+}

@@ -11,11 +11,12 @@ if {![grt::have_routes]} {
 
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router's markers fall slowly in the crowded central channel (853 after
-# 7 rounds, 656 after 11, about 3 minutes a round), so this pass stops after
-# 8 rounds and leaves the rest to be counted; antennas are counted, not
-# repaired, for the same reason.
-set route_args [list -or_seed 42 -droute_end_iter 8 -verbose 1 -output_drc $reports/detail_route_drc.rpt]
+# With the central channel kept to the spine (run 13) the global route
+# leaves a few overflows at the channel's west mouth only. The router is
+# bounded to 20 rounds, so that a stage that does not converge still ends
+# with its markers counted. Antennas are counted, not repaired (run 12 had
+# none after detailed routing).
+set route_args [list -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/detail_route_drc.rpt]
 detailed_route {*}$route_args
 check_antennas -report_file $reports/detail_route_antennas.txt
 

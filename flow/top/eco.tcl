@@ -27,49 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 # clock balance on the extracted wires
-# Along the central channel the taps' delay chains and trees route longer
-# than the clock stage estimated them. Each tap whose registers now arrive
-# more than 15 ps off the slices' register mean loses buffers of its chain,
-# up to the one whose input arrival comes nearest the gap, or gains delay
-# buffers where it is early.
 global_route -start_incremental
-set target [expr {[mean_late_arrival [get_pins -of_objects [get_cells -filter "ref_name == hrw_slice"] -filter "name == clk"]] +
-  [slice_insertion $::env(TOP_SLICE_LIB_SS)]}]
-set rebalanced {}
-set added 0
-dict for {tap pins} [tap_registers] {
-  set mean [mean_late_arrival $pins]
-  set gap [expr {$mean - $target}]
-  set inst [$block findInst $tap]
-  set tap_arrival [lindex [clock_arrivals [list [get_pins $tap/A]]] 0 0]
-  set removed 0
-  if {$gap > 15} {
-    set best 0
-    set best_error $gap
-    set chain [tap_delay_chain $tap]
-    for {set index 0} {$index < [llength $chain]} {incr index} {
-      set arrival [lindex [clock_arrivals [list [get_pins [[lindex $chain $index] getName]/A]]] 0 0]
-      set error [expr {abs($gap - ($tap_arrival - $arrival))}]
-      if {$error < $best_error} {
-        set best [expr {$index + 1}]
-        set best_error $error
-      }
-    }
-    foreach buffer [lrange $chain 0 [expr {$best - 1}]] {
-      dict set rebalanced [[remove_buffer $buffer] getName] 1
-      incr removed
-    }
-  } elseif {$gap < -15} {
-    set root [list [$inst findITerm A]]
-    for {set index 0} {$index < int(-$gap / 20.0 + 0.5)} {incr index} {
-      set buffer [delay_ahead $root clock_rebalance_[incr added] BUFx16f_ASAP7_75t_SL]
-      set root [list [$buffer findITerm A]]
-    }
-  }
-  puts [format "eco clock: %-32s %5d registers at %.1f ps against %.1f, %d delay buffers taken out" \
-    $tap [llength $pins] $mean $target $removed]
-}
-puts "eco clock: $added delay buffers added"
+set rebalanced [rebalance_taps eco]
 
 # repair
 repair_design
@@ -130,7 +89,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $rebalanced] {
+foreach name $rebalanced {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     dict set touched $name $net

@@ -3,7 +3,8 @@ source flow/top/load.tcl
 # The constraints are read with the tree built, so that the port delays
 # count from the registers' mean clock arrival and not from the ideal clock.
 set ::clock_tree_built 1
-load_stage $build/6_3_eco.odb
+# the ECO's database, or the routed one when the ECO is left out
+load_stage $build/$::env(TOP_FINISH_FROM).odb
 set_propagated_clock [all_clocks]
 
 # fill

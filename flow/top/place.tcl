@@ -9,14 +9,71 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$primary_tag
 
 # timing-driven global placement; the spine stages keep to their fences
+# Outside the stage fences the central channel is for the spine's wires, the
+# clock trunk and repeaters. In run 12 the placer filled it with ingress
+# logic (about 1,700 cells between the first two stages), whose local wires
+# crowded the channel's tracks. Soft blockages there made the placer diverge
+# (GPL-0305: it counts them into every fence's area), so during global
+# placement the channel's rows are cut back to the fences, and restored
+# before repair and legalization, where buffers may use them.
+set block [ord::get_db_block]
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set inside {}
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$centre > $y0 && $centre < $y1} {
+      lappend inside [list [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}]]
+    }
+  }
+  if {![llength $inside]} continue
+  set site [$row getSite]
+  lappend channel_rows [list [$row getName] $site {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set name [$row getName]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach span $inside {
+    lassign $span low high
+    set x0 [expr {int(ceil(double($low) / $spacing)) * $spacing}]
+    set sites [expr {($high - $x0) / $spacing}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_fence_$part $site $x0 $origin_y $orient HORIZONTAL $sites $spacing
+    incr part
+  }
+}
+puts "central channel: [llength $channel_rows] rows cut back to the stage fences for global placement"
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+foreach row [$block getRows] {
+  if {[string match *_fence_* [$row getName]]} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach entry $channel_rows {
+  lassign $entry name site x y orient sites spacing
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
 
 # scan chains
-# The top's own four chains, stitched by location. The crossing check would
+# The top's own four chains, stitched by location and then along one path
+# through the top's flops, so that no chain runs back and forth along the
+# central channel (see flow/top/scan_path.tcl). The crossing check would
 # take a chain that ends on a synchroniser's first stage for an unsynchronised
 # path, so such an end stops the flow.
 source flow/common/scan.tcl
-set lengths [stitch_scan_chains 4 BUFx2_ASAP7_75t_$primary_tag]
+source flow/top/scan_path.tcl
+stitch_scan_chains 4 BUFx2_ASAP7_75t_$primary_tag
+set lengths [restitch_top_scan_chains 4]
 foreach chain {0 1 2 3} {
   set buffer [[ord::get_db_block] findInst scan_out_buffer_$chain]
   set last [net_driver [[$buffer findITerm A] getNet]]
@@ -25,7 +82,7 @@ foreach chain {0 1 2 3} {
   }
 }
 set handle [open $reports/scan_chains.txt w]
-puts $handle "chains 4, lengths $lengths, stitched by location"
+puts $handle "chains 4, lengths $lengths, stitched along one path through the top (south bands, central channel out and back, north bands)"
 close $handle
 
 # electrical repair, then setup repair at the slow corner

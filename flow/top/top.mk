@@ -41,8 +41,8 @@ $(TOP_STAMPS)/pdn: flow/top/pdn.tcl $(TOP_LOAD) $(TOP_BUILD)/2_floorplan.odb FOR
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn
 	$(call run_stage,$(TOP_LOGS)/pdn.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/pdn.tcl)
 
-$(TOP_STAMPS)/place: flow/top/place.tcl $(TOP_LOAD) $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call content_stamp,$@,flow/top/place.tcl $(TOP_LOAD) $(TOP_BUILD)/3_pdn.odb,$(TOP_THREADS))
+$(TOP_STAMPS)/place: flow/top/place.tcl flow/top/scan_path.tcl $(TOP_LOAD) $(TOP_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$@,flow/top/place.tcl flow/top/scan_path.tcl $(TOP_LOAD) $(TOP_BUILD)/3_pdn.odb,$(TOP_THREADS))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place
 	$(call run_stage,$(TOP_LOGS)/place.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/place.tcl)
@@ -61,8 +61,8 @@ $(TOP_STAMPS)/clock_tree: flow/top/clock_tree.tcl flow/common/clock.tcl $(TOP_LO
 $(TOP_BUILD)/5_clock_tree.odb: $(TOP_STAMPS)/clock_tree
 	$(call run_stage,$(TOP_LOGS)/clock_tree.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/clock_tree.tcl)
 
-$(TOP_STAMPS)/global_route: flow/top/global_route.tcl flow/top/channel.tcl $(TOP_LOAD) $(TOP_BUILD)/5_clock_tree.odb FORCE
-	$(call content_stamp,$@,flow/top/global_route.tcl flow/top/channel.tcl $(TOP_LOAD) $(TOP_BUILD)/5_clock_tree.odb,$(TOP_THREADS))
+$(TOP_STAMPS)/global_route: flow/top/global_route.tcl flow/top/channel.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/5_clock_tree.odb FORCE
+	$(call content_stamp,$@,flow/top/global_route.tcl flow/top/channel.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/5_clock_tree.odb,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/global_route
 	$(call run_stage,$(TOP_LOGS)/global_route.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/global_route.tcl)
@@ -83,8 +83,12 @@ $(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/clock_balance.tcl flow/common/clock
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_OPENROAD) flow/top/eco.tcl)
 
-$(TOP_STAMPS)/finish: flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb FORCE
-	$(call content_stamp,$@,flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb,$(TOP_THREADS))
+# The finish stage reads the ECO's database; TOP_FINISH_FROM=6_2_detail_route
+# finishes the routed database as it stands, without the ECO.
+TOP_FINISH_FROM ?= 6_3_eco
+export TOP_FINISH_FROM
+$(TOP_STAMPS)/finish: flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
+	$(call content_stamp,$@,flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
 	$(call run_stage,$(TOP_LOGS)/finish.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/finish.tcl)
