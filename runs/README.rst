@@ -143,6 +143,17 @@ where the stage is placement.
      - about 37,000
      - not judged
 
+   * - 13
+     - top, central channel kept to the spine, chains along one path
+     - a: detailed route (20 rounds), finish, GDS and sign-off without the ECO; b: as a, with the M7 straps moved off the slices' spine pins
+     - a: -55.1 (global route), -56.0 (sign-off, SS)
+     - a: -782 (global route)
+     - a: -27.1 (global route), -48.8 (sign-off, func at FF), -76.8 (shift)
+     - a: 13; b: 40, none in the channel
+     - a: 414 router markers; b: 188
+     - about 37,000
+     - not judged
+
 The records below give the cause and the fix of each.
 
 .. image:: slice_place.png

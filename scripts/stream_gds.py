@@ -14,7 +14,10 @@ def listed(name):
     return [path for path in globals().get(name, "").split(",") if path]
 
 
-lef_files = listed("lefs")
+# KLayout finds LEF files relative to the DEF's folder, so they are made
+# absolute: a relative slice LEF was not found from the top's DEF, and the
+# slices, read as dummy macros, landed mirrored about the wrong origin.
+lef_files = [os.path.abspath(path) for path in listed("lefs")]
 layout_files = listed("layouts")
 lef_files[:0] = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] \
     + sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) \

@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 slice_views = "build/hrw_slice"
+top_build = "build/hrw_top"
 
 [files]
-synth = "build/hrw_top/1_synth.v"
-odb = "build/hrw_top/6_final.odb"
-gds = "build/hrw_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,6 +47,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL ties the top's own scan_out bits low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the interface specification ignores s_axil_wstrb: every write writes the whole register"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every access answers OKAY or SLVERR (interface specification), so bit 0 of each response is always 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core reset synchroniser (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["lite_rst_n"]
+to = ["u_lite_reset_core_sync.first_stage", "u_lite_reset_sync.first_stage"]
+modes = ["func"]
+reason = "lite_rst_n asserts asynchronously and is released through its synchronisers in each clock domain (specification, resets)"
 
 [power]
 workload = "test=workload"

@@ -31,6 +31,10 @@ global_route -start_incremental
 set rebalanced [rebalance_taps eco]
 
 # repair
+# With eight threads the timer crashed in its arrival search (signal 11 in
+# Search::arrivalsChanged) on the first repair after the clock rebalance
+# (run 13), so the repairs run on one thread and the router on eight.
+set_thread_count 1
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -105,6 +109,7 @@ global_route -end_incremental
 # route
 # four rounds, as the routed database is not clean either (see the
 # detailed-route stage)
+set_thread_count 8
 detailed_route -or_seed 42 -droute_end_iter 4 -verbose 1 -output_drc $reports/eco_drc.rpt
 # Open nets are written down for sign-off's routing check to judge.
 if {![design_is_routed]} {

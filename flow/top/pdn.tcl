@@ -14,10 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's own rows take followpins on M1 and M2, joined straight to the M7
 # straps. M7 comes every 10 um so that each 12 um vertical channel holds one
 # VDD and VSS pair, and wide M8 and M9 carry the supply from the bumps.
+# The slices' west edges, where their spine pins stand on M4, fall at 0.0 to
+# 0.14 and 5.05 to 5.14 um past a multiple of 10 um. With the pair at an
+# offset of 2.728 um, a strap ended 56 nm short of the second column's edge,
+# and its stacked vias down to the rails (M2 to M7) took the pins' access:
+# 400 of the 414 markers left by detailed routing were spine wires shorted
+# to them (run 13). At 1.1 um the pair covers 0.83 to 3.37 um of each 10 um:
+# it ends 1.7 um short of the edges at 5.05 um, and lies 0.7 um inside the
+# slices whose edges are at 0.0 um, where the top has no rails and so no
+# stacked vias. Each vertical channel still holds one pair.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.456 -pitch 10.0 -offset 2.728
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.456 -pitch 10.0 -offset 1.1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

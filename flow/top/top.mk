@@ -87,11 +87,11 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 # finishes the routed database as it stands, without the ECO.
 TOP_FINISH_FROM ?= 6_3_eco
 export TOP_FINISH_FROM
-$(TOP_STAMPS)/finish: flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
-	$(call content_stamp,$@,flow/top/finish.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
+$(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
+	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
-	$(call run_stage,$(TOP_LOGS)/finish.log,$(TOP_TIME_LIMIT),$(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call run_stage,$(TOP_LOGS)/finish.log,$(TOP_TIME_LIMIT),sh -c '$(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/finish.tcl')
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.odb FORCE
 	$(call content_stamp,$@,$(TOP_BUILD)/6_final.def scripts/stream_gds.py $(TOP_SLICE_LEF) $(TOP_SLICE_GDS),)

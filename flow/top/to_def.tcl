@@ -1,0 +1,12 @@
+# hrw_top routed database to DEF, for the finish stage to read afresh
+#
+# After the global-route stage's clock rebalance, the routed database's
+# instance name table no longer answers every lookup: filler placement then
+# spun in dbInst::create's name check for over 30 minutes (it takes 7 s on
+# the placed database), and an ECO's pin access stopped on an instance it
+# could not find (DRT-0297) (run 13). The cause was not found. A DEF written
+# from the database and read into a new one rebuilds the table.
+source flow/top/load.tcl
+read_physical_views
+read_db $build/$::env(TOP_FINISH_FROM).odb
+write_def $build/6_finish_input.def
