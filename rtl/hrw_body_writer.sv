@@ -99,16 +99,7 @@ module hrw_body_writer
     .count(stream_count)
   );
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the registers
-  // may hold any value: a gate-level run of the top starts them at random,
-  // and a reset reaches a unit through its synchroniser and the spine
-  // some cycles later.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
-
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(data_valid && tracker_count == 3'd0));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
-`endif
+  assert property (@(posedge clk) disable iff (reset) !(data_valid && tracker_count == 3'd0));
+  assert property (@(posedge clk) disable iff (reset) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
 
 endmodule

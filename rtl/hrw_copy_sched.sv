@@ -554,20 +554,11 @@ module hrw_copy_sched
     end
   end
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the registers
-  // may hold any value: a gate-level run of the top starts them at random,
-  // and a reset reaches a unit through its synchroniser and the spine
-  // some cycles later.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
-
-  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+  assert property (@(posedge clk) disable iff (reset)
       first_beat_out |-> schedule_time_count != 3'd0 && (effective_time - schedule_time[0]) <= 5'd9);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+  assert property (@(posedge clk) disable iff (reset)
       schedule |-> b_context == issue_context && b_copy == issue_copy);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+  assert property (@(posedge clk) disable iff (reset)
       copy_done && copy_done_last |-> trailer_context == release_context);
-`endif
 
 endmodule

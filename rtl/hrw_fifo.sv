@@ -63,16 +63,7 @@ module hrw_fifo #(
     end
   end
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the registers
-  // may hold any value: a gate-level run of the top starts them at random,
-  // and a reset reaches a unit through its synchroniser and the spine
-  // some cycles later.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
-
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(pop && count == 0));
-`endif
+  assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset) !(pop && count == 0));
 
 endmodule

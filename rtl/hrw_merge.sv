@@ -405,17 +405,8 @@ module hrw_merge
     end
   end
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the registers
-  // may hold any value: a gate-level run of the top starts them at random,
-  // and a reset reaches a unit through its synchroniser and the spine
-  // some cycles later.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
-
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(head_write && buffer_count == 2'd2));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(copy_push && order_index == 3'(ORDER_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) !(advance && !busy && entry_beats < 9'd3));
-`endif
+  assert property (@(posedge clk) disable iff (reset) !(head_write && buffer_count == 2'd2));
+  assert property (@(posedge clk) disable iff (reset) !(copy_push && order_index == 3'(ORDER_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset) !(advance && !busy && entry_beats < 9'd3));
 
 endmodule

@@ -208,15 +208,6 @@ module hrw_slice_regs (
 
   assign reply = reply_shift[7:0];
 
-`ifndef SYNTHESIS
-  // The assertions hold from the first reset on. Before it the registers
-  // may hold any value: a gate-level run of the top starts them at random,
-  // and a reset reaches a unit through its synchroniser and the spine
-  // some cycles later.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (reset) reset_seen <= 1'b1;
-
-  assert property (@(posedge clk) disable iff (reset || !reset_seen) command_valid |-> !reply_valid && !commit_request);
-`endif
+  assert property (@(posedge clk) disable iff (reset) command_valid |-> !reply_valid && !commit_request);
 
 endmodule

@@ -150,7 +150,7 @@ where the stage is placement.
      - a: -782 (global route)
      - a: -27.1 (global route), -48.8 (sign-off, func at FF), -76.8 (shift)
      - a: 13; b: 40, none in the channel
-     - a: 414 router markers; b: 188
+     - a: 414 router markers; b: 30
      - about 37,000
      - not judged
 
@@ -641,6 +641,71 @@ Two things are clear from this pass. The central channel must be relieved
 before the top can route (the ingress logic out of it, and the clock trunk
 and stage taps on wires that the crowd cannot stretch), and the top's
 insertion of about 940 ps on the route is far over the 595 ps budget.
+
+Run 13: the central channel kept to the spine
+---------------------------------------------
+
+Run 12's global route left the central channel at 87 to 98% of its tracks.
+Counting the nets that cross the middle of each column from the guides
+(flow/top/channel.tcl) showed two causes besides the spine itself:
+
+- The top's scan chains. stitch_scan_chains cuts the flops into strips by x
+  and runs each chain up and down its strip by y. In the central channel all
+  the spine stages' flops share one y, so the chain through them jumped back
+  and forth along the channel: about 210 of the 490 nets that crossed column
+  2 were scan links. The top now restitches its four chains along one path
+  (flow/top/scan_path.tcl): the flops south of the channel in bands of two
+  rows, the channel out to the east along its southern half and back along
+  its northern half, then the flops north of it. The chains keep their
+  lengths (1,671 to 1,672 flops), and sim-scan-top passes all 36 chains on
+  the global route's netlist.
+- The ingress logic. The placer put about 1,700 cells of the ingress (its
+  credit counters, next to the slices' reply wires) in the channel's rows
+  between the first two stages. Soft blockages there made the global placer
+  diverge (GPL-0305: it counted them into each fence's area and read a
+  negative utilization), so during global placement the channel's rows are
+  cut back to the stage fences and are restored for repair and
+  legalization, where repeaters and clock buffers may use them. After
+  placement about 270 cells other than the stages' stand in the channel,
+  against about 2,800 in run 12.
+
+The global route then ended with 13 overflows, all at the channel's west
+mouth beside stage 0 (x 21 to 23 um), against 556, and 478,782 um of wire
+against 689,961. By the router's count the channel's columns run at 74 to
+76% (M4 up to 83%, M6 up to 83%); by nets crossing them, 45 to 48% of the
+tracks. On the global route's parasitics stage 0's registers arrived about
+90 ps after the strip's, so the global-route stage now balances the taps
+again on routed wires (the ECO's procedure, moved to flow/top/clock_balance.tcl),
+taking 8 delay buffers out of the stages' chains and adding one: setup went
+from -107.0 to -55.1 ps and hold from -69.7 to -27.1 ps on the global route.
+
+Detailed routing (20 rounds) ended with 414 markers (run 12: 726 after 8).
+400 of them were spine wires shorted to VDD at x 144.9 um, the west edge of
+the second column of slices: an M7 strap of the top ended 56 nm short of
+that edge, and its stacked vias down to the channel rails (M2 to M7) took
+the access to the slices' spine pins. Run 13b moves the top's M7 pairs from
+2.728 to 1.1 um in each 10 um, so that no stacked via lands beside a west
+edge; its global route ends with 40 overflows, all again at the channel's
+west mouth (x 20 to 23 um), and its detailed route with 30 markers (13a:
+414), all in the west strip (x 0 to 25 um): metal spacing and shorts on M3,
+and off-grid shapes on M4 and M5. Its 20 rounds took 50 minutes.
+
+Three faults of the flow came out. After the global-route stage's clock
+rebalance, the routed database's instance name table no longer answered
+every lookup: filler placement spun in its name check for over 30 minutes
+(it takes 7 s on the placed database, and on the clock stage's database
+with one buffer removed or added by the same procedures), and the ECO's pin
+access stopped on an instance that it could not find (DRT-0297). The cause
+was not found. The finish stage now reads the routed database through a DEF
+(flow/top/to_def.tcl), which rebuilds the table: it then took 91 s. The
+ECO's timing repair crashed with eight threads (signal 11 in the timer's
+arrival search) and runs on one thread now. Its repair of 13a's extracted
+route resized 10 cells for setup (-56.0 to +0.4 ps) and added 3 hold buffers
+of 388 endpoints under the 5 ps margin, and then stopped at DRT-0297, so
+neither pass has an ECO. And the top's GDS had its slices as dummy macros
+placed about the wrong origin: KLayout reads LEF paths relative to the DEF,
+and the slice LEF was given relative to the project's root. The stream
+script makes its LEF paths absolute now.
 
 Unchecked so far
 ----------------

@@ -83,9 +83,11 @@ $(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/clock_balance.tcl flow/common/clock
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_OPENROAD) flow/top/eco.tcl)
 
-# The finish stage reads the ECO's database; TOP_FINISH_FROM=6_2_detail_route
-# finishes the routed database as it stands, without the ECO.
-TOP_FINISH_FROM ?= 6_3_eco
+# The finish stage reads the routed database as it stands. The ECO stage
+# (top-eco) stops in pin access on the routed database (DRT-0297, run 13),
+# so it is left out until that is mended; TOP_FINISH_FROM=6_3_eco finishes
+# its database instead.
+TOP_FINISH_FROM ?= 6_2_detail_route
 export TOP_FINISH_FROM
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
