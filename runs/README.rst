@@ -690,7 +690,7 @@ west mouth (x 20 to 23 um), and its detailed route with 30 markers (13a:
 414), all in the west strip (x 0 to 25 um): metal spacing and shorts on M3,
 and off-grid shapes on M4 and M5. Its 20 rounds took 50 minutes.
 
-Three faults of the flow came out. After the global-route stage's clock
+Four faults of the flow came out. After the global-route stage's clock
 rebalance, the routed database's instance name table no longer answered
 every lookup: filler placement spun in its name check for over 30 minutes
 (it takes 7 s on the placed database, and on the clock stage's database
@@ -705,17 +705,39 @@ of 388 endpoints under the 5 ps margin, and then stopped at DRT-0297, so
 neither pass has an ECO. And the top's GDS had its slices as dummy macros
 placed about the wrong origin: KLayout reads LEF paths relative to the DEF,
 and the slice LEF was given relative to the project's root. The stream
-script makes its LEF paths absolute now.
+script makes its LEF paths absolute now. A DEF carries no global
+connection rules either, so the first finish of 13b left the fillers'
+supply pins on no net (sign-off's grid check); the finish stage states them
+again.
+
+Sign-off of 13a (``signoff run signoff/hrw_top.toml -D top_build=build/top-a
+--record -j 7``, run by hand on the stage scripts' outputs, since the
+build folder of 13a had moved on to 13b's power grid) was stopped during
+its DRC, once 13b was ready; it had shown the GDS fault above (LVS: cells
+differ), static IR drop of 3.35% on VDD and 5.35% on VSS against 2.0%
+(worst at clock delay buffers on the central channel's rails), setup
+-56.0 ps at SS and hold -48.8 ps at FF (func) and -76.8 ps (shift, on
+lite_rst_n), slew over 320 ps on 199 pins (the stages' scan enables), clock
+slew up to 110.9 ps at TT, and the RTL comparison with 2,045 registers
+whose next state differs. Its structure and crossing failures (the
+specified unread ``s_axil_wstrb``, constant response bit 0, and the two
+reset synchronisers) were listed in the configuration as the specification
+states them. Gate-level runs of the top stop on the slices' RTL assertions
+in the first cycles: sign-off starts every register at random or at ones,
+so the slices run before their reset has come down the spine. A sim-only
+flag that held the assertions back until the first reset was tried and
+randomised too (the RTL went back unchanged; synthesis was byte-identical
+either way).
 
 Unchecked so far
 ----------------
 
-The top has no routed database, so it has no DRC, LVS, antenna, IR, power or
-extracted timing run, and its sign-off has not been run past the early
-checks. The own checks that need the top's final data (flat timing across
-both levels, insertion and skew with the slices included, the IR drop summed
-over both levels, the top's scan chains and BIST on all eight slices' final
-netlists under the top's final netlist) have not run on final data. The
-gate-level BIST run with all eight slices as run 7's final netlist and the
-top as RTL passes: BIST ran on all 32 SRAMs and every slice reported done
-with no failing macro.
+The top's own checks that need its final data (flat timing across both
+levels, insertion and skew with the slices included, the IR drop summed
+over both levels, and BIST with the top's final netlist) have not run on
+run 13b. The top's scan shift (make -f tests/sim.mk sim-scan-top) passes
+all 36 chains on run 13b's final netlist, with every slice as its final
+netlist. The gate-level BIST run with all eight slices as their
+final netlist and the top as RTL passes: BIST ran on all 32 SRAMs and every
+slice reported done with no failing macro. The ECO stage has no working run
+on the top.

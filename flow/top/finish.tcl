@@ -10,6 +10,10 @@ read_physical_views
 read_def $build/6_finish_input.def
 read_wire_settings
 read_flow_constraints
+# A DEF carries no global connection rules, so they are given again: without
+# them the fillers' supply pins stayed on no net (run 13b).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_propagated_clock [all_clocks]
 # Hold between core_clk and lite_clk is left to sign-off, as in the stages
 # before (see skip_lite_crossing_hold); it read -230 ps here otherwise.

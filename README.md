@@ -17,25 +17,30 @@ egress logic in the south.*
 
 The design is **not signed off**. The slice is routed to GDS and its sign-off
 run ends SIGNOFF OPEN with three misses (static IR drop, output hold by
-2.5 ps, clock slew at the typical corner). The top's clock tree was rebuilt
-with a tap for each register group, balanced to the slices' registers (run
-12), and the top went through global and detailed routing for its first full
-pass; its central channel overflows in global route and the clock in the
-channel routes longer than estimated, so the top's timing and insertion are
-far from closed. See runs/README.rst, run 12, for where that pass stands.
+2.5 ps, clock slew at the typical corner). The top reached GDS for the first
+time in run 13b and has a complete sign-off run on record, which does not
+pass: setup and hold miss by tens of picoseconds, the top's static IR drop,
+clock slew and insertion are over their limits, 30 routing markers remain
+in the west strip, and the top's gate-level runs stop on the slices'
+assertions before the reset reaches them. See runs/README.rst, run 13, and
+the open list below.
 
-<img src="runs/top_clock_tree.png" width="200" alt="hrw_top after its clock tree">
+<img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
 
-*The top after its clock tree (run 10): eight slices in two rows, the west
-strip, and the spine stages in the central channel at each column.*
+*The top after detailed routing (run 13b): eight slices in two rows, the
+west strip with the ingress, registers and clock trunk, and the spine stages
+in the central channel at each column.*
 
 ## Targets and results
 
 Figures come from the runs in runs/README.rst: runs 7 and 9 (slice) and
-runs 8, 10 and 12 (top). Slice figures come from the sources of commit
-7a78950, rebuilt unchanged on c9d51fd; the top's run 12 from commit c9d51fd. The bench, coverage and mutant figures are
-sign-off's own from run 9. Every figure that rests on the SRAM macros
-(typical view only, 10% derate) is an estimate.
+runs 12 and 13 (top). Slice figures come from the sources of commit
+7a78950, rebuilt unchanged on c9d51fd. The top's run 13a comes from commit
+2ab064a (finished by hand from its routed database, see run 13), run 13b
+from commit 4780390 with the finish fix of the commit that records it. The
+bench, coverage and mutant figures are sign-off's own from run 9. Every
+figure that rests on the SRAM macros (typical view only, 10% derate) is an
+estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -56,16 +61,16 @@ sign-off's own from run 9. Every figure that rests on the SRAM macros
 | slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 52.9% | run 7 | met |
 | SLVT share | at most 28% per level | slice 10.1%, top 3.4% | runs 7 and 10 | met |
 | channels | at most 12 um | 11.964 and 11.976 um | run 10 | met |
-| top global route | no overflow, channel under 80% | 556 overflows, channel 87 to 98% by the router's count | run 12 | open |
-| top detailed route | clean | 726 router markers after 8 rounds | run 12 | open |
-| top setup at SS | WNS >= 0 | +4.4 ps after the tree, -270.6 ps on the extracted route | run 12 | open |
-| top hold at FF | WNS >= 0 | +9.0 ps after the tree, -247.5 ps on the extracted route | run 12 | open |
-| core_clk insertion, partitions included | at most 595 ps | about 736 ps at the clock stage, slices' registers about 941 ps on the extracted route | run 12 | open |
+| top global route | no overflow, channel under 80% | channel: no overflow, 74 to 76% by the router's count; 40 overflows at its west mouth (x 20 to 23 um) | run 13b | open (mouth) |
+| top detailed route | clean | 30 router markers after 20 rounds, all in the west strip | run 13b | open |
+| top setup at SS | WNS >= 0 | -55.1 ps on the global route, -83.4 ps at sign-off (72 endpoints) | run 13b | open |
+| top hold at FF | WNS >= 0 | -27.1 ps on the global route, -63.9 ps at sign-off (func), -78.7 ps in shift | run 13b | open |
+| core_clk insertion, partitions included | at most 595 ps | top registers about 740 ps on the global route; slice pins about 370 ps plus 296 to 376 ps inside | runs 9 and 13 | open |
 | lite_clk insertion | at most 714 ps | 700 ps at the clock stage | run 12 | open (not on routed data) |
-| skew per domain | within 100 ps | slice 80 ps; top registers 57 ps at the clock stage, taps 701 to 1,007 ps on the extracted route before the ECO | runs 7 and 12 | open |
-| top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops, all 36 chains shift (clock-stage netlist) | own check, run 12 | open for the final netlist |
-| top static IR drop | 2.0% | not run | | open |
-| top DRC, LVS | clean | not run | | open |
+| skew per domain | within 100 ps | slice 80 ps; top taps 724 to 773 ps at SS on the global route after the rebalance, stage taps about 115 ps after the strip's at FF on the extracted route | runs 7 and 13 | open |
+| top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 13b | met |
+| top static IR drop | 2.0% | 3.35% VDD, 5.35% VSS | sign-off, run 13a | open |
+| top DRC, LVS | clean | run 13b sign-off pending at this commit | | open |
 | BIST on all 32 SRAMs, final netlist | pass | passes with all eight slices as their routed netlist, top as RTL | own check | open for the top's netlist |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
@@ -75,30 +80,44 @@ Closed: every unit at full size, the bench with its twelve runs, coverage
 and the mutant bars, the slice's layout to GDS with sign-off passing on
 timing setup, DRC, LVS, antennas, routing, gate-level simulation,
 equivalence, crossings and power, and the own checks that run on the slice
-(scan shift, outline, SLVT share, four-state run on the RTL).
+(scan shift, outline, SLVT share, four-state run on the RTL). At the top:
+the central channel no longer overflows and runs under 80% (run 13), and
+the top reaches GDS from the sources by `make top-gds`.
 
 Open, in the order of the work ahead:
 
-- The top's central channel: global route overflows (556) and the channel
-  runs at 87 to 98% of its tracks, because the placer puts about 1,500 cells
-  of the ingress logic there. The clock trunk and the spine stages' taps in
-  that channel route far longer than estimated, which leaves the top at
-  -271 ps setup and -248 ps hold on its extracted route (run 12).
-- The top's first full pass stopped in its ECO, whose incremental global
-  route of 17,309 nets hit the stage's two-hour limit: no final database,
-  GDS or sign-off run of the top exists yet.
-- core_clk insertion: about 941 ps at the slices' registers on the routed
-  top, against 595 ps; the slices' own tree takes 296 to 376 ps of it.
+- The top's timing: setup -83 ps and hold -64 ps (func, FF) and -79 ps
+  (shift) at sign-off. The stages' taps come out about 115 ps after the
+  strip's at FF on the extracted route; the global-route stage balances
+  them at SS only. The ECO stage that would repair setup and hold stops in
+  pin access (DRT-0297) on the routed database, whose instance name table
+  no longer answers every lookup after the global-route stage's clock
+  rebalance (cause not found); the finish stage works round it through a
+  DEF, the ECO does not yet.
+- The top's electrical slew (156 pins over 320 ps at SS) and clock slew
+  (up to 111 ps at TT): nothing repairs slew after global routing.
+- The top's static IR drop (3.35% VDD, 5.35% VSS against 2.0%), worst on
+  the central channel's rails.
+- 30 router markers in the west strip, which also stand for DRC and LVS;
+  40 global-route overflows at the channel's west mouth.
+- core_clk insertion: about 740 ps at the top's registers and 690 to 770
+  ps at the slices' registers, against 595 ps.
+- The top's gate-level runs stop on the slices' RTL assertions in the first
+  cycles, before the reset has come down the spine.
+- Sign-off's RTL comparison of the top finds 2,045 registers whose next
+  state differs from the RTL, with 187 and 155 registers unpaired; not yet
+  traced.
 - Slice IR drop (0.97% against 0.4%), output hold (-2.5 ps) and clock slew
-  at TT (63 ps). A targeted ECO for the last two (run 11) cleared neither
-  cleanly and broke setup, so it was not kept.
+  at TT (63 ps).
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
   beats per 1,000 cycles (design review row 21).
-- The own checks that need the top's final data: flat timing, insertion
-  and skew with the slices included, summed IR drop, the top's scan chains
-  and BIST on the final netlists.
-- RTL freeze is not declared: the top has not reached GDS, so its cell area
-  is not measured; no run so far calls for an RTL change.
+- Own checks on the top's final data: flat timing, insertion and skew with
+  the slices included, summed IR drop, and BIST with the top's final
+  netlist (the scan shift through all 36 chains passes on it).
+- Mutant survivors that sign-off notes under its bar (for example in
+  hrw_copy_sched and hrw_mbist reset branches) have no better test yet.
+- RTL freeze is not declared: the top's timing and the RTL comparison above
+  may still call for RTL changes.
 
 ## Building and testing
 
@@ -133,7 +152,9 @@ Stage targets: `make slice-synth` through `slice-place`, `slice-clock-tree`,
 `slice-gds` and `slice-abstract`; `make top-synth` through `top-place`,
 `top-groute` (a trial route of the placed top), `top-clock-tree`,
 `top-global-route`, `top-detail-route`, `top-eco`, `top-final` and
-`top-gds`; and `make model` (regenerates tests/cases from the reference
+`top-gds` (`top-final` takes the routed database; `top-eco` is left out of
+that chain while it stops in pin access, and `TOP_FINISH_FROM=6_3_eco`
+puts it back); and `make model` (regenerates tests/cases from the reference
 model). Build outputs go to build/.
 
 ## Documents
