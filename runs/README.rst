@@ -690,6 +690,16 @@ west mouth (x 20 to 23 um), and its detailed route with 30 markers (13a:
 414), all in the west strip (x 0 to 25 um): metal spacing and shorts on M3,
 and off-grid shapes on M4 and M5. Its 20 rounds took 50 minutes.
 
+On 13b's extracted wires (finish stage, runs/run13_reports.txt) setup reads
+-83.4 ps and hold -83.7 ps, with core-to-lite hold left to sign-off. The
+worst setup path runs from ``u_ingress.data_read[0]`` through a select tree
+(a BUFx6f with 47 loads, then a NOR2x1 of 262 ps on a long wire) to a spine
+data register, and its capture register's clock arrives 114 ps before the
+launch's: the strip's own taps spread that far on routed wires. The worst
+hold paths end on the spine stages' registers, whose taps arrive about
+115 ps after the strip's at FF; the global-route stage balanced them on
+late arrivals at SS only.
+
 Four faults of the flow came out. After the global-route stage's clock
 rebalance, the routed database's instance name table no longer answered
 every lookup: filler placement spun in its name check for over 30 minutes
@@ -729,13 +739,34 @@ flag that held the assertions back until the first reset was tried and
 randomised too (the RTL went back unchanged; synthesis was byte-identical
 either way).
 
+Sign-off of 13b (``signoff run signoff/hrw_top.toml -D top_build=build/top-b
+--record -j 8 --out build/signoff/hrw_top``) passes lock, size, structure,
+design, equivalence, bench, crossings, coverage, grid, placement,
+parasitics, corners, power, macros, exceptions, constraints, SDC and the
+mutant bars (antennas: the kit has none). It leaves open: gate-level runs
+(the slices' assertions before the reset, as above); slew over 320 ps on
+156 pins at SS; setup -83.4 ps at SS (72 endpoints) and hold -63.9 ps at FF
+(317 endpoints) and -78.7 ps in shift; clock slew up to 120.5 ps at TT on
+82 pins and port skew 49.8 ps on 2 registers; static IR drop 4.69% on VDD
+and 4.78% on VSS, worst on the central channel's rails; the RTL comparison
+(2,045 registers, 1 output, 24 macro inputs differ; 187 and 155 registers
+unpaired); the router's markers in the west strip (11 metal spacings and 4
+shorts on M3, off-grid clock-trunk shapes on M4 and M5), of which LVS finds
+2 supply-to-signal shorts while the slices and every other net match.
+
+Flat timing of both levels on 13b's sign-off netlists and parasitics
+(``make -j 2 -f scripts/targets/targets.mk flat-timing``) reads setup
+-83.4 ps at SS, hold -66.1 ps (func, SS), -62.4 ps (func, FF) and -83.6 ps
+(shift, SS), core_clk insertion 702 to 797 ps at SS (mean 736, skew
+95.3 ps; 476 to 606 ps at FF, skew 129.8 ps) and lite_clk 727 to 732 ps. It
+fails its own parasitics check too: 1,621 drivers have no parasitics in the
+flat session and 2,909 only some, so its figures are partly without wires.
+
 Unchecked so far
 ----------------
 
-The top's own checks that need its final data (flat timing across both
-levels, insertion and skew with the slices included, the IR drop summed
-over both levels, and BIST with the top's final netlist) have not run on
-run 13b. The top's scan shift (make -f tests/sim.mk sim-scan-top) passes
+The IR drop summed over both levels and BIST with the top's final netlist
+have not run on run 13b. The top's scan shift (make -f tests/sim.mk sim-scan-top) passes
 all 36 chains on run 13b's final netlist, with every slice as its final
 netlist. The gate-level BIST run with all eight slices as their
 final netlist and the top as RTL passes: BIST ran on all 32 SRAMs and every

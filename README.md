@@ -36,8 +36,9 @@ in the central channel at each column.*
 Figures come from the runs in runs/README.rst: runs 7 and 9 (slice) and
 runs 12 and 13 (top). Slice figures come from the sources of commit
 7a78950, rebuilt unchanged on c9d51fd. The top's run 13a comes from commit
-2ab064a (finished by hand from its routed database, see run 13), run 13b
-from commit 4780390 with the finish fix of the commit that records it. The
+2ab064a (finished by hand from its routed database, see run 13). Run 13b
+was placed and routed by the stage scripts of commit 4496607 and finished,
+streamed and signed off by those of commit e6e7263. The
 bench, coverage and mutant figures are sign-off's own from run 9. Every
 figure that rests on the SRAM macros (typical view only, 10% derate) is an
 estimate.
@@ -65,12 +66,12 @@ estimate.
 | top detailed route | clean | 30 router markers after 20 rounds, all in the west strip | run 13b | open |
 | top setup at SS | WNS >= 0 | -55.1 ps on the global route, -83.4 ps at sign-off (72 endpoints) | run 13b | open |
 | top hold at FF | WNS >= 0 | -27.1 ps on the global route, -63.9 ps at sign-off (func), -78.7 ps in shift | run 13b | open |
-| core_clk insertion, partitions included | at most 595 ps | top registers about 740 ps on the global route; slice pins about 370 ps plus 296 to 376 ps inside | runs 9 and 13 | open |
-| lite_clk insertion | at most 714 ps | 700 ps at the clock stage | run 12 | open (not on routed data) |
-| skew per domain | within 100 ps | slice 80 ps; top taps 724 to 773 ps at SS on the global route after the rebalance, stage taps about 115 ps after the strip's at FF on the extracted route | runs 7 and 13 | open |
+| core_clk insertion, partitions included | at most 595 ps | 702 to 797 ps at SS (mean 736), flat timing with both levels | own check, run 13b | open |
+| lite_clk insertion | at most 714 ps | 727 to 732 ps at SS, flat timing | own check, run 13b | open |
+| skew per domain | within 100 ps | core_clk 95.3 ps at SS and 129.8 ps at FF (flat timing, both levels); lite_clk 4.9 ps | own check, run 13b | open (FF) |
 | top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 13b | met |
-| top static IR drop | 2.0% | 3.35% VDD, 5.35% VSS | sign-off, run 13a | open |
-| top DRC, LVS | clean | run 13b sign-off pending at this commit | | open |
+| top static IR drop | 2.0% | 4.69% VDD, 4.78% VSS | sign-off, run 13b | open |
+| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 0, otherwise matched; DRC: see run 13 | sign-off, run 13b | open |
 | BIST on all 32 SRAMs, final netlist | pass | passes with all eight slices as their routed netlist, top as RTL | own check | open for the top's netlist |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
@@ -95,13 +96,14 @@ Open, in the order of the work ahead:
   rebalance (cause not found); the finish stage works round it through a
   DEF, the ECO does not yet.
 - The top's electrical slew (156 pins over 320 ps at SS) and clock slew
-  (up to 111 ps at TT): nothing repairs slew after global routing.
-- The top's static IR drop (3.35% VDD, 5.35% VSS against 2.0%), worst on
+  (up to 120 ps at TT): nothing repairs slew after global routing.
+- The top's static IR drop (4.69% VDD, 4.78% VSS against 2.0%), worst on
   the central channel's rails.
 - 30 router markers in the west strip, which also stand for DRC and LVS;
   40 global-route overflows at the channel's west mouth.
-- core_clk insertion: about 740 ps at the top's registers and 690 to 770
-  ps at the slices' registers, against 595 ps.
+- core_clk insertion: 702 to 797 ps at SS in flat timing, against 595 ps,
+  with 130 ps of skew at FF; lite_clk 732 ps against 714 ps. Flat timing
+  leaves 1,621 drivers without parasitics, which it reports as a failure.
 - The top's gate-level runs stop on the slices' RTL assertions in the first
   cycles, before the reset has come down the spine.
 - Sign-off's RTL comparison of the top finds 2,045 registers whose next
@@ -111,9 +113,9 @@ Open, in the order of the work ahead:
   at TT (63 ps).
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
   beats per 1,000 cycles (design review row 21).
-- Own checks on the top's final data: flat timing, insertion and skew with
-  the slices included, summed IR drop, and BIST with the top's final
-  netlist (the scan shift through all 36 chains passes on it).
+- Own checks on the top's final data still to run: the IR drop summed over
+  both levels and BIST with the top's final netlist (the scan shift through
+  all 36 chains passes on it; flat timing runs and fails as above).
 - Mutant survivors that sign-off notes under its bar (for example in
   hrw_copy_sched and hrw_mbist reset branches) have no better test yet.
 - RTL freeze is not declared: the top's timing and the RTL comparison above
@@ -139,7 +141,8 @@ On a fresh clone of commit c7af793, with an empty HOME, `.ci/run` passed in
 13 minutes. A run on commit c9d51fd with an emptied environment failed
 because FLOW_HOME was not passed to the stage scripts; the make files now
 export it, and `.ci/run` then passed on a fresh clone of commit 8fc7ecd with
-only PATH set and an empty HOME, in 13.5 minutes.
+only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
+4780390, run the same way, it passed in 17.4 minutes (1,041 s).
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
