@@ -753,6 +753,11 @@ and 4.78% on VSS, worst on the central channel's rails; the RTL comparison
 unpaired); the router's markers in the west strip (11 metal spacings and 4
 shorts on M3, off-grid clock-trunk shapes on M4 and M5), of which LVS finds
 2 supply-to-signal shorts while the slices and every other net match.
+Its DRC, run in windows over the whole die, had covered 573 windows after
+75 minutes and would not have ended within the session, so the run was
+stopped there: the top has no DRC result, and the run wrote no record to
+runs/signoff.csv. A later run should take DRC last, or alone, once the rest
+passes.
 
 Flat timing of both levels on 13b's sign-off netlists and parasitics
 (``make -j 2 -f scripts/targets/targets.mk flat-timing``) reads setup

@@ -18,8 +18,8 @@ egress logic in the south.*
 The design is **not signed off**. The slice is routed to GDS and its sign-off
 run ends SIGNOFF OPEN with three misses (static IR drop, output hold by
 2.5 ps, clock slew at the typical corner). The top reached GDS for the first
-time in run 13b and has a complete sign-off run on record, which does not
-pass: setup and hold miss by tens of picoseconds, the top's static IR drop,
+time in run 13b and has a sign-off run on record that covers every check
+but DRC, which was stopped unfinished after 75 minutes. It does not pass: setup and hold miss by tens of picoseconds, the top's static IR drop,
 clock slew and insertion are over their limits, 30 routing markers remain
 in the west strip, and the top's gate-level runs stop on the slices'
 assertions before the reset reaches them. See runs/README.rst, run 13, and
@@ -71,7 +71,7 @@ estimate.
 | skew per domain | within 100 ps | core_clk 95.3 ps at SS and 129.8 ps at FF (flat timing, both levels); lite_clk 4.9 ps | own check, run 13b | open (FF) |
 | top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 13b | met |
 | top static IR drop | 2.0% | 4.69% VDD, 4.78% VSS | sign-off, run 13b | open |
-| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 0, otherwise matched; DRC: see run 13 | sign-off, run 13b | open |
+| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 0, otherwise matched; DRC not finished (stopped after 573 windows, 75 minutes) | sign-off, run 13b | open |
 | BIST on all 32 SRAMs, final netlist | pass | passes with all eight slices as their routed netlist, top as RTL | own check | open for the top's netlist |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
@@ -99,8 +99,9 @@ Open, in the order of the work ahead:
   (up to 120 ps at TT): nothing repairs slew after global routing.
 - The top's static IR drop (4.69% VDD, 4.78% VSS against 2.0%), worst on
   the central channel's rails.
-- 30 router markers in the west strip, which also stand for DRC and LVS;
-  40 global-route overflows at the channel's west mouth.
+- 30 router markers in the west strip (LVS finds 2 shorts among them); 40
+  global-route overflows at the channel's west mouth; the top's DRC has no
+  finished run (it takes hours in sign-off's windows).
 - core_clk insertion: 702 to 797 ps at SS in flat timing, against 595 ps,
   with 130 ps of skew at FF; lite_clk 732 ps against 714 ps. Flat timing
   leaves 1,621 drivers without parasitics, which it reports as a failure.
