@@ -1,4 +1,4 @@
-include = "signoff/hrw_top.limits.toml"
+include = ["signoff/hrw_top.limits.toml", "signoff/hrw_top.bumps.toml"]
 design = "designs/hrw_top.json"
 patience = 4
 

@@ -104,12 +104,13 @@ foreach half {0 1} {
   }
 }
 
-# The trunk's run up the west strip is routed at twice the width on M4 to
-# M7, with the spacing that the kit asks of wide wires there, which about
-# halves its resistance. Along the central channel the trunk keeps the
+# The trunk's run up the west strip is routed at twice the width on M6 and
+# M7, with wide spacing on M4 to M7, which about halves its resistance. On
+# M4 and M5 the wide wires left off-grid shapes that the router could not
+# mend (run 13b), so there they keep the normal width. Along the central channel the trunk keeps the
 # normal width: there the router gave up the wide rule itself (GRT-0273),
 # one net at a time, each after another ten rounds against overflow.
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M7 0.072}
+create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M4:M7 0.072}
 foreach net $trunk_nets {
   if {[string match clock_root* [$net getName]] || [string match clock_strip_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -168,9 +169,14 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# In the 20 um wide west strip the builder's leaf clusters ran 125 um up the
+# strip (20 flops over 3 x 127 um), and their far flops saw up to 120 ps of
+# clock slew at TT after routing (run 13b). Clusters are held to 20 um and
+# ten sinks.
 set tree_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -clk_nets [join $tree_nets " "] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -apply_ndr none -no_insertion_delay
 detailed_placement
 set_propagated_clock [all_clocks]
 read_flow_constraints

@@ -1,11 +1,11 @@
 # hrw_top timing ECO on the routed database, timed on extracted parasitics
 source flow/top/load.tcl
-source flow/common/clock.tcl
-source flow/top/clock_balance.tcl
 # The constraints are read with the tree built, so that the port delays
 # count from the registers' mean clock arrival and not from the ideal clock.
 set ::clock_tree_built 1
-load_stage $build/6_2_detail_route.odb
+# The routed database is read through its DEF: read directly, its instance
+# name table failed pin access (DRT-0297, run 13).
+load_def_stage $build/6_2_detail_route.def
 set_propagated_clock [all_clocks]
 skip_lite_crossing_hold
 set_dont_use $dont_use_cells
@@ -18,6 +18,8 @@ foreach corner [dict keys $corners] {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
 # Each cell's master and place before the repair, so that the nets of new,
 # resized and moved cells can be rerouted afterwards.
@@ -26,21 +28,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# clock balance on the extracted wires
-global_route -start_incremental
-set rebalanced [rebalance_taps eco]
-
 # repair
-# With eight threads the timer crashed in its arrival search (signal 11 in
-# Search::arrivalsChanged) on the first repair after the clock rebalance
-# (run 13), so the repairs run on one thread and the router on eight.
+# The clock stays as routed. Its taps were balanced at SS in the global-route
+# stage; at FF the spine stages' taps come some 115 ps after the strip's
+# (run 13b), which the hold repair pads. With eight threads the timer crashed
+# in its arrival search (signal 11 in Search::arrivalsChanged) on the first
+# repair after a clock edit (run 13), so the repairs run on one thread and
+# the router on eight.
+global_route -start_incremental
 set_thread_count 1
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 join_stage_fences
 # Only new and resized cells move in legalization; the rest keep their place
 # and their routed pins.
@@ -60,6 +64,7 @@ foreach inst $held {
 check_placement -verbose
 
 # Resized and swapped cells need access points of their own (DRT-1231).
+set_thread_count 8
 pin_access
 
 # The nets of new, resized and moved cells are routed again, and so are
@@ -93,12 +98,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $rebalanced {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set touched $name $net
-  }
-}
 puts "eco: [llength $changed] cells changed"
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
@@ -109,7 +108,6 @@ global_route -end_incremental
 # route
 # four rounds, as the routed database is not clean either (see the
 # detailed-route stage)
-set_thread_count 8
 detailed_route -or_seed 42 -droute_end_iter 4 -verbose 1 -output_drc $reports/eco_drc.rpt
 # Open nets are written down for sign-off's routing check to judge.
 if {![design_is_routed]} {

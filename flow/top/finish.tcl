@@ -5,15 +5,7 @@ source flow/top/load.tcl
 set ::clock_tree_built 1
 # the ECO's database, or the routed one when the ECO is left out, read from
 # the DEF that flow/top/to_def.tcl wrote of it
-read_timing_views
-read_physical_views
-read_def $build/6_finish_input.def
-read_wire_settings
-read_flow_constraints
-# A DEF carries no global connection rules, so they are given again: without
-# them the fillers' supply pins stayed on no net (run 13b).
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+load_def_stage $build/6_finish_input.def
 set_propagated_clock [all_clocks]
 # Hold between core_clk and lite_clk is left to sign-off, as in the stages
 # before (see skip_lite_crossing_hold); it read -230 ps here otherwise.

@@ -45,6 +45,19 @@ proc load_stage {database} {
   read_flow_constraints
 }
 
+# A routed stage is read back from the DEF that flow/top/to_def.tcl wrote of
+# it (see there). A DEF carries no global connection rules, so they are given
+# again: without them the fillers' supply pins stayed on no net (run 13b).
+proc load_def_stage {def} {
+  read_timing_views
+  read_physical_views
+  read_def $def
+  read_wire_settings
+  read_flow_constraints
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
+
 # Repair and tree buffers join no group, so those named for a spine stage
 # join its fence before legalization. Others that the resizer put inside a
 # fence are pushed out to the channel rows beside it.

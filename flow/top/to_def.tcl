@@ -1,4 +1,4 @@
-# hrw_top routed database to DEF, for the finish stage to read afresh
+# hrw_top routed database to DEF, for the ECO and finish stages to read afresh
 #
 # After the global-route stage's clock rebalance, the routed database's
 # instance name table no longer answers every lookup: filler placement then
@@ -8,5 +8,5 @@
 # from the database and read into a new one rebuilds the table.
 source flow/top/load.tcl
 read_physical_views
-read_db $build/$::env(TOP_FINISH_FROM).odb
-write_def $build/6_finish_input.def
+read_db $::env(TOP_DEF_FROM)
+write_def $::env(TOP_DEF_TO)

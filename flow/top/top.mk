@@ -77,23 +77,21 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 $(TOP_BUILD)/6_2_detail_route.spef: $(TOP_STAMPS)/detail_route $(TOP_BUILD)/6_2_detail_route.odb
 	$(call run_stage,$(TOP_LOGS)/extract.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_2_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
-	$(call content_stamp,$@,flow/top/eco.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
+	$(call content_stamp,$@,flow/top/eco.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
-	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,$(TOP_LOGS)/eco.log,7200,sh -c 'TOP_DEF_FROM=$(TOP_BUILD)/6_2_detail_route.odb TOP_DEF_TO=$(TOP_BUILD)/6_2_detail_route.def $(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/eco.tcl')
 
-# The finish stage reads the routed database as it stands. The ECO stage
-# (top-eco) stops in pin access on the routed database (DRT-0297, run 13),
-# so it is left out until that is mended; TOP_FINISH_FROM=6_3_eco finishes
-# its database instead.
-TOP_FINISH_FROM ?= 6_2_detail_route
+# The finish stage reads the ECO's database; TOP_FINISH_FROM=6_2_detail_route
+# finishes the routed database as it stands.
+TOP_FINISH_FROM ?= 6_3_eco
 export TOP_FINISH_FROM
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
-	$(call run_stage,$(TOP_LOGS)/finish.log,$(TOP_TIME_LIMIT),sh -c '$(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/finish.tcl')
+	$(call run_stage,$(TOP_LOGS)/finish.log,$(TOP_TIME_LIMIT),sh -c 'TOP_DEF_FROM=$(TOP_BUILD)/$(TOP_FINISH_FROM).odb TOP_DEF_TO=$(TOP_BUILD)/6_finish_input.def $(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/finish.tcl')
 
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.odb FORCE
 	$(call content_stamp,$@,$(TOP_BUILD)/6_final.def scripts/stream_gds.py $(TOP_SLICE_LEF) $(TOP_SLICE_GDS),)
