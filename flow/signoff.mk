@@ -29,6 +29,7 @@ own-checks:
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-scan || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-scan-top || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-gates || status=1; \
+	$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-top || status=1; \
 	$(MAKE) --no-print-directory -f scripts/targets/targets.mk targets-slice targets-top || status=1; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/targets/targets.mk flat-timing || status=1; \
 	exit $$status

@@ -20,7 +20,7 @@ SIM_LIBERTY := $(foreach vt,LVT RVT SLVT,\
 	$(SIM_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 .PHONY: sim-xcheck sim-xcheck-fault sim-slice-netlist sim-scan sim-scan-fault sim-scan-top sim-scan-top-fault \
-	sim-bist-gates sim-bist-gates-fault
+	sim-bist-gates sim-bist-gates-fault sim-bist-top sim-bist-top-fault
 
 # Four-state check of hrw_top in Icarus
 SIM_XCHECK_BUILD ?= $(SIM_BUILD)/xcheck
@@ -111,7 +111,8 @@ sim-scan-fault: sim-slice-netlist
 	fi
 
 # Scan shift through the top's 36 chains, with every slice as the slice netlist
-SIM_TOP_NETLIST ?= build/hrw_top/6_final.v
+TOP_BUILD ?= build/hrw_top
+SIM_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 SIM_SCAN_TOP_BUILD ?= $(SIM_BUILD)/scan-top
 
 sim-scan-top:
@@ -181,4 +182,35 @@ sim-bist-gates-fault:
 	  echo "gate-level BIST passed with $(SIM_BIST_FAULT): it does not see a stuck bit"; exit 1; \
 	else \
 	  echo "gate-level BIST failed with $(SIM_BIST_FAULT), as it must"; \
+	fi
+
+# Bench run bist with the top as its final netlist and every slice as the slice netlist.
+# No RTL is read: the top netlist is flat apart from the slices. The bench ties
+# scan_en, test_mode and scan_in low, so the scan ports need no wrapper.
+SIM_BIST_TOP_BUILD ?= $(SIM_BUILD)/bist-top
+
+sim-bist-top:
+	@if [ ! -f $(SIM_TOP_NETLIST) ]; then echo "gate-level BIST of the top failed: no netlist $(SIM_TOP_NETLIST)"; exit 1; fi
+	@$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-gates SIM_BIST_BUILD=$(SIM_BIST_TOP_BUILD) \
+	  SIM_BIST_RTL= SIM_BIST_NETLIST="$(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST)"
+
+# The bench must fail on the stuck bit itself: a slice STATUS of 0xC01 marks
+# both template macros as failing, which a failed build or a timeout never shows.
+SIM_BIST_TOP_FAULT_BUILD := $(SIM_BUILD)/bist-top-fault
+
+sim-bist-top-fault:
+	@rm -rf $(SIM_BIST_TOP_FAULT_BUILD)
+	@mkdir -p $(SIM_BUILD)/faults
+	sh tests/faults/fakeram7_64x256_stuck.sh $(SIM_BIST_FAULT)
+	@$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-top SIM_BIST_TOP_BUILD=$(SIM_BIST_TOP_FAULT_BUILD) \
+	  SIM_MODELS="$(patsubst tb/models/fakeram7_64x256.sv,$(SIM_BIST_FAULT),$(SIM_MODELS))"; \
+	status=$$?; \
+	log=$(SIM_BIST_TOP_FAULT_BUILD)/run.log; \
+	stuck=$$(grep -c '^BENCH FAIL .* gave 00000c01,' $$log 2>/dev/null); \
+	if [ $$status -eq 0 ]; then \
+	  echo "gate-level BIST of the top passed with $(SIM_BIST_FAULT): it does not see a stuck bit"; exit 1; \
+	elif [ "$${stuck:-0}" -eq 0 ]; then \
+	  echo "gate-level BIST of the top failed, but no slice STATUS read 0xC01: not the stuck bit, see $$log"; exit 1; \
+	else \
+	  echo "gate-level BIST of the top failed with $(SIM_BIST_FAULT) ($$stuck STATUS reads of 0xC01), as it must"; \
 	fi
