@@ -46,6 +46,55 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# channel mouth
+# Where the central channel meets the west strip, the spine's wires turn
+# from the strip into the channel. There the pairs added at 5 um took the
+# vertical tracks of their via stacks, and the global route overflowed 217
+# times at the mouth against 40 with M7 every 10 um (run 14a), so the mouth
+# keeps the 10 um pitch: the added straps are cut there, with their stacks.
+set channel_low 1e9
+set channel_high 0
+set strip_east 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hrw_slice"} continue
+  set box [$inst getBBox]
+  set strip_east [expr {min($strip_east, [$box xMin])}]
+  if {[$inst getOrient] eq "MX"} {
+    set channel_high [expr {max($channel_high, [$box yMin])}]
+  } else {
+    set channel_low [expr {min($channel_low, [$box yMax])}]
+  }
+}
+set mouth_east [expr {$strip_east + 10 * $dbu}]
+set mouth_low [expr {$channel_low - 15 * $dbu}]
+set mouth_high [expr {$channel_high + 15 * $dbu}]
+set cut 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre_x > $mouth_east || [$box yMax] < $mouth_low || [$box yMin] > $mouth_high} continue
+      if {[$box xMax] - [$box xMin] > $dbu || fmod($centre_x / double($dbu), 10.0) < 4.0} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M8 M9}} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+        odb::dbSBox_destroy $box
+        if {$y_low < $mouth_low} {
+          odb::dbSBox_create $swire $layer $x_low $y_low $x_high $mouth_low STRIPE
+        }
+        if {$y_high > $mouth_high} {
+          odb::dbSBox_create $swire $layer $x_low $mouth_high $x_high $y_high STRIPE
+        }
+      } else {
+        odb::dbSBox_destroy $box
+      }
+      incr cut
+    }
+  }
+}
+puts "channel mouth: $cut supply shapes cut, x < [expr {$mouth_east / double($dbu)}] um, y [expr {$mouth_low / double($dbu)}] to [expr {$mouth_high / double($dbu)}] um"
+
 # checks
 foreach net {VDD VSS} {
   check_power_grid -net $net

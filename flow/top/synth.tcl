@@ -26,10 +26,25 @@ hierarchy -check -top hrw_top
 # each stage's cells by its instance name.
 setattr -mod -set keep_hierarchy 1 hrw_spine_stage*
 
+# Register arrays become flops here, one for each word and bit of the RTL.
+# Left to synth, memory_share and opt_mem_widen pack the ingress credit
+# counters four words to one (u_ingress.word_credit[0][35]), and those names
+# then pair with the wrong RTL bits in the sign-off comparison with the RTL.
+yosys proc
+memory_collect
+memory_map
+
+# Flops also keep the RTL's state encoding and are never merged. An FSM
+# recoded to one-hot reuses the register's name for more bits (command_slice
+# grows from 3 to 8), and a merged flop leaves its twin without a partner
+# (s_axil_rresp[1] into s_axil_bresp[1]). The sign-off comparison with the
+# RTL loses both, and everything that reads them.
+setattr -set keep 1 t:\$*dff*
+
 # Generic synthesis, mapping left to abc. Carry chains are mapped as
 # Han-Carlson prefix trees, because the ripple default puts the time of day's
 # 64-bit add over a core cycle.
-synth -top hrw_top -flatten -noabc -run :fine
+synth -top hrw_top -flatten -noabc -nofsm -run :fine
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 synth -top hrw_top -flatten -noabc -run fine:
 chformal -remove

@@ -68,6 +68,30 @@ foreach slice $slices {
 foreach file [list $top_spef $slice_spef] {
   set divider($file) [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
 }
+
+# The top's flat net names hold slashes (u_spine_stage_0/_076_). The Verilog
+# reader keeps them escaped, and a name read with the divider | did not
+# match: 107,026 nets of the spine stages went unread in run 13b. The top's
+# SPEF is read from a run-time copy whose name map escapes the slash, with
+# the divider /.
+if {$divider($top_spef) eq "|"} {
+  set escaped [file rootname $report_file]_top.spef
+  exec awk {
+    /^\*NAME_MAP/ { names = 1 }
+    /^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)/ { names = 0 }
+    /^\*DIVIDER/ { print "*DIVIDER /"; next }
+    names && /^\*[0-9]+ / {
+      split_at = index($0, " ")
+      name = substr($0, split_at + 1)
+      gsub(/\//, "\\/", name)
+      print substr($0, 1, split_at) name
+      next
+    }
+    { print }
+  } $top_spef > $escaped
+  set divider($escaped) /
+  set top_spef $escaped
+}
 proc read_parasitics {} {
   global top_spef slice_spef slices divider
   sta::set_path_divider $divider($top_spef)
