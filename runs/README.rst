@@ -736,8 +736,10 @@ states them. Gate-level runs of the top stop on the slices' RTL assertions
 in the first cycles: sign-off starts every register at random or at ones,
 so the slices run before their reset has come down the spine. A sim-only
 flag that held the assertions back until the first reset was tried and
-randomised too (the RTL went back unchanged; synthesis was byte-identical
-either way).
+failed as well (the RTL went back unchanged; synthesis was byte-identical
+either way). Run 14 found why: the flag starts at 0, but the random start of
+the reset chain down the spine shows false reset pulses of up to 7 cycles,
+which set it while the logic upstream was still uncleared.
 
 Sign-off of 13b (``signoff run signoff/hrw_top.toml -D top_build=build/top-b
 --record -j 8 --out build/signoff/hrw_top``) passes lock, size, structure,

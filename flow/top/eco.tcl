@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # in its arrival search (signal 11 in Search::arrivalsChanged) on the first
 # repair after a clock edit (run 13), so the repairs run on one thread and
 # the router on eight.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 set_thread_count 1
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
@@ -68,17 +68,24 @@ set_thread_count 8
 pin_access
 
 # The nets of new, resized and moved cells are routed again, and so are
-# those of their neighbours within 1 um, whose pin access the new cells may
-# have taken (DRT-1231 otherwise).
+# those of the cells that abut them, whose pin access the new cells may have
+# taken (DRT-1231 otherwise). With every neighbour within 1 um, 1,072 changed
+# cells gave 16,473 nets, half the design, which four rounds of routing left
+# with 259 markers and open nets (run 14).
+# A neighbour's clock net keeps its wires: rerouted, the clock leaves moved
+# the skew that the hold repair had just padded (hold -88.2 ps, repaired to
+# -21.5, read -46.8 ps after the route in run 14).
 set changed {}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] ||
       [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed [$inst getBBox]
+    dict set changed_names $name 1
   }
 }
-set reach [expr {[$block getDbUnitsPerMicron]}]
+set reach 0
 set touched {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -91,11 +98,12 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$near} continue
+  set own [dict exists $changed_names [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {!$own && [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
   }
 }
 puts "eco: [llength $changed] cells changed"
@@ -103,12 +111,11 @@ dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
 
 # route
-# four rounds, as the routed database is not clean either (see the
-# detailed-route stage)
-detailed_route -or_seed 42 -droute_end_iter 4 -verbose 1 -output_drc $reports/eco_drc.rpt
+# bounded as in the detailed-route stage
+detailed_route -or_seed 42 -droute_end_iter 12 -verbose 1 -output_drc $reports/eco_drc.rpt
 # Open nets are written down for sign-off's routing check to judge.
 if {![design_is_routed]} {
   puts "WARNING: unrouted nets remain after the ECO"
