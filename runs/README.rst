@@ -153,6 +153,16 @@ where the stage is placement.
      - a: 414 router markers; b: 30
      - about 37,000
      - not judged
+   * - 14
+     - top, synthesis equal to the RTL, bumps as sources, M7 every 5 um, strip clock clusters of 20 um
+     - detailed route (20 rounds), ECO stopped unconverged, finish from the routed database, GDS and sign-off without DRC
+     - -50.3 (global route), -79.4 (routed, flow's view), -79.4 (sign-off, SS)
+     - -1,375 (global route), -2,380 (routed)
+     - -35.0 (global route), -64.7 (routed, flow's view), -67.6 (sign-off, func and shift at FF)
+     - 81, all at the channel's west mouth (a: 217 before the mouth was cut)
+     - 31 router markers
+     - 20,375 (the top's own, placed)
+     - not judged
 
 The records below give the cause and the fix of each.
 
@@ -769,13 +779,116 @@ Flat timing of both levels on 13b's sign-off netlists and parasitics
 fails its own parasitics check too: 1,621 drivers have no parasitics in the
 flat session and 2,909 only some, so its figures are partly without wires.
 
+Run 14: the top with its bumps, a finer M7 grid and RTL-equal synthesis
+-----------------------------------------------------------------------
+
+Reading run 13b's sign-off logs showed that its IR run fed the top's grid
+from the ends of the M8 straps at the die's east and west edges: the bump
+map that the power-grid stage writes (``3_bumps.toml``) had never been named
+in the configuration, so sign-off took the block pins as sources. It is now
+included as a committed copy (``signoff/hrw_top.bumps.toml``), which
+``make signoff-top`` compares with the one just built. With the bumps, 13b
+still read 4.23% on VDD and 4.27% on VSS (``signoff run --only ir``). The
+voltages along the worst rows show why: at a 10 um pitch each 12 um vertical
+channel held one M7 pair, near its west side in columns 0 and 2 and near its
+east side in column 1, and the spine stages' cells on the other side hung
+on up to 9 um of M1 and M2 rail (29.9 mV at x 269.3 um, 9.5 mV at the strap
+4 um away). The pairs now come every 5 um. At the channel's west mouth the
+added stacks took the vertical tracks where the spine turns out of the strip,
+and the global route overflowed 217 times there (run 14a, stopped), so the
+added straps are cut out of the mouth (x under 30 um, y 268.6 to 310.5 um).
+
+Sign-off's comparison with the RTL traced to synthesis: ``memory_share`` and
+``opt_mem_widen`` packed the ingress credit counters four words to one, three
+state machines were recoded one-hot under their old names, and
+``s_axil_rresp[1]`` was merged into ``s_axil_bresp[1]``. Only 13 registers
+really differed; the rest had lost their partners. Register arrays are now
+mapped to flops before synthesis, flops are kept, and FSMs keep their
+encoding. The new synthesis netlist passed sign-off's RTL comparison in full
+(``signoff run --only rtl`` on a database of that netlist alone), for 24 more
+flops (6,711) and 0.5% more of the top's own area.
+
+The strip's clock leaves ran 125 um up the 20 um wide strip (20 flops over
+3 by 127 um), which gave the 120 ps of clock slew at TT in 13b. The builder's
+clusters are now held to ten sinks and 20 um. The trunk's wide rule leaves
+M4 and M5, where the router left off-grid shapes. The flow's constraints
+also time the resets' hold as shift mode does, so that repair sees it.
+
+The ECO stage now reads the routed database through its DEF, and passes pin
+access. On 13b's database (``build/eco-x``) it resized 12 cells for setup
+(-49.3 to +6.9 ps) and added 647 hold buffers (-88.2 to -21.5 ps). Its
+incremental global route then maze-routed 16,473 dirty nets for over 45
+minutes against the mouth's overflow; bounded to five rounds with congestion
+allowed, it ended, but four rounds of detailed routing left 259 markers and
+open nets, and the finish stage read hold at -46.8 ps, partly from rerouted
+clock leaves of neighbouring cells. The ECO now reroutes only the nets of
+changed cells and of the cells that abut them, never a neighbour's clock
+net, with up to 12 rounds.
+
+Run 14 then placed 20,375 cells of the top's own. The clock stage read
+core_clk at 667 to 738 ps at SS (spread 70.8 ps) on estimated wires, with
+417 delay buffers, and setup -0.1 and hold +5.9 ps. The global route ended
+with 81 overflows, all at the channel's west mouth (x 10 to 30 um, y 280 to
+300 um), and the channel at 73.7 to 76.0% by the router's count, 46 to 47%
+by the nets crossing it; setup -50.3 ps and hold -35.0 ps after the taps'
+rebalance. Detailed routing (20 rounds, 80 minutes beside another run) ended with 31 markers:
+19 M3 spacings to the supply stacks in the strip, 8 to recheck beside
+stage 2 (x 262 um) and 4 M3 shorts beside stage 1 (x 133 and 141 um). On the
+extracted route the flow read setup -79.4 ps and hold -64.7 ps. The ECO's
+repair took setup to +5.2 ps (51 cells resized) and hold to -17.4 ps (336
+buffers; the rest on ``u_slice_1/m_axis_tready``), for 1,644 changed cells
+and 5,901 nets to reroute; but its detailed route did not converge (19,033,
+7,699 and 6,759 markers in its first three rounds, 25 minutes), so it was
+stopped, and the top was finished from the routed database without it.
+
+Sign-off of run 14 (``signoff run signoff/hrw_top.toml -j 8 --only`` every
+group but DRC and the RTL-only ones, which CI runs; runs/run14_reports.txt)
+passes size, equivalence, structure, crossings, placement, macros, grid,
+power, corners, parasitics, SDC, constraints and exceptions. The RTL
+comparison now proves all of its items and fails only on its pending row,
+which is removed. It leaves open: setup -79.4 ps at SS (77 endpoints, from
+``u_ingress.data_read`` to ``spine_data``), hold -67.6 ps at FF (1,507
+endpoints, strip to stage 0) and -49.3 ps at SS on a scan input of the
+reset synchroniser; slew over 320 ps on 152 pins; clock slew up to 151 ps
+at TT on 13 pins (82 in 13b) and port skew 54 ps on one register; static
+drop 3.97% on VDD and 4.24% on VSS at stage 0 in the channel's west mouth,
+where the added straps were cut, while the vertical channels, the worst
+places of 13b, now read 1.0 to 1.7%; 23 router markers, of which LVS finds
+2 supply-to-signal shorts beside stage 1; the gate-level runs; and the
+level check, since the slice's GDS has no whole run of its own on record.
+Its goals check erred only because the bench, which gives their figures,
+was left out of this run; CI's bench run passes with them. DRC was not run.
+
+Flat timing of both levels on run 14's sign-off netlists and parasitics now
+annotates every driver (``unannotated drivers 0 partial 0``), and agrees
+with sign-off on setup (-79.4 ps). It reads core_clk insertion of 726.9 to
+837.9 ps at SS (skew 111.1 ps) against 595 ps, and lite_clk 747.9 to
+754.0 ps against 714 ps. The figures of 13b lacked the stages' wires and
+are not comparable. The IR drop summed over both levels
+(``targets-top``) reads 1.01% (VDD) and 0.99% (VSS) at the slices, and fails
+on the top's own cells in the mouth (3.97% and 4.24% against 2.4%).
+
+The gate-level runs' failure traced to the reset chain. A flag that starts
+at 0 is not randomised, but after a random start the chain down the spine
+shows false reset pulses of up to 7 cycles (300 seeds, eight slices), which
+set it while the logic upstream is still uncleared. Assertions that arm
+after 12 cycles of reset in a row pass sign-off's gate-level runs from every
+start (24 of 24, on 13b's netlists). They change the slice's synthesis
+netlist (+133 cells, same flops), so they wait on the branch
+``slice-assertion-arming`` for the next hardening of the slice.
+
+Flat timing had left the spine stages' parasitics out: the top's flat net
+names hold a slash, which sign-off's SPEF writes with the divider ``|``, and
+107,026 nets went unread. The script now reads the top's SPEF from a copy
+whose name map escapes the slash. BIST with the top's final netlist now
+runs as ``make -f tests/sim.mk sim-bist-top``; on 13b's netlists it passes
+(every slice done, 32 SRAMs), and its stuck-bit twin fails with five status
+reads of 0xC01.
+
 Unchecked so far
 ----------------
 
-The IR drop summed over both levels and BIST with the top's final netlist
-have not run on run 13b. The top's scan shift (make -f tests/sim.mk sim-scan-top) passes
-all 36 chains on run 13b's final netlist, with every slice as its final
-netlist. The gate-level BIST run with all eight slices as their
-final netlist and the top as RTL passes: BIST ran on all 32 SRAMs and every
-slice reported done with no failing macro. The ECO stage has no working run
-on the top.
+Run 14 had no DRC, and its ECO stage has no converged route. The scan
+shift through the top's chains and BIST with the top's final netlist ran
+on 13b's netlists, not on 14's; the top's chains were not changed between
+the two. The slice was not rebuilt, so its figures stay those of run 9.

@@ -17,28 +17,30 @@ egress logic in the south.*
 
 The design is **not signed off**. The slice is routed to GDS and its sign-off
 run ends SIGNOFF OPEN with three misses (static IR drop, output hold by
-2.5 ps, clock slew at the typical corner). The top reached GDS for the first
-time in run 13b and has a sign-off run on record that covers every check
-but DRC, which was stopped unfinished after 75 minutes. It does not pass: setup and hold miss by tens of picoseconds, the top's static IR drop,
-clock slew and insertion are over their limits, 30 routing markers remain
-in the west strip, and the top's gate-level runs stop on the slices'
-assertions before the reset reaches them. See runs/README.rst, run 13, and
-the open list below.
+2.5 ps, clock slew at the typical corner). The top's latest layout is run
+14, signed off on every check but DRC (and the RTL-only checks, which CI
+runs). Its netlist now matches the RTL, and its grid is fed from the
+bumps. It does not pass: setup and hold miss by 79 and 68 ps, since the ECO
+stage that repairs them did not converge in routing; the static IR drop
+reads 4.2% in the central channel's west mouth; 23 router markers remain;
+and the top's gate-level runs stop on the slices' assertions before the
+reset reaches them. See runs/README.rst, run 14, and the open list below.
 
 <img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
 
-*The top after detailed routing (run 13b): eight slices in two rows, the
-west strip with the ingress, registers and clock trunk, and the spine stages
-in the central channel at each column.*
+*The top after detailed routing (run 14): eight slices in two rows under the
+M7 straps, the west strip with the ingress, registers and clock trunk, and
+the spine stages in the central channel at each column.*
 
 ## Targets and results
 
 Figures come from the runs in runs/README.rst: runs 7 and 9 (slice) and
-runs 12 and 13 (top). Slice figures come from the sources of commit
-7a78950, rebuilt unchanged on c9d51fd. The top's run 13a comes from commit
-2ab064a (finished by hand from its routed database, see run 13). Run 13b
-was placed and routed by the stage scripts of commit 4496607 and finished,
-streamed and signed off by those of commit e6e7263. The
+runs 12 to 14 (top). Slice figures come from the sources of commit
+7a78950, rebuilt unchanged on c9d51fd. The top's run 14 was built by the
+stage scripts of commit cbbc81b (its ECO stage stopped unconverged, and the
+finish stage took the routed database, as the make files now do by default)
+and signed off on it without DRC; its figures are written down in the
+commit that follows it. The
 bench, coverage and mutant figures are sign-off's own from run 9. Every
 figure that rests on the SRAM macros (typical view only, 10% derate) is an
 estimate.
@@ -62,17 +64,17 @@ estimate.
 | slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 52.9% | run 7 | met |
 | SLVT share | at most 28% per level | slice 10.1%, top 3.4% | runs 7 and 10 | met |
 | channels | at most 12 um | 11.964 and 11.976 um | run 10 | met |
-| top global route | no overflow, channel under 80% | channel: no overflow, 74 to 76% by the router's count; 40 overflows at its west mouth (x 20 to 23 um) | run 13b | open (mouth) |
-| top detailed route | clean | 30 router markers after 20 rounds, all in the west strip | run 13b | open |
-| top setup at SS | WNS >= 0 | -55.1 ps on the global route, -83.4 ps at sign-off (72 endpoints) | run 13b | open |
-| top hold at FF | WNS >= 0 | -27.1 ps on the global route, -63.9 ps at sign-off (func), -78.7 ps in shift | run 13b | open |
+| top global route | no overflow, channel under 80% | channel: no overflow, 73.7 to 76.0% by the router's count; 81 overflows at its west mouth (x 10 to 30 um) | run 14 | open (mouth) |
+| top detailed route | clean | 23 markers at sign-off after 20 rounds: 18 M3 spacings to the strip's supply stacks, 1 M2 spacing, 4 M3 shorts beside stage 1 | run 14 | open |
+| top setup at SS | WNS >= 0 | -50.3 ps on the global route, -79.4 ps at sign-off (77 endpoints); +5.2 ps after the ECO's repair, whose route did not converge | run 14 | open |
+| top hold at FF | WNS >= 0 | -35.0 ps on the global route, -67.6 ps at sign-off (func and shift, 1,507 endpoints) | run 14 | open |
 | core_clk insertion, partitions included | at most 595 ps | 702 to 797 ps at SS (mean 736), flat timing with both levels | own check, run 13b | open |
 | lite_clk insertion | at most 714 ps | 727 to 732 ps at SS, flat timing | own check, run 13b | open |
 | skew per domain | within 100 ps | core_clk 95.3 ps at SS and 129.8 ps at FF (flat timing, both levels); lite_clk 4.9 ps | own check, run 13b | open (FF) |
 | top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 13b | met |
-| top static IR drop | 2.0% | 4.69% VDD, 4.78% VSS | sign-off, run 13b | open |
-| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 0, otherwise matched; DRC not finished (stopped after 573 windows, 75 minutes) | sign-off, run 13b | open |
-| BIST on all 32 SRAMs, final netlist | pass | passes with all eight slices as their routed netlist, top as RTL | own check | open for the top's netlist |
+| top static IR drop | 2.0% | 3.97% VDD, 4.24% VSS, at the channel's west mouth; 1.0 to 1.7% in the vertical channels | sign-off, run 14 | open |
+| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 1, otherwise matched; DRC not run on run 14 (run 13b's stopped unfinished) | sign-off, run 14 | open |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 13b | met |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
 ## What is closed and what is open
@@ -82,45 +84,47 @@ and the mutant bars, the slice's layout to GDS with sign-off passing on
 timing setup, DRC, LVS, antennas, routing, gate-level simulation,
 equivalence, crossings and power, and the own checks that run on the slice
 (scan shift, outline, SLVT share, four-state run on the RTL). At the top:
-the central channel no longer overflows and runs under 80% (run 13), and
-the top reaches GDS from the sources by `make top-gds`.
+the central channel no longer overflows and runs under 80% (runs 13 and
+14), the top reaches GDS from the sources by `make top-gds`, its final
+netlist matches the RTL and the synthesis netlist (sign-off's rtl and equiv,
+run 14), and BIST passes on all 32 SRAMs with every netlist final (own
+check).
 
 Open, in the order of the work ahead:
 
-- The top's timing: setup -83 ps and hold -64 ps (func, FF) and -79 ps
-  (shift) at sign-off. The stages' taps come out about 115 ps after the
-  strip's at FF on the extracted route; the global-route stage balances
-  them at SS only. The ECO stage that would repair setup and hold stops in
-  pin access (DRT-0297) on the routed database, whose instance name table
-  no longer answers every lookup after the global-route stage's clock
-  rebalance (cause not found); the finish stage works round it through a
-  DEF, the ECO does not yet.
-- The top's electrical slew (156 pins over 320 ps at SS) and clock slew
-  (up to 120 ps at TT): nothing repairs slew after global routing.
-- The top's static IR drop (4.69% VDD, 4.78% VSS against 2.0%), worst on
-  the central channel's rails.
-- 30 router markers in the west strip (LVS finds 2 shorts among them); 40
-  global-route overflows at the channel's west mouth; the top's DRC has no
-  finished run (it takes hours in sign-off's windows).
-- core_clk insertion: 702 to 797 ps at SS in flat timing, against 595 ps,
-  with 130 ps of skew at FF; lite_clk 732 ps against 714 ps. Flat timing
-  leaves 1,621 drivers without parasitics, which it reports as a failure.
+- The top's timing: setup -79 ps (77 endpoints, ingress to spine) and hold
+  -68 ps at FF (1,507 endpoints, strip to stage 0, whose taps arrive after
+  the strip's at FF) at sign-off, and slew over 320 ps on 152 pins. The ECO
+  stage now reads the routed database through its DEF and repairs setup to
+  +5 ps and hold to -17 ps, but its detailed route did not converge (6,759
+  markers after three rounds), so run 14 was finished without it.
+- The top's static IR drop: 4.0% on VDD and 4.2% on VSS at stage 0 in the
+  central channel's west mouth, where the added M7 straps were cut to keep
+  the global route's overflow down (81 there). The vertical channels read
+  1.0 to 1.7%.
+- 23 router markers (18 M3 spacings to the strip's supply stacks, 4 M3
+  shorts beside stage 1, of which LVS finds 2, and 1 M2 spacing); the top's
+  DRC has no finished run (it takes hours in sign-off's windows).
+- The top's clock: slew up to 151 ps at TT on 13 pins (82 in run 13b) and
+  port skew 54 ps on one register; core_clk insertion over 595 ps (see the
+  flat timing row).
 - The top's gate-level runs stop on the slices' RTL assertions in the first
-  cycles, before the reset has come down the spine.
-- Sign-off's RTL comparison of the top finds 2,045 registers whose next
-  state differs from the RTL, with 187 and 155 registers unpaired; not yet
-  traced.
+  cycles, on false reset pulses of up to 7 cycles that the reset chain shows
+  after a random start. Assertions that arm after 12 cycles of reset pass
+  every start, but change the slice's synthesis netlist (+133 cells), so
+  they wait on the branch slice-assertion-arming for the next hardening of
+  the slice.
 - Slice IR drop (0.97% against 0.4%), output hold (-2.5 ps) and clock slew
-  at TT (63 ps).
+  at TT (63 ps); the slice's GDS has no whole sign-off run of its own on
+  record, which the top's level check needs.
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
   beats per 1,000 cycles (design review row 21).
-- Own checks on the top's final data still to run: the IR drop summed over
-  both levels and BIST with the top's final netlist (the scan shift through
-  all 36 chains passes on it; flat timing runs and fails as above).
+- The IR drop summed over both levels: 1.01% at the slices, but the top's
+  own cells in the channel's mouth fail it as above (targets-top, run 14).
 - Mutant survivors that sign-off notes under its bar (for example in
   hrw_copy_sched and hrw_mbist reset branches) have no better test yet.
-- RTL freeze is not declared: the top's timing and the RTL comparison above
-  may still call for RTL changes.
+- RTL freeze is not declared: the slice's assertions above and its hold,
+  slew and drop may still call for RTL changes.
 
 ## Building and testing
 
@@ -157,8 +161,8 @@ Stage targets: `make slice-synth` through `slice-place`, `slice-clock-tree`,
 `top-groute` (a trial route of the placed top), `top-clock-tree`,
 `top-global-route`, `top-detail-route`, `top-eco`, `top-final` and
 `top-gds` (`top-final` takes the routed database; `top-eco` is left out of
-that chain while it stops in pin access, and `TOP_FINISH_FROM=6_3_eco`
-puts it back); and `make model` (regenerates tests/cases from the reference
+that chain while its detailed route does not converge, and
+`TOP_FINISH_FROM=6_3_eco` puts it back); and `make model` (regenerates tests/cases from the reference
 model). Build outputs go to build/.
 
 ## Documents
