@@ -861,8 +861,9 @@ was left out of this run; CI's bench run passes with them. DRC was not run.
 
 Flat timing of both levels on run 14's sign-off netlists and parasitics now
 annotates every driver (``unannotated drivers 0 partial 0``), and agrees
-with sign-off on setup (-79.4 ps). It reads core_clk insertion of 726.9 to
-837.9 ps at SS (skew 111.1 ps) against 595 ps, and lite_clk 747.9 to
+with sign-off on setup (-79.4 ps); hold reads -49.3 ps at SS and -66.7 ps
+at FF in both modes. It reads core_clk insertion of 726.9 to 837.9 ps at SS
+(skew 111.1 ps; 147.5 ps at FF) against 595 ps, and lite_clk 747.9 to
 754.0 ps against 714 ps. The figures of 13b lacked the stages' wires and
 are not comparable. The IR drop summed over both levels
 (``targets-top``) reads 1.01% (VDD) and 0.99% (VSS) at the slices, and fails
@@ -888,7 +889,8 @@ reads of 0xC01.
 Unchecked so far
 ----------------
 
-Run 14 had no DRC, and its ECO stage has no converged route. The scan
-shift through the top's chains and BIST with the top's final netlist ran
-on 13b's netlists, not on 14's; the top's chains were not changed between
-the two. The slice was not rebuilt, so its figures stay those of run 9.
+Run 14 had no DRC, and its ECO stage has no converged route. On run 14's
+final netlist, with every slice as its final netlist, the scan shift passes
+through all 36 chains (``sim-scan-top``: SCAN PASS) and the BIST run passes
+(``sim-bist-top``: BENCH PASS, every slice done). The slice was not rebuilt,
+so its figures stay those of run 9.

@@ -68,13 +68,13 @@ estimate.
 | top detailed route | clean | 23 markers at sign-off after 20 rounds: 18 M3 spacings to the strip's supply stacks, 1 M2 spacing, 4 M3 shorts beside stage 1 | run 14 | open |
 | top setup at SS | WNS >= 0 | -50.3 ps on the global route, -79.4 ps at sign-off (77 endpoints); +5.2 ps after the ECO's repair, whose route did not converge | run 14 | open |
 | top hold at FF | WNS >= 0 | -35.0 ps on the global route, -67.6 ps at sign-off (func and shift, 1,507 endpoints) | run 14 | open |
-| core_clk insertion, partitions included | at most 595 ps | 702 to 797 ps at SS (mean 736), flat timing with both levels | own check, run 13b | open |
-| lite_clk insertion | at most 714 ps | 727 to 732 ps at SS, flat timing | own check, run 13b | open |
-| skew per domain | within 100 ps | core_clk 95.3 ps at SS and 129.8 ps at FF (flat timing, both levels); lite_clk 4.9 ps | own check, run 13b | open (FF) |
-| top scan chains | four, shifting, 36 on ports | 1,671 to 1,672 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 13b | met |
+| core_clk insertion, partitions included | at most 595 ps | 726.9 to 837.9 ps at SS (mean 767.7), flat timing with both levels | own check, run 14 | open |
+| lite_clk insertion | at most 714 ps | 747.9 to 754.0 ps at SS, flat timing | own check, run 14 | open |
+| skew per domain | within 100 ps | core_clk 111.1 ps at SS and 147.5 ps at FF (flat timing, both levels); lite_clk 6.2 ps | own check, run 14 | open |
+| top scan chains | four, shifting, 36 on ports | 1,677 to 1,678 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 14 | met |
 | top static IR drop | 2.0% | 3.97% VDD, 4.24% VSS, at the channel's west mouth; 1.0 to 1.7% in the vertical channels | sign-off, run 14 | open |
 | top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 1, otherwise matched; DRC not run on run 14 (run 13b's stopped unfinished) | sign-off, run 14 | open |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 13b | met |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, runs 13b and 14 | met |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
 ## What is closed and what is open
