@@ -875,8 +875,8 @@ shows false reset pulses of up to 7 cycles (300 seeds, eight slices), which
 set it while the logic upstream is still uncleared. Assertions that arm
 after 12 cycles of reset in a row pass sign-off's gate-level runs from every
 start (24 of 24, on 13b's netlists). They change the slice's synthesis
-netlist (+133 cells, same flops), so they wait on the branch
-``slice-assertion-arming`` for the next hardening of the slice.
+netlist (+133 cells, same flops), so they wait in
+``tests/gatesim/assertion_arming.patch`` for the next hardening of the slice.
 
 Flat timing had left the spine stages' parasitics out: the top's flat net
 names hold a slash, which sign-off's SPEF writes with the divider ``|``, and

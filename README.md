@@ -112,7 +112,7 @@ Open, in the order of the work ahead:
   cycles, on false reset pulses of up to 7 cycles that the reset chain shows
   after a random start. Assertions that arm after 12 cycles of reset pass
   every start, but change the slice's synthesis netlist (+133 cells), so
-  they wait on the branch slice-assertion-arming for the next hardening of
+  they wait in tests/gatesim/assertion_arming.patch for the next hardening of
   the slice.
 - Slice IR drop (0.97% against 0.4%), output hold (-2.5 ps) and clock slew
   at TT (63 ps); the slice's GDS has no whole sign-off run of its own on
