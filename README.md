@@ -147,7 +147,8 @@ On a fresh clone of commit c7af793, with an empty HOME, `.ci/run` passed in
 because FLOW_HOME was not passed to the stage scripts; the make files now
 export it, and `.ci/run` then passed on a fresh clone of commit 8fc7ecd with
 only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
-4780390, run the same way, it passed in 17.4 minutes (1,041 s).
+4780390, run the same way, it passed in 17.4 minutes (1,041 s), and on
+one of commit 463ff5a in 14.9 minutes.
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
