@@ -50,6 +50,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 set input_minimum 20
 set output_minimum -60
+# The flow may ask for more hold on the outputs than the budget, in ps
+# (::flow_output_hold_margin): sign-off's extraction read the egress outputs
+# 8.5 ps faster than the flow's (run 9). Sign-off and the views leave it unset.
+if {[info exists ::flow_output_hold_margin]} {
+  set output_minimum [expr {$output_minimum - $::flow_output_hold_margin}]
+}
 
 # spine and return, to the stage register west of the slice
 set_input_delay {*}$outside -max 300 $spine_inputs

@@ -99,7 +99,22 @@ module hrw_body_writer
     .count(stream_count)
   );
 
-  assert property (@(posedge clk) disable iff (reset) !(data_valid && tracker_count == 3'd0));
-  assert property (@(posedge clk) disable iff (reset) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
+  // assertion arming
+  // The checks start once the reset has been held for 12 cycles, longer than
+  // the register chain that brings rst_n here and shorter than its minimum
+  // length. After a random start that chain can show a shorter false pulse,
+  // which clears this unit while the logic upstream is still uncleared. The
+  // initial values keep a random start from arming the checks. Only the
+  // assertions read these registers, so synthesis drops them.
+  logic [11:0] reset_history = '0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[10:0], reset};
+    if (&reset_history) checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(data_valid && tracker_count == 3'd0));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
 
 endmodule

@@ -18,8 +18,12 @@ set block [ord::get_db_block]
 set sram_clocks [detach_macro_clock_pins clk]
 repair_clock_inverters
 set tree_buffer BUFx12f_ASAP7_75t_SL
+# Leaves of at most 10 sinks within 20 um: with the builder's default
+# clusters, 16 flop clock pins on the gated context clocks of u_copy_sched
+# saw 63.3 ps of slew at TT against 60 (run 9).
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -apply_ndr none
 hang_macro_clock_pins $sram_clocks clk
 detailed_placement
 
@@ -31,7 +35,10 @@ close $handle
 
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again once the tree is marked as built.
+# Outputs are repaired with 15 ps of hold beyond their budget: with 5 ps, the
+# egress outputs read +6.0 ps in the flow and -2.5 ps at sign-off (run 9).
 set ::clock_tree_built 1
+set ::flow_output_hold_margin 15
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 report_clock_insertion $reports/clock_tree_insertion.txt

@@ -2,10 +2,13 @@
 source flow/common/platform.tcl
 source flow/common/procs.tcl
 source flow/common/checks.tcl
+source flow/common/clock.tcl
 
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 set ::clock_tree_built 1
+# outputs repaired with 15 ps of hold beyond their budget (see the clock tree stage)
+set ::flow_output_hold_margin 15
 open_stage $build/6_2_detail_route.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
 set_routing_limits
 set block [ord::get_db_block]
@@ -29,6 +32,29 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
+# The resizer does not buffer the nets of the egress output ports: at the
+# clock stage it left m_axis_tdata[241] at -11.6 ps with its hold margins
+# (run 15), and sign-off read these outputs 8.5 ps worse than the flow's
+# extraction (run 9). Each egress output under 15 ps gets a delay cell
+# ahead of its port buffer, which adds about 12 ps at FF.
+set port_delays 0
+foreach port [get_ports -filter "direction == output" m_axis_*] {
+  if {[get_property $port slack_min] >= 15} continue
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  set driver [instance_driving $port_net]
+  if {$driver eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    error "[get_full_name $port] has no port buffer of its own"
+  }
+  set buffer [$driver getInst]
+  set buffer_input [get_pins [$buffer getName]/A]
+  set location [lmap value [$buffer getLocation] {
+    expr {$value / double([$block getDbUnitsPerMicron])}
+  }]
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $buffer_input] \
+    -load_pins $buffer_input -location $location \
+    -buffer_name port_delay_[incr port_delays] -net_name port_delay_net_$port_delays
+}
+puts "eco: $port_delays delay cells ahead of egress output buffers"
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 # Only new and resized cells move in legalization; the rest keep their place

@@ -7,6 +7,8 @@ source flow/common/clock.tcl
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 set ::clock_tree_built 1
+# outputs repaired with 15 ps of hold beyond their budget (see the clock tree stage)
+set ::flow_output_hold_margin 15
 open_stage $build/5_clock_tree.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
 
 # layers

@@ -178,6 +178,66 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -clk_n
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none -no_insertion_delay
 detailed_placement
+
+# long leaves
+# The builder's clusters are not always held to their 20 um: a leaf of ten
+# input registers spread up the west edge saw 151 ps of clock slew at TT
+# against 60 (run 14), over 167 um half-perimeter; 11 leaves there spanned
+# over 80 um and 219 over 40. A leaf whose sinks span over 80 um is split in
+# two along its longer side, the second half on a buffer of the same kind
+# beside it, fed from the same net.
+proc split_long_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $limit_um * $dbu} continue
+    set axis [expr {$dy > $dx ? 1 : 0}]
+    set ordered [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set feed [[$inst findITerm A] getNet]
+    set name [$inst getName]_split
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] driver [list $inst $buffer] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $driver setPlacementStatus PLACED
+    }
+    foreach iterm [lrange $ordered $half end] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split
+  }
+  puts "long leaves: $split split at over $limit_um um"
+}
+split_long_leaves 80
+detailed_placement
 set_propagated_clock [all_clocks]
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -425,7 +485,9 @@ report_top_insertion $reports/clock_tree_insertion_balanced.txt
 # repair
 # Hold is repaired at the fast corner with 10 ps to spare, for the block's
 # own hold reads worse in flat timing than through its view.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired with 30% to spare: at 10%, routed wires took 152 pins of
+# the spine stages (data inputs and scan enables) over 320 ps at SS (run 14).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

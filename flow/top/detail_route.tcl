@@ -13,10 +13,11 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 # With the central channel kept to the spine (run 13) the global route
 # leaves a few overflows at the channel's west mouth only. The router is
-# bounded to 20 rounds, so that a stage that does not converge still ends
-# with its markers counted. Antennas are counted, not repaired (run 12 had
+# bounded to 30 rounds, so that a stage that does not converge still ends
+# with its markers counted: at 20, the last round took the markers from 367
+# to 31, and rounds with so few markers take a minute or two each (run 14). Antennas are counted, not repaired (run 12 had
 # none after detailed routing).
-set route_args [list -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/detail_route_drc.rpt]
+set route_args [list -or_seed 42 -droute_end_iter 30 -verbose 1 -output_drc $reports/detail_route_drc.rpt]
 detailed_route {*}$route_args
 check_antennas -report_file $reports/detail_route_antennas.txt
 

@@ -49,9 +49,17 @@ pdngen
 # channel mouth
 # Where the central channel meets the west strip, the spine's wires turn
 # from the strip into the channel. There the pairs added at 5 um took the
-# vertical tracks of their via stacks, and the global route overflowed 217
-# times at the mouth against 40 with M7 every 10 um (run 14a), so the mouth
-# keeps the 10 um pitch: the added straps are cut there, with their stacks.
+# tracks of their via stacks, and the global route overflowed 217 times at
+# the mouth against 40 with M7 every 10 um (run 14a). With all of them cut
+# 15 um either side of the channel, the strip's rows that end beside the
+# mouth hung on up to 8 um of rail from the nearest stack, under the stage
+# clock buffers placed there, and read 3.97% of drop (run 14). With the pair
+# nearest the strip's east edge kept outside the channel's own rows, the
+# global route overflowed 105 times in the 10 um below the mouth, where the
+# spine turns from the strip into the channel, and 8 times above it (run
+# 15a). So that pair is kept north of the channel only, and cut from 15 um
+# below it to its north edge; the pairs further west, and those over the
+# first slice, are cut 15 um either side of it.
 set channel_low 1e9
 set channel_high 0
 set strip_east 1e9
@@ -66,13 +74,19 @@ foreach inst [$block getInsts] {
   }
 }
 set mouth_east [expr {$strip_east + 10 * $dbu}]
-set mouth_low [expr {$channel_low - 15 * $dbu}]
-set mouth_high [expr {$channel_high + 15 * $dbu}]
+set edge_pair_west [expr {$strip_east - 5 * $dbu}]
 set cut 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre_x > $edge_pair_west && $centre_x < $strip_east} {
+        set mouth_low [expr {$channel_low - 15 * $dbu}]
+        set mouth_high $channel_high
+      } else {
+        set mouth_low [expr {$channel_low - 15 * $dbu}]
+        set mouth_high [expr {$channel_high + 15 * $dbu}]
+      }
       if {$centre_x > $mouth_east || [$box yMax] < $mouth_low || [$box yMin] > $mouth_high} continue
       if {[$box xMax] - [$box xMin] > $dbu || fmod($centre_x / double($dbu), 10.0) < 4.0} continue
       if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M8 M9}} continue
@@ -93,7 +107,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "channel mouth: $cut supply shapes cut, x < [expr {$mouth_east / double($dbu)}] um, y [expr {$mouth_low / double($dbu)}] to [expr {$mouth_high / double($dbu)}] um"
+puts "channel mouth: $cut supply shapes cut, x < [expr {$mouth_east / double($dbu)}] um, y [expr {$channel_low / double($dbu)}] to [expr {$channel_high / double($dbu)}] um and 15 um either side, but for x [expr {$edge_pair_west / double($dbu)}] to [expr {$strip_east / double($dbu)}] um from 15 um below to its north edge"
 
 # checks
 foreach net {VDD VSS} {

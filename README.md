@@ -108,12 +108,11 @@ Open, in the order of the work ahead:
 - The top's clock: slew up to 151 ps at TT on 13 pins (82 in run 13b) and
   port skew 54 ps on one register; core_clk insertion over 595 ps (see the
   flat timing row).
-- The top's gate-level runs stop on the slices' RTL assertions in the first
-  cycles, on false reset pulses of up to 7 cycles that the reset chain shows
-  after a random start. Assertions that arm after 12 cycles of reset pass
-  every start, but change the slice's synthesis netlist (+133 cells), so
-  they wait in tests/gatesim/assertion_arming.patch for the next hardening of
-  the slice.
+- The top's gate-level runs stopped on the slices' RTL assertions in the
+  first cycles (runs 13 and 14), on false reset pulses of up to 7 cycles
+  that the reset chain shows after a random start. The assertions now arm
+  after 12 cycles of reset; this moved the slice's synthesis netlist, so it
+  lands with the slice hardened in run 15, which is in progress.
 - Slice IR drop (0.97% against 0.4%), output hold (-2.5 ps) and clock slew
   at TT (63 ps); the slice's GDS has no whole sign-off run of its own on
   record, which the top's level check needs.
