@@ -18,15 +18,15 @@ hrw_slice,bench_small_frame_end_ns,1091.52
 hrw_slice,bench_small_frame_start_ns,148.522
 hrw_slice,bench_virus_end_ns,15770.3
 hrw_slice,bench_virus_start_ns,14827.3
-hrw_slice,cell_area_um2,10249.9
+hrw_slice,cell_area_um2,10330
 hrw_slice,core_area_um2,30785.8
 hrw_slice,die_area_um2,31629.6
 hrw_slice,excepted_endpoints,0
 hrw_slice,exceptions,4
-hrw_slice,hold_slack_ns,-0.002506
+hrw_slice,hold_slack_ns,0.00137
 hrw_slice,period_ns,0.943
-hrw_slice,power_mw,31.9004
-hrw_slice,setup_slack_ns,0.000641
-hrw_slice,synth_cells,48310
+hrw_slice,power_mw,33.3571
+hrw_slice,setup_slack_ns,-0.014747
+hrw_slice,synth_cells,48443
 hrw_slice,timed_endpoints,66302
-hrw_slice,wire_length_um,559699
+hrw_slice,wire_length_um,560093

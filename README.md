@@ -15,9 +15,11 @@ SRAMs.
 and east edges below the spine band, template macros below them, merge and
 egress logic in the south.*
 
-The design is **not signed off**. The slice is routed to GDS and its sign-off
-run ends SIGNOFF OPEN with three misses (static IR drop, output hold by
-2.5 ps, clock slew at the typical corner). The top's latest layout is run
+The design is **not signed off**. The slice is routed to GDS (run 15) and
+its whole sign-off run ends SIGNOFF FAIL: setup misses by 14.7 ps on 40
+endpoints, slew by 9 ps on 19 scan-enable pins and clock slew at the
+typical corner on 2 pins, while its IR drop, hold, gate-level runs, DRC and
+LVS pass. The top's latest layout is run
 14, signed off on every check but DRC (and the RTL-only checks, which CI
 runs). Its netlist now matches the RTL, and its grid is fed from the
 bumps. It does not pass: setup and hold miss by 79 and 68 ps, since the ECO
@@ -34,14 +36,13 @@ the spine stages in the central channel at each column.*
 
 ## Targets and results
 
-Figures come from the runs in runs/README.rst: runs 7 and 9 (slice) and
-runs 12 to 14 (top). Slice figures come from the sources of commit
-7a78950, rebuilt unchanged on c9d51fd. The top's run 14 was built by the
+Figures come from the runs in runs/README.rst: run 15 (slice) and runs 12
+to 14 (top). The slice's figures come from the sources of commit 0b242ed. The top's run 14 was built by the
 stage scripts of commit cbbc81b (its ECO stage stopped unconverged, and the
 finish stage took the routed database, as the make files now do by default)
 and signed off on it without DRC; its figures are written down in the
 commit that follows it. The
-bench, coverage and mutant figures are sign-off's own from run 9. Every
+bench, coverage and mutant figures are sign-off's own from run 15 (slice). Every
 figure that rests on the SRAM macros (typical view only, 10% derate) is an
 estimate.
 
@@ -51,18 +52,19 @@ estimate.
 | egress rate, 1,500-byte broadcast | 1,000 beats per 1,000 cycles | 1,000 | bench run `broadcast` | met |
 | egress rate, 60-byte frames | one beat a cycle | 1,000 | bench run `small` | met |
 | egress rate, 2 to 4 copies of 1,500 bytes | one beat a cycle | 973, 955, 965 | bench | open (review row 21) |
-| bench, coverage, mutants | pass, 90%, bars | pass, pass, pass | run 9 | met |
-| slice setup at SS, 943 ps | WNS >= 0 | +0.6 ps | run 9 | met |
-| slice hold at FF | WNS >= 0 | -2.5 ps on 5 egress outputs | run 9 | open |
-| slice DRC, LVS, antenna, routing | clean | pass (DRC on 68 of 336 windows) | run 9 | met |
-| slice gate-level bench, equivalence, crossings | pass | pass | run 9 | met |
-| slice static IR drop | 0.4% | 0.97% | run 9 | open |
-| slice clock slew | 60 ps | 63.3 ps at TT on 16 pins | run 9 | open |
-| slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 9 | met |
-| slice cells | about 24,000 planned | 48,310 after synthesis and scan, 57,024 routed | run 7 | size corrected in the specification |
+| bench, coverage, mutants | pass, 90%, bars | pass; 98.8% of lines and 98.6% of branches; pass | run 15 | met |
+| slice setup at SS, 943 ps | WNS >= 0 | -14.7 ps on 40 endpoints into `u_merge.rotate_data` (+0.6 ps in run 9) | run 15 | open |
+| slice hold at FF | WNS >= 0 | +1.4 ps, egress outputs included | run 15 | met |
+| slice DRC, LVS, antenna, routing | clean | pass (DRC on 68 of 336 windows) | run 15 | met |
+| slice gate-level bench, equivalence, crossings | pass | pass (24 of 24 gate-level runs) | run 15 | met |
+| slice static IR drop | 0.4% | 0.33% VDD, 0.24% VSS (0.97% in run 9) | run 15 | met |
+| slice clock slew | 60 ps | 84.1 ps at TT on 2 pins (`u_regs.reply_shift`) | run 15 | open |
+| slice slew | 320 ps | 328.8 ps on 19 scan-enable pins | run 15 | open |
+| slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 15 | met |
+| slice cells | about 24,000 planned | 48,443 after synthesis, 57,192 routed | run 15 | size corrected in the specification |
 | top's own cells | about 13,000 planned | 19,478 after synthesis, 21,455 at placement | run 8 | size corrected in the specification |
-| slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 52.9% | run 7 | met |
-| SLVT share | at most 28% per level | slice 10.1%, top 3.4% | runs 7 and 10 | met |
+| slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.1% | own check, run 15 | met |
+| SLVT share | at most 28% per level | slice 10.7%, top 3.4% | runs 15 and 10 | met |
 | channels | at most 12 um | 11.964 and 11.976 um | run 10 | met |
 | top global route | no overflow, channel under 80% | channel: no overflow, 73.7 to 76.0% by the router's count; 81 overflows at its west mouth (x 10 to 30 um) | run 14 | open (mouth) |
 | top detailed route | clean | 23 markers at sign-off after 20 rounds: 18 M3 spacings to the strip's supply stacks, 1 M2 spacing, 4 M3 shorts beside stage 1 | run 14 | open |
@@ -113,9 +115,12 @@ Open, in the order of the work ahead:
   that the reset chain shows after a random start. The assertions now arm
   after 12 cycles of reset; this moved the slice's synthesis netlist, so it
   lands with the slice hardened in run 15, which is in progress.
-- Slice IR drop (0.97% against 0.4%), output hold (-2.5 ps) and clock slew
-  at TT (63 ps); the slice's GDS has no whole sign-off run of its own on
-  record, which the top's level check needs.
+- The slice's run 15 misses by a few picoseconds on a few pins: setup
+  -14.7 ps on 40 endpoints into `u_merge.rotate_data`, whose gated clock
+  arrives early; slew of 328.8 ps on 19 scan-enable pins; clock slew of
+  84.1 ps at TT on 2 pins. Its static drop (0.33%), hold and gate-level runs
+  now pass. Its whole sign-off run is on record but does not pass, so the
+  top's level check stays open.
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
   beats per 1,000 cycles (design review row 21).
 - The IR drop summed over both levels: 1.01% at the slices, but the top's
