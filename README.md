@@ -19,32 +19,28 @@ The design is **not signed off**. The slice is routed to GDS (run 15) and
 its whole sign-off run ends SIGNOFF FAIL: setup misses by 14.7 ps on 40
 endpoints, slew by 9 ps on 19 scan-enable pins and clock slew at the
 typical corner on 2 pins, while its IR drop, hold, gate-level runs, DRC and
-LVS pass. The top's latest layout is run
-14, signed off on every check but DRC (and the RTL-only checks, which CI
-runs). Its netlist now matches the RTL, and its grid is fed from the
-bumps. It does not pass: setup and hold miss by 79 and 68 ps, since the ECO
-stage that repairs them did not converge in routing; the static IR drop
-reads 4.2% in the central channel's west mouth; 23 router markers remain;
-and the top's gate-level runs stop on the slices' assertions before the
-reset reaches them. See runs/README.rst, run 14, and the open list below.
+LVS pass. The top's latest layout is run 15, on that slice, with its
+first whole sign-off run, DRC included. Its netlist matches the RTL, its
+grid is fed from the bumps and all 24 gate-level runs pass. It does not
+pass: setup misses by 52 ps and hold by 46 ps at FF and 53 ps at SS, slew
+by up to 40 ps on 60 pins, the static IR drop reads 3.7 to 4.0% south of
+the central channel's west mouth, 11 router markers remain (2 shorted
+supply nets in LVS), DRC finds 6 markers in two width rules on the clock trunk and the level check waits on the slice.
+See runs/README.rst, run 15, and the open list below.
 
 <img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
 
-*The top after detailed routing (run 14): eight slices in two rows under the
+*The top after detailed routing (run 15): eight slices in two rows under the
 M7 straps, the west strip with the ingress, registers and clock trunk, and
 the spine stages in the central channel at each column.*
 
 ## Targets and results
 
-Figures come from the runs in runs/README.rst: run 15 (slice) and runs 12
-to 14 (top). The slice's figures come from the sources of commit 0b242ed. The top's run 14 was built by the
-stage scripts of commit cbbc81b (its ECO stage stopped unconverged, and the
-finish stage took the routed database, as the make files now do by default)
-and signed off on it without DRC; its figures are written down in the
-commit that follows it. The
-bench, coverage and mutant figures are sign-off's own from run 15 (slice). Every
-figure that rests on the SRAM macros (typical view only, 10% derate) is an
-estimate.
+Figures come from the runs in runs/README.rst, run 15 at both levels, built
+from the sources of commit 0b242ed and signed off on them with
+`signoff run ... --record`. The bench, coverage and mutant figures are
+sign-off's own from run 15 (slice). Every figure that rests on the SRAM
+macros (typical view only, 10% derate) is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -62,73 +58,80 @@ estimate.
 | slice slew | 320 ps | 328.8 ps on 19 scan-enable pins | run 15 | open |
 | slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 15 | met |
 | slice cells | about 24,000 planned | 48,443 after synthesis, 57,192 routed | run 15 | size corrected in the specification |
-| top's own cells | about 13,000 planned | 19,478 after synthesis, 21,455 at placement | run 8 | size corrected in the specification |
+| top's own cells | about 13,000 planned | 19,536 after synthesis, 29,645 placed | run 15 | size corrected in the specification |
 | slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.1% | own check, run 15 | met |
 | SLVT share | at most 28% per level | slice 10.7%, top 3.4% | runs 15 and 10 | met |
 | channels | at most 12 um | 11.964 and 11.976 um | run 10 | met |
-| top global route | no overflow, channel under 80% | channel: no overflow, 73.7 to 76.0% by the router's count; 81 overflows at its west mouth (x 10 to 30 um) | run 14 | open (mouth) |
-| top detailed route | clean | 23 markers at sign-off after 20 rounds: 18 M3 spacings to the strip's supply stacks, 1 M2 spacing, 4 M3 shorts beside stage 1 | run 14 | open |
-| top setup at SS | WNS >= 0 | -50.3 ps on the global route, -79.4 ps at sign-off (77 endpoints); +5.2 ps after the ECO's repair, whose route did not converge | run 14 | open |
-| top hold at FF | WNS >= 0 | -35.0 ps on the global route, -67.6 ps at sign-off (func and shift, 1,507 endpoints) | run 14 | open |
+| top global route | no overflow, channel under 80% | channel: no overflow in its rows, 74.3 to 76.0% by the router's count; 55 overflows, nearly all at its west mouth (x 15 to 25 um) | run 15 | open (mouth) |
+| top detailed route | clean | 11 markers after 30 rounds: 5 M3 spacings to the strip's supply stacks, 6 M3 shorts to the supply (5 at stage 0 in the mouth) | run 15 | open |
+| top setup at SS | WNS >= 0 | -51.1 ps on the global route, -51.7 ps at sign-off (56 endpoints) | run 15 | open |
+| top hold at FF | WNS >= 0 | -34.1 ps on the global route, -45.9 ps at sign-off (1,125 endpoints, 918 inside the ingress); -52.7 ps at SS on 19 scan inputs | run 15 | open |
 | core_clk insertion, partitions included | at most 595 ps | 726.9 to 837.9 ps at SS (mean 767.7), flat timing with both levels | own check, run 14 | open |
 | lite_clk insertion | at most 714 ps | 747.9 to 754.0 ps at SS, flat timing | own check, run 14 | open |
 | skew per domain | within 100 ps | core_clk 111.1 ps at SS and 147.5 ps at FF (flat timing, both levels); lite_clk 6.2 ps | own check, run 14 | open |
-| top scan chains | four, shifting, 36 on ports | 1,677 to 1,678 flops along one path; all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 14 | met |
-| top static IR drop | 2.0% | 3.97% VDD, 4.24% VSS, at the channel's west mouth; 1.0 to 1.7% in the vertical channels | sign-off, run 14 | open |
-| top DRC, LVS | clean | LVS: 2 supply-to-signal shorts on M3 beside stage 1, otherwise matched; DRC not run on run 14 (run 13b's stopped unfinished) | sign-off, run 14 | open |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, runs 13b and 14 | met |
+| top scan chains | four, shifting, 36 on ports | all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 15 | met |
+| top gate-level bench | pass | 24 of 24 runs | sign-off, run 15 | met |
+| top static IR drop | 2.0% | 3.69% VDD, 3.99% VSS, south of the channel's west mouth | sign-off, run 15 | open |
+| top DRC, LVS | clean | LVS: 2 supply nets shorted to signals by the router's M3 shorts, otherwise matched; DRC on 615 of 3,074 windows: 6 markers of M6.W.3 and M7.W.3 on the clock trunk's double-width wires | sign-off, run 15 | open |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 15 | met |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
 
 ## What is closed and what is open
 
 Closed: every unit at full size, the bench with its twelve runs, coverage
-and the mutant bars, the slice's layout to GDS with sign-off passing on
-timing setup, DRC, LVS, antennas, routing, gate-level simulation,
-equivalence, crossings and power, and the own checks that run on the slice
-(scan shift, outline, SLVT share, four-state run on the RTL). At the top:
-the central channel no longer overflows and runs under 80% (runs 13 and
-14), the top reaches GDS from the sources by `make top-gds`, its final
-netlist matches the RTL and the synthesis netlist (sign-off's rtl and equiv,
-run 14), and BIST passes on all 32 SRAMs with every netlist final (own
-check).
+and the mutant bars, both levels from the sources to GDS, each with a whole
+sign-off run on record (run 15). The slice passes IR drop, hold, DRC, LVS,
+routing, gate-level runs, equivalence, crossings and power, and the own
+checks that run on it (scan shift, outline, SLVT share, four-state run on
+the RTL). At the top, the central channel's rows do not overflow and run
+under 80%, the final netlist matches the RTL and the synthesis netlist,
+every gate-level run passes, and scan shift through all 36 chains and BIST
+on all 32 SRAMs pass with every netlist final.
 
 Open, in the order of the work ahead:
 
-- The top's timing: setup -79 ps (77 endpoints, ingress to spine) and hold
-  -68 ps at FF (1,507 endpoints, strip to stage 0, whose taps arrive after
-  the strip's at FF) at sign-off, and slew over 320 ps on 152 pins. The ECO
-  stage now reads the routed database through its DEF and repairs setup to
-  +5 ps and hold to -17 ps, but its detailed route did not converge (6,759
-  markers after three rounds), so run 14 was finished without it.
-- The top's static IR drop: 4.0% on VDD and 4.2% on VSS at stage 0 in the
-  central channel's west mouth, where the added M7 straps were cut to keep
-  the global route's overflow down (81 there). The vertical channels read
-  1.0 to 1.7%.
-- 23 router markers (18 M3 spacings to the strip's supply stacks, 4 M3
-  shorts beside stage 1, of which LVS finds 2, and 1 M2 spacing); the top's
-  DRC has no finished run (it takes hours in sign-off's windows).
-- The top's clock: slew up to 151 ps at TT on 13 pins (82 in run 13b) and
-  port skew 54 ps on one register; core_clk insertion over 595 ps (see the
-  flat timing row).
-- The top's gate-level runs stopped on the slices' RTL assertions in the
-  first cycles (runs 13 and 14), on false reset pulses of up to 7 cycles
-  that the reset chain shows after a random start. The assertions now arm
-  after 12 cycles of reset; this moved the slice's synthesis netlist, so it
-  lands with the slice hardened in run 15, which is in progress.
-- The slice's run 15 misses by a few picoseconds on a few pins: setup
-  -14.7 ps on 40 endpoints into `u_merge.rotate_data`, whose gated clock
-  arrives early; slew of 328.8 ps on 19 scan-enable pins; clock slew of
-  84.1 ps at TT on 2 pins. Its static drop (0.33%), hold and gate-level runs
-  now pass. Its whole sign-off run is on record but does not pass, so the
-  top's level check stays open.
+- The top's timing: setup -52 ps (56 endpoints, `u_ingress.data_read` to
+  `spine_data`, whose clocks arrive 102 ps apart), hold -46 ps at FF (1,125
+  endpoints, 918 of them inside the ingress) and -53 ps at SS on scan
+  inputs, and slew over 320 ps on 60 pins. The ECO stage repairs such
+  misses, but its detailed route did not converge on run 14 and it is left
+  out of the chain.
+- The top's static IR drop: 3.7% on VDD and 4.0% on VSS on the stage 0
+  clock buffers south of the central channel's west mouth, where the
+  strip's edge M7 pair stays cut because the spine's turn into the channel
+  overflows the global route with it (run 15a).
+- 11 router markers (5 M3 spacings to the strip's supply stacks, 6 M3
+  shorts to the supply, of which LVS finds 2 shorted supply nets).
+- DRC: M6.W.3 and M7.W.3 (6 markers on the windows drawn) on the clock
+  trunk, whose non-default rule draws M6 and M7 at twice their minimum
+  width, a width that the deck forbids.
+- The top's clock: slew of 89.5 ps at TT on 2 pins, port skew 53 ps on one
+  register, and core_clk insertion over 595 ps (see the flat timing rows).
+- The slice: setup -14.7 ps on 40 endpoints into `u_merge.rotate_data`,
+  slew of 328.8 ps on 19 scan-enable pins, clock slew of 84.1 ps on 2 pins.
+  Its whole sign-off run is on record and fails on these, so the top's
+  level check stays open.
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
-  beats per 1,000 cycles (design review row 21).
-- The IR drop summed over both levels: 1.01% at the slices, but the top's
-  own cells in the channel's mouth fail it as above (targets-top, run 14).
+  beats per 1,000 cycles (design review row 21). This is the one known miss
+  that needs an RTL change; under the freeze below it may be made with that
+  bench figure as its reason.
 - Mutant survivors that sign-off notes under its bar (for example in
   hrw_copy_sched and hrw_mbist reset branches) have no better test yet.
-- RTL freeze is not declared: the slice's assertions above and its hold,
-  slew and drop may still call for RTL changes.
+
+## RTL freeze
+
+RTL freeze is declared at commit 0b242ed, whose last RTL change arms the
+slices' assertions after 12 cycles of reset, for the top's gate-level runs
+(runs 14 and 15). Later RTL changes need a reason from a report, a review or
+a failing test. Measured at run 15:
+
+| level | cells | cell area | macros | outline |
+|---|---|---|---|---|
+| slice | 48,443 after synthesis, 57,192 routed | 10,330 um2 routed | 4 SRAMs, 5,921 um2 | 113.076 x 279.720 um die, 110.916 x 277.560 um core: 53.1% utilization at 1:2.47 |
+| top, own logic | 19,536 after synthesis, 29,645 placed | 4,789 um2 placed | 8 slices of 31,630 um2 | 510.408 x 579.420 um |
+
+The slice outline is the one that 53% utilization at about 1:2.5 gives for
+the routed cell area and the macros, and it is fixed from here on.
 
 ## Building and testing
 
@@ -151,8 +154,9 @@ On a fresh clone of commit c7af793, with an empty HOME, `.ci/run` passed in
 because FLOW_HOME was not passed to the stage scripts; the make files now
 export it, and `.ci/run` then passed on a fresh clone of commit 8fc7ecd with
 only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
-4780390, run the same way, it passed in 17.4 minutes (1,041 s), and on
-one of commit 463ff5a in 14.9 minutes.
+4780390, run the same way, it passed in 17.4 minutes (1,041 s), on one of
+commit 463ff5a in 14.9 minutes, and on one of commit 0b242ed, whose RTL
+and flow built run 15, in 17.8 minutes (1,066 s).
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
