@@ -457,7 +457,8 @@ against the west and east edges below the spine band, the west one mirrored
 so that both pin edges face inward, and the template macros (33.25 x 46.8 um)
 below them on the same edges. The patch, merge and egress logic fill the full
 width of the southern third. Soft blockages keep standard cells out of the
-macro channels. The outline is fixed at RTL freeze from the measured area.
+macro channels. At RTL freeze the outline was fixed at 113.076 x 279.720 um
+(core 110.916 x 277.560 um), 53.1% utilized by the routed slice of run 15.
 
 Top
 ~~~

@@ -60,18 +60,19 @@ macros (typical view only, 10% derate) is an estimate.
 | slice cells | about 24,000 planned | 48,443 after synthesis, 57,192 routed | run 15 | size corrected in the specification |
 | top's own cells | about 13,000 planned | 19,536 after synthesis, 29,645 placed | run 15 | size corrected in the specification |
 | slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.1% | own check, run 15 | met |
-| SLVT share | at most 28% per level | slice 10.7%, top 3.4% | runs 15 and 10 | met |
-| channels | at most 12 um | 11.964 and 11.976 um | run 10 | met |
-| top global route | no overflow, channel under 80% | channel: no overflow in its rows, 74.3 to 76.0% by the router's count; 55 overflows, nearly all at its west mouth (x 15 to 25 um) | run 15 | open (mouth) |
+| SLVT share | at most 28% per level | slice 10.7%, top 5.7% | own check, run 15 | met |
+| channels | at most 12 um | 11.964 and 11.976 um | own check, run 15 | met |
+| top global route | no overflow, channel under 80% | 74.3 to 76.0% by the router's count; 55 overflows, 47 of the 49 reported at the channel's west mouth (x 15 to 25 um), 11 of them inside its rows | run 15 | open (west end) |
 | top detailed route | clean | 11 markers after 30 rounds: 5 M3 spacings to the strip's supply stacks, 6 M3 shorts to the supply (5 at stage 0 in the mouth) | run 15 | open |
 | top setup at SS | WNS >= 0 | -51.1 ps on the global route, -51.7 ps at sign-off (56 endpoints) | run 15 | open |
 | top hold at FF | WNS >= 0 | -34.1 ps on the global route, -45.9 ps at sign-off (1,125 endpoints, 918 inside the ingress); -52.7 ps at SS on 19 scan inputs | run 15 | open |
-| core_clk insertion, partitions included | at most 595 ps | 726.9 to 837.9 ps at SS (mean 767.7), flat timing with both levels | own check, run 14 | open |
-| lite_clk insertion | at most 714 ps | 747.9 to 754.0 ps at SS, flat timing | own check, run 14 | open |
-| skew per domain | within 100 ps | core_clk 111.1 ps at SS and 147.5 ps at FF (flat timing, both levels); lite_clk 6.2 ps | own check, run 14 | open |
+| core_clk insertion, partitions included | at most 595 ps | 711.9 to 835.4 ps at SS (mean 772.3), flat timing with both levels | own check, run 15 | open |
+| lite_clk insertion | at most 714 ps | 729.4 to 733.3 ps at SS, flat timing | own check, run 15 | open |
+| skew per domain | within 100 ps | core_clk 123.6 ps at SS and 142.0 ps at FF (flat timing, both levels); lite_clk 3.9 ps | own check, run 15 | open |
 | top scan chains | four, shifting, 36 on ports | all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 15 | met |
 | top gate-level bench | pass | 24 of 24 runs | sign-off, run 15 | met |
 | top static IR drop | 2.0% | 3.69% VDD, 3.99% VSS, south of the channel's west mouth | sign-off, run 15 | open |
+| IR drop summed over both levels | 2.4% at every instance | 1.03% (VDD) and 0.85% (VSS) at the slices; the top's own cells fail as above | own check, run 15 | open |
 | top DRC, LVS | clean | LVS: 2 supply nets shorted to signals by the router's M3 shorts, otherwise matched; DRC on 615 of 3,074 windows: 6 markers of M6.W.3 and M7.W.3 on the clock trunk's double-width wires | sign-off, run 15 | open |
 | BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 15 | met |
 | four-state run, no unknown control output | pass | pass on RTL | own check | met |
@@ -83,8 +84,9 @@ and the mutant bars, both levels from the sources to GDS, each with a whole
 sign-off run on record (run 15). The slice passes IR drop, hold, DRC, LVS,
 routing, gate-level runs, equivalence, crossings and power, and the own
 checks that run on it (scan shift, outline, SLVT share, four-state run on
-the RTL). At the top, the central channel's rows do not overflow and run
-under 80%, the final netlist matches the RTL and the synthesis netlist,
+the RTL). At the top, the central channel runs under 80% (it overflows
+only at its west end, listed below), the final netlist matches the RTL and
+the synthesis netlist,
 every gate-level run passes, and scan shift through all 36 chains and BIST
 on all 32 SRAMs pass with every netlist final.
 
@@ -100,6 +102,9 @@ Open, in the order of the work ahead:
   clock buffers south of the central channel's west mouth, where the
   strip's edge M7 pair stays cut because the spine's turn into the channel
   overflows the global route with it (run 15a).
+- The global route's 55 overflows at the central channel's west end,
+  where the spine turns from the strip into the channel (11 of them inside
+  the channel's rows).
 - 11 router markers (5 M3 spacings to the strip's supply stacks, 6 M3
   shorts to the supply, of which LVS finds 2 shorted supply nets).
 - DRC: M6.W.3 and M7.W.3 (6 markers on the windows drawn) on the clock
