@@ -25,8 +25,9 @@ grid is fed from the bumps and all 24 gate-level runs pass. It does not
 pass: setup misses by 52 ps and hold by 46 ps at FF and 53 ps at SS, slew
 by up to 40 ps on 60 pins, the static IR drop reads 3.7 to 4.0% south of
 the central channel's west mouth, 11 router markers remain (2 shorted
-supply nets in LVS), DRC finds 6 markers in two width rules on the clock trunk and the level check waits on the slice.
-See runs/README.rst, run 15, and the open list below.
+supply nets in LVS), DRC finds 6 markers in two width rules on the
+clock trunk, and the level check waits on the slice. See runs/README.rst,
+run 15, and the open list below.
 
 <img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
 
@@ -75,7 +76,7 @@ macros (typical view only, 10% derate) is an estimate.
 | IR drop summed over both levels | 2.4% at every instance | 1.03% (VDD) and 0.85% (VSS) at the slices; the top's own cells fail as above | own check, run 15 | open |
 | top DRC, LVS | clean | LVS: 2 supply nets shorted to signals by the router's M3 shorts, otherwise matched; DRC on 615 of 3,074 windows: 6 markers of M6.W.3 and M7.W.3 on the clock trunk's double-width wires | sign-off, run 15 | open |
 | BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 15 | met |
-| four-state run, no unknown control output | pass | pass on RTL | own check | met |
+| four-state run, no unknown control output | pass | pass on RTL (533 cycles, 0 unknown) | own check, run 15 | met |
 
 ## What is closed and what is open
 
@@ -86,8 +87,7 @@ routing, gate-level runs, equivalence, crossings and power, and the own
 checks that run on it (scan shift, outline, SLVT share, four-state run on
 the RTL). At the top, the central channel runs under 80% (it overflows
 only at its west end, listed below), the final netlist matches the RTL and
-the synthesis netlist,
-every gate-level run passes, and scan shift through all 36 chains and BIST
+the synthesis netlist, every gate-level run passes, and scan shift through all 36 chains and BIST
 on all 32 SRAMs pass with every netlist final.
 
 Open, in the order of the work ahead:
