@@ -160,8 +160,9 @@ because FLOW_HOME was not passed to the stage scripts; the make files now
 export it, and `.ci/run` then passed on a fresh clone of commit 8fc7ecd with
 only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
 4780390, run the same way, it passed in 17.4 minutes (1,041 s), on one of
-commit 463ff5a in 14.9 minutes, and on one of commit 0b242ed, whose RTL
-and flow built run 15, in 17.8 minutes (1,066 s).
+commit 463ff5a in 14.9 minutes, on one of commit 0b242ed, whose RTL and
+flow built run 15, in 17.8 minutes (1,066 s), and on one of commit d9ac18f,
+which holds run 15's records, in 17.7 minutes (1,063 s).
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
