@@ -16,7 +16,7 @@ and east edges below the spine band, template macros below them, merge and
 egress logic in the south.*
 
 The design is **not signed off**. The slice is routed to GDS (run 15) and
-its whole sign-off run ends SIGNOFF FAIL: setup misses by 14.7 ps on 40
+its whole sign-off run ends SIGNOFF OPEN: setup misses by 14.7 ps on 40
 endpoints, slew by 9 ps on 19 scan-enable pins and clock slew at the
 typical corner on 2 pins, while its IR drop, hold, gate-level runs, DRC and
 LVS pass. The top's latest layout is run 15, on that slice, with its
