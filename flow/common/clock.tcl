@@ -121,6 +121,12 @@ proc clock_arrivals {pins} {
   return $figures
 }
 
+# The mean late arrival at the given clock pins, in ps.
+proc mean_late_arrival {pins} {
+  set values [lmap entry [clock_arrivals $pins] {lindex $entry 0}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 proc spread_line {label figures index} {
   set values [lmap entry $figures {lindex $entry $index}]
   set count [llength $values]
@@ -158,4 +164,82 @@ proc report_clock_insertion {report_file} {
     report_clock_latency -scenes $corner -digits 1
     utl::redirectFileEnd
   }
+}
+
+# A buffer ahead of the given pins, which share one net; returns it.
+proc delay_ahead {iterms name master} {
+  set block [ord::get_db_block]
+  set feed [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A leaf of the tree builder whose sinks span more than limit_um of
+# half-perimeter is split in two along its longer side, the second half on a
+# buffer of the same kind beside it, fed from the same net. The builder's
+# clusters are not always held to the diameter it is given (runs 14 and 15).
+proc split_long_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $limit_um * $dbu} continue
+    set axis [expr {$dy > $dx ? 1 : 0}]
+    set ordered [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set feed [[$inst findITerm A] getNet]
+    set name [$inst getName]_split
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] driver [list $inst $buffer] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $driver setPlacementStatus PLACED
+    }
+    foreach iterm [lrange $ordered $half end] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split
+  }
+  puts "long leaves: $split split at over $limit_um um"
 }

@@ -26,9 +26,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair
 global_route -start_incremental
-repair_design
+# long clock branches
+# The tree builder hung one register of u_regs.reply_shift on an upper tree
+# net whose buffer stood 70 um away, and its clock pin saw 89.7 ps of slew at
+# TT against 60 (run 16). Each register whose clock pin lies more than 60 um
+# from the buffer that drives it gets a tree buffer of its own beside it, fed
+# from that net, before the repair below times the change; it is made after
+# the incremental global route starts, so that the router sees the new net.
+# At 30 um, 149 clock pins qualified, where sign-off found one over the
+# limit (run 16).
+set far_clock_pins 0
+set reach_limit [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set driver [instance_driving [$clock_pin getNet]]
+  if {$driver eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach_limit} continue
+  delay_ahead [list $clock_pin] far_clock_[incr far_clock_pins] BUFx12f_ASAP7_75t_SL
+  puts "eco: [$inst getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}] um from [[$driver getInst] getName], now on far_clock_$far_clock_pins"
+}
+puts "eco: $far_clock_pins clock pins given a buffer of their own"
+
+# repair
+# slew with 10% to spare, as on the global route
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

@@ -33,7 +33,10 @@ report_stage global_route_initial $reports/summary.txt
 # Repair on the route's parasitics, then a fresh route of the repaired
 # netlist. The incremental route stopped with GRT-0228 (an edge usage of
 # 65535) on this database, so every net is routed again.
-repair_design
+# Slew is repaired with 10% to spare: sign-off's extraction read 328.8 ps
+# against 320 on 19 scan-enable pins that the flow had repaired with none
+# (run 15).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

@@ -11,11 +11,6 @@ proc top_register_pins {} {
   return $pins
 }
 
-proc mean_late_arrival {pins} {
-  set values [lmap entry [clock_arrivals $pins] {lindex $entry 0}]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # The slices' registers arrive at their clock pin plus the clock tree path
 # of the slice's slow view.
 proc slice_insertion {liberty_file} {
@@ -79,30 +74,6 @@ proc remove_buffer {buffer} {
   odb::dbNet_destroy $output
   return $input
 }
-
-# A buffer ahead of the given pins, which share one net; returns it.
-proc delay_ahead {iterms name master} {
-  set block [ord::get_db_block]
-  set feed [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 
 # Each tap whose registers arrive more than 15 ps off the slices' register
 # mean (their clock pins plus the slow view's tree) loses buffers of its
