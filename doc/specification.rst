@@ -471,16 +471,21 @@ edge on the central channel and its egress edge on the die's edge. A west
 strip of about 20 um holds the ingress, the registers, the time of day and the
 divider, with the AXI4-Lite pins and the clock at the southwest corner. The
 spine runs east in the 12 um channel between the rows. The stage register of
-column k sits in the central channel around its column point (30 um either
-side of the vertical channel west of column k), so that the through spine
-stays horizontal and only the wires to the west-edge spine pins of its two
-slices turn into the vertical channel, once north and once south. A stage in
-the vertical channel itself, spread over both sides of the central channel,
-sent about 1.5 times the 330 spine wires through each crossing, which the
-channel's vertical tracks cannot carry even with M7 open over the slices.
-The central channel has rows along its whole length, for the stages and for
-the repeaters of the through spine between them. Every channel is 12 um wide
-or less.
+column k (k = 1 to 3) sits in the central channel around its column point
+(30 um either side of the vertical channel west of column k), so that the
+through spine stays horizontal and only the wires to the west-edge spine
+pins of its two slices turn into the vertical channel, once north and once
+south. A stage in the vertical channel itself, spread over both sides of the
+central channel, sent about 1.5 times the 330 spine wires through each
+crossing, which the channel's vertical tracks cannot carry even with M7 open
+over the slices. The first column's vertical channel is the west strip, and
+stage 0 stands in the strip's east part beside the first slices' spine pins
+(11.5 um wide, 28 um either side of the channel's centre line), so that only
+its through spine enters the central channel. Placed in the channel's west
+end, its wires back to those pins crossed the through spine at the mouth,
+and the global route overflowed there. The central channel has rows along its
+whole length, for the stages and for the repeaters of the through spine
+between them. Every channel is 12 um wide or less.
 
 The central channel carries about 350 wires: 315 forward (data 256, descriptor
 56, valid, command and descriptor valid), 33 back (three credit wires per
@@ -495,7 +500,7 @@ Clock budgets
 ``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
 included: about 280 ps for the top's trunk and 280 ps inside a slice, with 35
 ps spare. The trunk climbs the west strip to the channel and splits as an
-H-tree along it to the four columns. Its run up the strip is routed at twice
+H-tree along it to the four columns. Its run up the strip is routed at three times
 the normal width. Each column point feeds its north and south slice's clock
 pin and two taps beside its spine stage, one for the stage's clock gates and
 one for its ungated registers. Where the trunk reaches the channel, two more

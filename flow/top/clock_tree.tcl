@@ -104,13 +104,16 @@ foreach half {0 1} {
   }
 }
 
-# The trunk's run up the west strip is routed at twice the width on M6 and
-# M7, with wide spacing on M4 to M7, which about halves its resistance. On
-# M4 and M5 the wide wires left off-grid shapes that the router could not
-# mend (run 13b), so there they keep the normal width. Along the central channel the trunk keeps the
-# normal width: there the router gave up the wide rule itself (GRT-0273),
-# one net at a time, each after another ten rounds against overflow.
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M4:M7 0.072}
+# The trunk's run up the west strip is routed at three times the width on
+# M6 and M7, with wide spacing on M4 to M7, which cuts its resistance to a
+# third. The deck forbids widths of an even multiple of the minimum on M6
+# and M7 (M6.W.3, M7.W.3): at twice the width sign-off's DRC found 6 markers
+# on the trunk (run 15). On M4 and M5 the wide wires left off-grid shapes
+# that the router could not mend (run 13b), so there they keep the normal
+# width. Along the central channel the trunk keeps the normal width: there
+# the router gave up the wide rule itself (GRT-0273), one net at a time,
+# each after another ten rounds against overflow.
+create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M4:M7 0.072}
 foreach net $trunk_nets {
   if {[string match clock_root* [$net getName]] || [string match clock_strip_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -183,59 +186,8 @@ detailed_placement
 # The builder's clusters are not always held to their 20 um: a leaf of ten
 # input registers spread up the west edge saw 151 ps of clock slew at TT
 # against 60 (run 14), over 167 um half-perimeter; 11 leaves there spanned
-# over 80 um and 219 over 40. A leaf whose sinks span over 80 um is split in
-# two along its longer side, the second half on a buffer of the same kind
-# beside it, fed from the same net.
-proc split_long_leaves {limit_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set out [[$inst findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$out getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$dx + $dy <= $limit_um * $dbu} continue
-    set axis [expr {$dy > $dx ? 1 : 0}]
-    set ordered [lsort -command [list apply {{axis a b} {
-      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
-    }} $axis] $sinks]
-    set half [expr {[llength $ordered] / 2}]
-    set feed [[$inst findITerm A] getNet]
-    set name [$inst getName]_split
-    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] driver [list $inst $buffer] {
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $driver setPlacementStatus PLACED
-    }
-    foreach iterm [lrange $ordered $half end] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr split
-  }
-  puts "long leaves: $split split at over $limit_um um"
-}
+# over 80 um and 219 over 40. Leaves over 80 um are split (see
+# flow/common/clock.tcl).
 split_long_leaves 80
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -311,29 +263,6 @@ proc net_driver_iterm {net} {
   return NULL
 }
 
-# A buffer ahead of the given pins, which share one net; returns it.
-proc delay_ahead {iterms name master} {
-  set block [ord::get_db_block]
-  set feed [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-    set box [$iterm getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # The group of each register and the tap above it, walking up the tree. The
 # builder may clone a tap, and a clone counts as a tap of its own; its own
 # buffers carry the tap's net name inside theirs, so the match is anchored.
@@ -378,11 +307,6 @@ proc register_groups {} {
     dict set nested $tap $by_group
   }
   return $nested
-}
-
-proc mean_late_arrival {pins} {
-  set values [lmap entry [clock_arrivals $pins] {lindex $entry 0}]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 # The pins that a group's delay goes ahead of: the gate's clock pin, the
@@ -484,7 +408,10 @@ report_top_insertion $reports/clock_tree_insertion_balanced.txt
 
 # repair
 # Hold is repaired at the fast corner with 10 ps to spare, for the block's
-# own hold reads worse in flat timing than through its view.
+# own hold reads worse in flat timing than through its view. With 35 ps the
+# repair gave up after 28 buffers and left -23.6 ps (run 16a trial), though
+# the global-route stage's rebalancing later costs the strip's registers
+# more than 10 ps (hold -34 ps on the global route, run 15).
 # Slew is repaired with 30% to spare: at 10%, routed wires took 152 pins of
 # the spine stages (data inputs and scan enables) over 320 ps at SS (run 14).
 repair_design -slew_margin 30 -cap_margin 20
@@ -493,6 +420,56 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+
+# scan inputs
+# A scan input's hold budget counts from the registers' mean clock arrival,
+# and its load (a slice's chain input or an ingress register) is clocked up
+# to about 100 ps after that mean once the taps are rebalanced on the
+# route: all 36 scan inputs read -40 to -96 ps on the global route (run
+# 16a), and -52.7 ps at sign-off at SS (run 15). Their setup budget leaves
+# over 500 ps. Each scan input under 100 ps of hold slack here gets a delay
+# cell between its port buffer and its load, one a round, up to eight.
+proc delay_scan_inputs {target_ps master rounds} {
+  set block [ord::get_db_block]
+  set db_master [[ord::get_db] findMaster $master]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach port [get_ports scan_in*] {
+      set slack [get_property $port slack_min]
+      if {$slack eq ""} {
+        error "no hold slack at [get_full_name $port]"
+      }
+      if {$slack < $target_ps} {
+        lappend short [get_full_name $port]
+      }
+    }
+    puts "scan inputs, round $round: [llength $short] under $target_ps ps of hold slack"
+    if {![llength $short]} break
+    foreach name $short {
+      set port_loads [[[$block findBTerm $name] getNet] getITerms]
+      if {[llength $port_loads] != 1} {
+        error "$name has no port buffer of its own"
+      }
+      set buffer [[lindex $port_loads 0] getInst]
+      set out [[$buffer findITerm Y] getNet]
+      set cell [odb::dbInst_create $block $db_master scan_in_delay_[incr inserted]]
+      set net [odb::dbNet_create $block scan_in_delay_net_$inserted]
+      foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$cell findITerm A] connect $out
+      [$cell findITerm Y] connect $net
+      $cell setLocation {*}[$buffer getLocation]
+      $cell setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+  }
+  puts "scan inputs: $inserted delay cells"
+}
+delay_scan_inputs 100 HB4xp67_ASAP7_75t_R 8
 
 join_stage_fences
 detailed_placement

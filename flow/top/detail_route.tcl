@@ -11,9 +11,7 @@ if {![grt::have_routes]} {
 
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
-# With the central channel kept to the spine (run 13) the global route
-# leaves a few overflows at the channel's west mouth only. The router is
-# bounded to 30 rounds, so that a stage that does not converge still ends
+# The router is bounded to 30 rounds, so that a stage that does not converge still ends
 # with its markers counted: at 20, the last round took the markers from 367
 # to 31, and rounds with so few markers take a minute or two each (run 14). Antennas are counted, not repaired (run 12 had
 # none after detailed routing).

@@ -195,17 +195,35 @@ foreach name {clk rst_n lite_rst_n lite_phase} {
   set x [expr {$x + 3.0}]
 }
 
-# Each spine stage sits in the central channel around its column point, so
-# that the through spine stays horizontal and only the wires to the slices'
-# spine pins turn into the vertical channel.
+# Each spine stage of columns 1 to 3 sits in the central channel around its
+# column point, so that the through spine stays horizontal and only the wires
+# to the slices' spine pins turn into the vertical channel.
+# The first column's vertical channel is the west strip itself. A stage 0 in
+# the central channel (x 0 to 50 um) sent the wires from its cells east of
+# the strip back west through the channel's mouth to the first slices' pins,
+# across the through spine there, and the global route overflowed 55 times at
+# the mouth (run 15). Stage 0 therefore stands in the strip's east part beside
+# those pins, 28 um either side of the channel's centre line, and only the
+# through spine enters the channel; the global route then showed no overflow
+# (run 16a).
+set stage0_width 11.5
+set stage0_half_height 28.0
 foreach stage {0 1 2 3} {
   set high [expr {$first_column + $stage * $column_pitch}]
   set west [expr {$high - $vertical_channel / 2 - $stage_reach}]
   set east [expr {$high + $stage_reach}]
+  set low $central_low
+  set top $central_high
+  if {$stage == 0} {
+    set east [expr {$first_column - 0.5}]
+    set west [expr {$east - $stage0_width}]
+    set low [expr {($central_low + $central_high) / 2 - $stage0_half_height}]
+    set top [expr {($central_low + $central_high) / 2 + $stage0_half_height}]
+  }
   set region [odb::dbRegion_create $block spine_stage_$stage]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int($central_low * $dbu)}] \
-    [expr {int($east * $dbu)}] [expr {int($central_high * $dbu)}]
+  odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int($low * $dbu)}] \
+    [expr {int($east * $dbu)}] [expr {int($top * $dbu)}]
   set group [odb::dbGroup_create $region spine_stage_$stage]
   set members 0
   foreach inst [$block getInsts] {

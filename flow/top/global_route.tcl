@@ -30,26 +30,51 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 set block [ord::get_db_block]
-set held {}
+set held_names {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend held $inst
+    lappend held_names [$inst getName]
   }
 }
 set rebalanced [rebalance_taps global_route]
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
+# the cells from before the rebalancing that it did not take out
+set held {}
+foreach name $held_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend held $inst
+  }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_holding $held
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_balanced.rpt -allow_congestion
 
-# Timing is repaired after detailed routing, on extracted parasitics: repair
-# here, with the route kept incremental, ran for over ten minutes on its
-# first pass without a result.
+# setup repair on the global route
+# The clock stage repairs on estimated wires; on the global route, with the
+# taps rebalanced, setup read -46.4 ps (run 16a). Setup is repaired here on
+# the route's parasitics. The estimator keeps the nets that the rebalancing
+# edited as pending until a placement estimate, and repair_timing stops on
+# them (EST-0104), so one is made first. Hold is not repaired here: in this
+# session and in one started from the routed database, hold repair stalled
+# for over ten minutes in the database's instance naming (run 16a trials).
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_gate_cloning -max_passes 10
+global_route -start_incremental
+join_stage_fences
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [[$inst getMaster] getName]} {
+    lappend held $inst
+  }
+}
+legalize_holding $held
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion_repaired.rpt -allow_congestion
 
 # antennas
 # They are only counted here, since repair_antennas drops the global route

@@ -59,8 +59,7 @@ proc load_def_stage {def} {
 }
 
 # Repair and tree buffers join no group, so those named for a spine stage
-# join its fence before legalization. Others that the resizer put inside a
-# fence are pushed out to the channel rows beside it.
+# join its fence before legalization.
 proc join_stage_fences {} {
   set block [ord::get_db_block]
   foreach stage {0 1 2 3} {
@@ -81,4 +80,24 @@ proc join_stage_fences {} {
 proc skip_lite_crossing_hold {} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lite_clk]
   set_false_path -hold -from [get_clocks lite_clk] -to [get_clocks core_clk]
+}
+
+# Legalizes new and resized cells with the given cells held in place, so that
+# their routed or guided pins stay. The detailed placer left one new buffer
+# unmoved with the rest held: one inside a stage's fence, one on top of a
+# tap (DPL-0033, run 16 and a trial of run 16a). Then it is run once more
+# with every cell free; it moves only cells that are not legal.
+proc legalize_holding {held} {
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "legalization with [llength $held] cells held failed ($message); again with every cell free"
+    detailed_placement
+    check_placement -verbose
+  }
 }

@@ -47,67 +47,13 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # channel mouth
-# Where the central channel meets the west strip, the spine's wires turn
-# from the strip into the channel. There the pairs added at 5 um took the
-# tracks of their via stacks, and the global route overflowed 217 times at
-# the mouth against 40 with M7 every 10 um (run 14a). With all of them cut
-# 15 um either side of the channel, the strip's rows that end beside the
-# mouth hung on up to 8 um of rail from the nearest stack, under the stage
-# clock buffers placed there, and read 3.97% of drop (run 14). With the pair
-# nearest the strip's east edge kept outside the channel's own rows, the
-# global route overflowed 105 times in the 10 um below the mouth, where the
-# spine turns from the strip into the channel, and 8 times above it (run
-# 15a). So that pair is kept north of the channel only, and cut from 15 um
-# below it to its north edge; the pairs further west, and those over the
-# first slice, are cut 15 um either side of it.
-set channel_low 1e9
-set channel_high 0
-set strip_east 1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "hrw_slice"} continue
-  set box [$inst getBBox]
-  set strip_east [expr {min($strip_east, [$box xMin])}]
-  if {[$inst getOrient] eq "MX"} {
-    set channel_high [expr {max($channel_high, [$box yMin])}]
-  } else {
-    set channel_low [expr {min($channel_low, [$box yMax])}]
-  }
-}
-set mouth_east [expr {$strip_east + 10 * $dbu}]
-set edge_pair_west [expr {$strip_east - 5 * $dbu}]
-set cut 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$centre_x > $edge_pair_west && $centre_x < $strip_east} {
-        set mouth_low [expr {$channel_low - 15 * $dbu}]
-        set mouth_high $channel_high
-      } else {
-        set mouth_low [expr {$channel_low - 15 * $dbu}]
-        set mouth_high [expr {$channel_high + 15 * $dbu}]
-      }
-      if {$centre_x > $mouth_east || [$box yMax] < $mouth_low || [$box yMin] > $mouth_high} continue
-      if {[$box xMax] - [$box xMin] > $dbu || fmod($centre_x / double($dbu), 10.0) < 4.0} continue
-      if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M8 M9}} continue
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-        set layer [$box getTechLayer]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
-        odb::dbSBox_destroy $box
-        if {$y_low < $mouth_low} {
-          odb::dbSBox_create $swire $layer $x_low $y_low $x_high $mouth_low STRIPE
-        }
-        if {$y_high > $mouth_high} {
-          odb::dbSBox_create $swire $layer $x_low $mouth_high $x_high $y_high STRIPE
-        }
-      } else {
-        odb::dbSBox_destroy $box
-      }
-      incr cut
-    }
-  }
-}
-puts "channel mouth: $cut supply shapes cut, x < [expr {$mouth_east / double($dbu)}] um, y [expr {$channel_low / double($dbu)}] to [expr {$channel_high / double($dbu)}] um and 15 um either side, but for x [expr {$edge_pair_west / double($dbu)}] to [expr {$strip_east / double($dbu)}] um from 15 um below to its north edge"
+# Runs 14 and 15 cut the M7 pairs at the central channel's west mouth, where
+# the spine turned from the strip into the channel past stage 0, because
+# their via stacks took the tracks there (217 global-route overflows with
+# them, run 14a). The strip's rows beside the mouth then hung on up to 8 um
+# of rail, and the drop read 3.7 to 4.0% there (runs 14 and 15). With stage 0
+# in the strip beside the first slices' pins (see the floorplan), the full
+# grid routed with no overflow (run 16a), so no pair is cut.
 
 # checks
 foreach net {VDD VSS} {
