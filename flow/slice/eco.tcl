@@ -54,7 +54,11 @@ puts "eco: $far_clock_pins clock pins given a buffer of their own"
 # repair
 # slew with 10% to spare, as on the global route
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup and hold keep 10 and 8 ps to spare, for the reroute of the changed
+# cells' nets and their neighbours: with none and 5 ps, the repair reached
+# +0.06 and the routed slice read -2.4 ps setup and -0.4 ps hold (run 17),
+# as +0.04 became -14.7 ps in run 15.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 # The resizer does not buffer the nets of the egress output ports: at the
@@ -80,7 +84,7 @@ foreach port [get_ports -filter "direction == output" m_axis_*] {
     -buffer_name port_delay_[incr port_delays] -net_name port_delay_net_$port_delays
 }
 puts "eco: $port_delays delay cells ahead of egress output buffers"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells
 # Only new and resized cells move in legalization; the rest keep their place
 # and their routed pins.
