@@ -53,17 +53,28 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 # taps rebalanced, setup read -46.4 ps (run 16a). Setup is repaired here on
 # the route's parasitics. The estimator keeps the nets that the rebalancing
 # edited as pending until a placement estimate, and repair_timing stops on
-# them (EST-0104), so one is made first. Hold is not repaired here: in this
-# session and in one started from the routed database, hold repair stalled
-# for over ten minutes in the database's instance naming (run 16a trials).
+# them (EST-0104), so one is made first. The resizer's hold repair is not
+# used here: in this session and in one started from the routed database, it
+# stalled for over ten minutes in the database's instance naming (run 16a
+# trials); delay cells made in the database stand in for it below.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Slew and capacitance too: the routed top had no repair of them, and
+# sign-off found slew over 320 ps on 60 pins (run 15).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_gate_cloning -max_passes 10
 global_route -start_incremental
+# Hold by chains of delay cells ahead of each endpoint under 15 ps (see
+# delay_hold_endpoints). After the tap rebalancing, hold read -51.0 ps here
+# on 2,645 endpoints, led by the input ports into u_ingress.input_data,
+# whose registers are clocked about 100 ps after the mean arrival that the
+# port budget counts from (run 17 trial). An HB1xp67 adds 12 to 15 ps at FF
+# there; 40 ps a cell is allowed for at SS.
+delay_hold_endpoints 15 12 20 40 HB1xp67_ASAP7_75t_R
 join_stage_fences
 set held {}
 foreach inst [$block getInsts] {

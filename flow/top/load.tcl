@@ -101,3 +101,79 @@ proc legalize_holding {held} {
     check_placement -verbose
   }
 }
+
+# Hold repair by delay cells made in the database. Each register data pin
+# or slice input whose hold slack is under target_ps gets a chain of delay
+# cells of the given master ahead of it, placed at the pin: enough cells to
+# reach the target at hold_step_ps each, as many as its setup slack allows
+# at setup_step_ps each with setup_floor_ps kept, and at most six. The
+# chain is sized in one pass on the parasitics in hand: a placement
+# estimate between passes moved the clock arrivals and the misses with them
+# (2,645 endpoints in the first pass, 5,961 in the second, run 17 trial).
+# A cell ahead of a fenced register joins its fence. The resizer's hold
+# repair stalls in the database's instance naming in the global-route
+# session (run 16a), so this stands in for it there. Legalization and
+# routing are the caller's.
+proc delay_hold_endpoints {target_ps hold_step_ps setup_floor_ps setup_step_ps master} {
+  set block [ord::get_db_block]
+  set db_master [[ord::get_db] findMaster $master]
+  if {$db_master eq "NULL"} {
+    error "no master $master"
+  }
+  set slice_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == hrw_slice" *] -filter "direction == input"]
+  set chains {}
+  set short 0
+  set left 0
+  set partial 0
+  foreach pin [concat [all_registers -data_pins] $slice_inputs] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $target_ps} continue
+    incr short
+    set setup [get_property $pin slack_max]
+    if {$setup eq ""} {
+      error "no setup slack at [get_full_name $pin]"
+    }
+    # bounded before the integer conversion: an unconstrained setup slack is
+    # about 1e30
+    set wanted [expr {int(ceil(min(200.0, $target_ps - $hold) / double($hold_step_ps)))}]
+    set allowed [expr {int(min(6.0, floor(($setup - $setup_floor_ps) / double($setup_step_ps))))}]
+    set count [expr {min($wanted, $allowed)}]
+    if {$count <= 0} {
+      incr left
+      continue
+    }
+    if {$count < $wanted} {
+      incr partial
+    }
+    lappend chains $pin $count
+  }
+  set made 0
+  foreach {pin count} $chains {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no database pin [get_full_name $pin]"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set group [[$iterm getInst] getGroup]
+    for {set i 0} {$i < $count} {incr i} {
+      set net [$iterm getNet]
+      set cell [odb::dbInst_create $block $db_master hold_delay_[incr made]]
+      set delayed [odb::dbNet_create $block hold_delay_net_$made]
+      $iterm disconnect
+      $iterm connect $delayed
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $delayed
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      # a cell ahead of a spine stage's register joins the stage's fence
+      if {$group ne "NULL"} {
+        $group addInst $cell
+      }
+    }
+  }
+  puts "hold delay cells: $made on [expr {[llength $chains] / 2}] of $short endpoints under $target_ps ps; $partial of them short of the target and $left untouched, for their setup slack"
+  return $made
+}
