@@ -18,18 +18,18 @@ hrw_slice,bench_small_frame_end_ns,1091.52
 hrw_slice,bench_small_frame_start_ns,148.522
 hrw_slice,bench_virus_end_ns,15770.3
 hrw_slice,bench_virus_start_ns,14827.3
-hrw_slice,cell_area_um2,10330
+hrw_slice,cell_area_um2,10398.1
 hrw_slice,core_area_um2,30785.8
 hrw_slice,die_area_um2,31629.6
 hrw_slice,excepted_endpoints,0
 hrw_slice,exceptions,4
-hrw_slice,hold_slack_ns,0.00137
+hrw_slice,hold_slack_ns,0.003825
 hrw_slice,period_ns,0.943
-hrw_slice,power_mw,33.3571
-hrw_slice,setup_slack_ns,-0.014747
+hrw_slice,power_mw,33.5836
+hrw_slice,setup_slack_ns,-8.6e-05
 hrw_slice,synth_cells,48443
 hrw_slice,timed_endpoints,66302
-hrw_slice,wire_length_um,560093
+hrw_slice,wire_length_um,561045
 hrw_top,bench_broadcast_beats_per_kcycle,1000
 hrw_top,bench_broadcast_end_ns,4757.91
 hrw_top,bench_broadcast_start_ns,3814.91
