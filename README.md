@@ -15,32 +15,34 @@ SRAMs.
 and east edges below the spine band, template macros below them, merge and
 egress logic in the south.*
 
-The design is **not signed off**. The slice is routed to GDS (run 15) and
-its whole sign-off run ends SIGNOFF OPEN: setup misses by 14.7 ps on 40
-endpoints, slew by 9 ps on 19 scan-enable pins and clock slew at the
-typical corner on 2 pins, while its IR drop, hold, gate-level runs, DRC and
-LVS pass. The top's latest layout is run 15, on that slice, with its
-first whole sign-off run, DRC included. Its netlist matches the RTL, its
-grid is fed from the bumps and all 24 gate-level runs pass. It does not
-pass: setup misses by 52 ps and hold by 46 ps at FF and 53 ps at SS, slew
-by up to 40 ps on 60 pins, the static IR drop reads 3.7 to 4.0% south of
-the central channel's west mouth, 11 router markers remain (2 shorted
-supply nets in LVS), DRC finds 6 markers in two width rules on the
-clock trunk, and the level check waits on the slice. See runs/README.rst,
-run 15, and the open list below.
+The design is **not signed off**. Both levels were built again from the
+sources in run 17. The slice's whole sign-off run ends SIGNOFF OPEN: setup
+misses by 0.09 ps on 1 endpoint and clock slew at the typical corner by
+1.1 ps on 5 pins, while its slew, IR drop, hold, gate-level runs, DRC and
+LVS pass. The top's global route has no overflow and its central channel
+runs at 78.9% of its capacity. Its whole sign-off run passes IR drop (the
+full M7 grid), the gate-level runs, equivalence and the bench, and misses
+setup by 48.6 ps (54 endpoints), hold by 47.7 ps at FF (95 endpoints) and
+51.5 ps at SS (19), slew by 2.3 ps on 1 pin and clock slew by up to 62 ps
+on 24 pins; the router left 12 markers (one supply short, which LVS
+finds). DRC passes on the windows drawn, with the clock trunk at three
+times the wire width. The whole run ended SIGNOFF FAIL only on two pending
+rows that no longer had a failure under them (IR drop and DRC), which are
+now removed; it was not repeated against the corrected rows. See runs/README.rst, run 17, and the open list below.
 
 <img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
 
-*The top after detailed routing (run 15): eight slices in two rows under the
-M7 straps, the west strip with the ingress, registers and clock trunk, and
-the spine stages in the central channel at each column.*
+*The top after detailed routing (run 17): eight slices in two rows under the
+M7 straps, the west strip with the ingress, registers, clock trunk and
+stage 0, and the other spine stages in the central channel at each column.*
 
 ## Targets and results
 
-Figures come from the runs in runs/README.rst, run 15 at both levels, built
-from the sources of commit 0b242ed and signed off on them with
+Figures come from the runs in runs/README.rst, run 17 at both levels, built
+from the sources of commit 3820439 and signed off on them with
 `signoff run ... --record`. The bench, coverage and mutant figures are
-sign-off's own from run 15 (slice). Every figure that rests on the SRAM
+sign-off's own from run 17 (slice). Rows marked run 15 were not measured
+again on run 17. Every figure that rests on the SRAM
 macros (typical view only, 10% derate) is an estimate.
 
 | target | specification | measured | source | state |
@@ -49,79 +51,80 @@ macros (typical view only, 10% derate) is an estimate.
 | egress rate, 1,500-byte broadcast | 1,000 beats per 1,000 cycles | 1,000 | bench run `broadcast` | met |
 | egress rate, 60-byte frames | one beat a cycle | 1,000 | bench run `small` | met |
 | egress rate, 2 to 4 copies of 1,500 bytes | one beat a cycle | 973, 955, 965 | bench | open (review row 21) |
-| bench, coverage, mutants | pass, 90%, bars | pass; 98.8% of lines and 98.6% of branches; pass | run 15 | met |
-| slice setup at SS, 943 ps | WNS >= 0 | -14.7 ps on 40 endpoints into `u_merge.rotate_data` (+0.6 ps in run 9) | run 15 | open |
-| slice hold at FF | WNS >= 0 | +1.4 ps, egress outputs included | run 15 | met |
-| slice DRC, LVS, antenna, routing | clean | pass (DRC on 68 of 336 windows) | run 15 | met |
-| slice gate-level bench, equivalence, crossings | pass | pass (24 of 24 gate-level runs) | run 15 | met |
-| slice static IR drop | 0.4% | 0.33% VDD, 0.24% VSS (0.97% in run 9) | run 15 | met |
-| slice clock slew | 60 ps | 84.1 ps at TT on 2 pins (`u_regs.reply_shift`) | run 15 | open |
-| slice slew | 320 ps | 328.8 ps on 19 scan-enable pins | run 15 | open |
-| slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 15 | met |
-| slice cells | about 24,000 planned | 48,443 after synthesis, 57,192 routed | run 15 | size corrected in the specification |
-| top's own cells | about 13,000 planned | 19,536 after synthesis, 29,645 placed | run 15 | size corrected in the specification |
-| slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.1% | own check, run 15 | met |
-| SLVT share | at most 28% per level | slice 10.7%, top 5.7% | own check, run 15 | met |
-| channels | at most 12 um | 11.964 and 11.976 um | own check, run 15 | met |
-| top global route | no overflow, channel under 80% | 74.3 to 76.0% by the router's count; 55 overflows, 47 of the 49 reported at the channel's west mouth (x 15 to 25 um), 11 of them inside its rows | run 15 | open (west end) |
-| top detailed route | clean | 11 markers after 30 rounds: 5 M3 spacings to the strip's supply stacks, 6 M3 shorts to the supply (5 at stage 0 in the mouth) | run 15 | open |
-| top setup at SS | WNS >= 0 | -51.1 ps on the global route, -51.7 ps at sign-off (56 endpoints) | run 15 | open |
-| top hold at FF | WNS >= 0 | -34.1 ps on the global route, -45.9 ps at sign-off (1,125 endpoints, 918 inside the ingress); -52.7 ps at SS on 19 scan inputs | run 15 | open |
-| core_clk insertion, partitions included | at most 595 ps | 711.9 to 835.4 ps at SS (mean 772.3), flat timing with both levels | own check, run 15 | open |
-| lite_clk insertion | at most 714 ps | 729.4 to 733.3 ps at SS, flat timing | own check, run 15 | open |
-| skew per domain | within 100 ps | core_clk 123.6 ps at SS and 142.0 ps at FF (flat timing, both levels); lite_clk 3.9 ps | own check, run 15 | open |
-| top scan chains | four, shifting, 36 on ports | all 36 chains shift on the final netlist with every slice as its final netlist | own check, run 15 | met |
-| top gate-level bench | pass | 24 of 24 runs | sign-off, run 15 | met |
-| top static IR drop | 2.0% | 3.69% VDD, 3.99% VSS, south of the channel's west mouth | sign-off, run 15 | open |
-| IR drop summed over both levels | 2.4% at every instance | 1.03% (VDD) and 0.85% (VSS) at the slices; the top's own cells fail as above | own check, run 15 | open |
-| top DRC, LVS | clean | LVS: 2 supply nets shorted to signals by the router's M3 shorts, otherwise matched; DRC on 615 of 3,074 windows: 6 markers of M6.W.3 and M7.W.3 on the clock trunk's double-width wires | sign-off, run 15 | open |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists | own check, run 15 | met |
-| four-state run, no unknown control output | pass | pass on RTL (533 cycles, 0 unknown) | own check, run 15 | met |
+| bench, coverage, mutants | pass, 90%, bars | pass; 98.8% of lines and 98.6% of branches; pass | run 17 | met |
+| slice setup at SS, 943 ps | WNS >= 0 | -0.09 ps on 1 endpoint (`u_merge.beat_data[2]`) at sign-off; -0.1 ps at the flow's extraction | run 17 | open |
+| slice hold at FF | WNS >= 0 | +3.8 ps, egress outputs included | run 17 | met |
+| slice DRC, LVS, antenna, routing | clean | pass (DRC on 68 of 336 windows) | run 17 | met |
+| slice gate-level bench, equivalence, crossings | pass | pass (24 of 24 gate-level runs) | run 17 | met |
+| slice static IR drop | 0.4% | 0.33% VDD, 0.24% VSS | run 17 | met |
+| slice clock slew | 60 ps | 61.1 ps at TT on 5 pins (`u_copy_sched.g_context[*].entry_tci`) | run 17 | open |
+| slice slew | 320 ps | passes at sign-off (electrical) | run 17 | met |
+| slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 17 | met |
+| slice cells | about 24,000 planned | 48,443 after synthesis, 57,926 routed | run 17 | size corrected in the specification |
+| top's own cells | about 13,000 planned | 19,536 after synthesis, 20,439 placed, 33,810 routed (with 5,083 hold buffers at the tree and 3,042 delay cells at the global route) | run 17 | size corrected in the specification |
+| slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.3% | own check, run 17 | met |
+| SLVT share | at most 28% per level | slice 8.6%, top 6.7% | own check, run 17 | met |
+| channels | at most 12 um | 11.964 and 11.976 um | own check, run 17 | met |
+| top global route | no overflow, channel under 80% | no overflow on any layer; the channel's worst column at 78.9% of its capacity by the router's count (M2 alone 80.8% there) | run 17 | met |
+| top detailed route | clean | 12 markers after 22 rounds: 11 M3 spacings to VSS (10 at the strip's west edge), 1 M3 short of VDD to a signal in the channel | run 17 | open |
+| top setup at SS | WNS >= 0 | +7.4 ps placed, +3.1 ps on the global route, -48.6 ps at sign-off (54 endpoints) | run 17 | open |
+| top hold at FF | WNS >= 0 | -13.9 ps on the global route, -47.7 ps at sign-off (95 endpoints); -51.5 ps at SS (19 endpoints), worst on the scan input of `s_axil_rdata[0]` | run 17 | open |
+| core_clk insertion, partitions included | at most 595 ps | 683.4 to 857.1 ps at SS (mean 751.1), flat timing with both levels | own check, run 17 | open |
+| lite_clk insertion | at most 714 ps | 781.5 to 786.7 ps at SS, flat timing | own check, run 17 | open |
+| skew per domain | within 100 ps | core_clk 173.7 ps at SS and 132.4 ps at FF (flat timing, both levels); lite_clk 5.2 ps | own check, run 17 | open |
+| top scan chains | four, shifting, 36 on ports | all 36 chains shift on the final netlist with every slice as its final netlist (not run again on run 17) | own check, run 15 | met on run 15 |
+| top gate-level bench | pass | 24 of 24 runs | sign-off, run 17 | met |
+| top static IR drop | 2.0% | 1.85% VDD, 1.21% VSS | sign-off, run 17 | met |
+| IR drop summed over both levels | 2.4% at every instance | worst 1.85% (VDD) and 1.21% (VSS), both on the top's own cells | own check, run 17 | met |
+| top DRC, LVS | clean | DRC passes on 604 of 3,016 windows; LVS: VDD shorted to one signal by the router's M3 short, otherwise matched | sign-off, run 17 | open (LVS) |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists (run 15); with the slice's final netlist alone on run 17 | own check, runs 15 and 17 | met (top not run again on run 17) |
+| four-state run, no unknown control output | pass | pass on RTL (533 cycles, 0 unknown) | own check, run 17 | met |
 
 ## What is closed and what is open
 
 Closed: every unit at full size, the bench with its twelve runs, coverage
 and the mutant bars, both levels from the sources to GDS, each with a whole
-sign-off run on record (run 15). The slice passes IR drop, hold, DRC, LVS,
-routing, gate-level runs, equivalence, crossings and power, and the own
-checks that run on it (scan shift, outline, SLVT share, four-state run on
-the RTL). At the top, the central channel runs under 80% (it overflows
-only at its west end, listed below), the final netlist matches the RTL and
-the synthesis netlist, every gate-level run passes, and scan shift through all 36 chains and BIST
-on all 32 SRAMs pass with every netlist final.
+sign-off run on record (run 17). The slice passes slew, IR drop, hold, DRC,
+LVS, routing, gate-level runs, equivalence, crossings and power, and the own
+checks that run on it (scan shift, gate-level BIST, outline, SLVT share,
+four-state run on the RTL). At the top, the global route has no overflow
+and the central channel stays under 80% of its capacity (the review's
+channel row), static IR drop passes with the full M7 grid, the final
+netlist matches the RTL, and every gate-level run passes.
 
 Open, in the order of the work ahead:
 
-- The top's timing: setup -52 ps (56 endpoints, `u_ingress.data_read` to
-  `spine_data`, whose clocks arrive 102 ps apart), hold -46 ps at FF (1,125
-  endpoints, 918 of them inside the ingress) and -53 ps at SS on scan
-  inputs, and slew over 320 ps on 60 pins. The ECO stage repairs such
-  misses, but its detailed route did not converge on run 14 and it is left
-  out of the chain.
-- The top's static IR drop: 3.7% on VDD and 4.0% on VSS on the stage 0
-  clock buffers south of the central channel's west mouth, where the
-  strip's edge M7 pair stays cut because the spine's turn into the channel
-  overflows the global route with it (run 15a).
-- The global route's 55 overflows at the central channel's west end,
-  where the spine turns from the strip into the channel (11 of them inside
-  the channel's rows).
-- 11 router markers (5 M3 spacings to the strip's supply stacks, 6 M3
-  shorts to the supply, of which LVS finds 2 shorted supply nets).
-- DRC: M6.W.3 and M7.W.3 (6 markers on the windows drawn) on the clock
-  trunk, whose non-default rule draws M6 and M7 at twice their minimum
-  width, a width that the deck forbids.
-- The top's clock: slew of 89.5 ps at TT on 2 pins, port skew 53 ps on one
-  register, and core_clk insertion over 595 ps (see the flat timing rows).
-- The slice: setup -14.7 ps on 40 endpoints into `u_merge.rotate_data`,
-  slew of 328.8 ps on 19 scan-enable pins, clock slew of 84.1 ps on 2 pins.
-  Its whole sign-off run is on record and fails on these, so the top's
-  level check stays open.
+- The top's timing: setup -48.6 ps (54 endpoints, `u_ingress.word_credit`
+  to `u_regs.g_bist` state), hold -47.7 ps at FF (95 endpoints) and -51.5
+  ps at SS (19), led by the scan input of `s_axil_rdata[0]`. Hold is
+  repaired at the tree (5,083 buffers) and on the global route (3,042 delay
+  cells in chains, to -13.9 ps there), but routing moves the clock
+  arrivals that those repairs were sized on; the flow's extraction of the
+  routed top reads -58.3 ps between the spine stages 1 and 2. The ECO
+  stage, which would repair the routed top, did not converge in routing on
+  run 14 and is left out of the chain. The many hold buffers point at the
+  clock's skew within core_clk as the cause (flat timing rows).
+- The top's clock slew: 122.4 ps at TT on 24 pins of
+  `u_ingress.data_entry`; the cause is not traced yet. Slew: 322.3 ps on 1
+  pin.
+- 12 router markers: 10 M3 spacings to VSS at the west strip's edge, 1 in
+  the central channel, and 1 M3 short of VDD to a signal there, which LVS
+  finds.
+- The top's sign-off run is on record as SIGNOFF FAIL on its two stale
+  pending rows; against the corrected rows it would be OPEN, but that run
+  was not made.
+- The slice: setup -0.09 ps on 1 endpoint and clock slew of 61.1 ps on 5
+  pins at TT. Its whole sign-off run is on record and is OPEN on these,
+  so the top's level check stays open.
+- The global route's channel use is under 80% on the whole column, but M2
+  alone reaches 80.8% at the first column (x 76.6 um).
 - Two to four copies of 1,500-byte frames to one slice run at 955 to 973
   beats per 1,000 cycles (design review row 21). This is the one known miss
   that needs an RTL change; under the freeze below it may be made with that
   bench figure as its reason.
-- Mutant survivors that sign-off notes under its bar (for example in
-  hrw_copy_sched and hrw_mbist reset branches) have no better test yet.
+- Mutant survivors that sign-off notes under its bar (for example
+  `input_valid` stuck at 1 in hrw_slice and `u_merge.last_beat` stuck at 0
+  in hrw_merge) have no better test yet.
 
 ## RTL freeze
 
@@ -162,7 +165,10 @@ only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
 4780390, run the same way, it passed in 17.4 minutes (1,041 s), on one of
 commit 463ff5a in 14.9 minutes, on one of commit 0b242ed, whose RTL and
 flow built run 15, in 17.8 minutes (1,066 s), and on one of commit d9ac18f,
-which holds run 15's records, in 17.7 minutes (1,063 s).
+which holds run 15's records, in 17.7 minutes (1,063 s). On a fresh clone of
+commit 2236bd4, whose top flow (before the global route's hold repair) and
+slice flow (before the ECO margins) are those of run 17, it passed in 17.1
+minutes (1,023 s).
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
