@@ -168,7 +168,8 @@ flow built run 15, in 17.8 minutes (1,066 s), and on one of commit d9ac18f,
 which holds run 15's records, in 17.7 minutes (1,063 s). On a fresh clone of
 commit 2236bd4, whose top flow (before the global route's hold repair) and
 slice flow (before the ECO margins) are those of run 17, it passed in 17.1
-minutes (1,023 s).
+minutes (1,023 s). On a fresh clone of commit 7a52404, which holds run 17's
+flow and records, it passed in 13.3 minutes (795 s).
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
