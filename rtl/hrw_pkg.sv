@@ -1,7 +1,12 @@
+// Context count, which the rate runs also build at 4, 8 and 16
+`ifndef HRW_CONTEXTS
+`define HRW_CONTEXTS 12
+`endif
+
 package hrw_pkg;
 
   // sizing
-  localparam int CONTEXTS = 12;
+  localparam int CONTEXTS = `HRW_CONTEXTS;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
   localparam int SLICES = 8;
 

@@ -21,3 +21,8 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# slice outline at RTL freeze: 113.076 x 279.720 um, 53% utilization at about 1:2.5
+[[goal]]
+figure = "die_area_um2"
+max = 31630

@@ -47,6 +47,22 @@ min = 1000
 figure = "bench_broadcast_beats_per_kcycle"
 min = 1000
 
+[[goal]]
+figure = "bench_small_frame_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_copies2_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_copies3_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_copies4_beats_per_kcycle"
+min = 1000
+
 [limits]
 ir_drop_pct = 2.0
 
