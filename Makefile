@@ -171,3 +171,4 @@ slice-clean:
 -include flow/top/top.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk
