@@ -1,51 +1,211 @@
 Rainy-HRW integration notes
 ===========================
 
-These notes are for the chip that places ``hrw_top`` between the packet
-buffer, the eight MACs and the configuration master. The ports and registers
-are in the Rainy-HRW interface document and the behaviour in the Rainy-HRW
-specification.
+``hrw_top`` is a hard block of 510.408 x 579.420 um in ASAP7 that holds its
+own logic in a west strip and eight hardened ``hrw_slice`` instances in two
+rows of four. It takes frames from the packet buffer on the west edge, sends
+four egress streams out of the north edge and four out of the south edge,
+and is configured over AXI4-Lite at the southwest corner, next to ``clk``.
+Supply comes only from bumps over the whole block. The ports and registers
+are in the Rainy-HRW interface document and the behaviour behind them in the
+Rainy-HRW specification.
 
-Clock and the AXI4-Lite phase
------------------------------
+The block is not signed off. The views below come from the best routed
+databases (run 17), and the open items are listed at the end.
 
-``clk`` is the only clock input. It enters at the southwest corner, where the
-neighbour that sources it sits. The AXI4-Lite port runs on ``lite_clk``, which
-``hrw_clock_div`` makes inside the top by passing every second edge of
-``clk``. The master runs from the same core clock and must present and sample
-``s_axil_*`` on the edges of ``lite_clk``. It finds them from ``lite_phase``:
-a ``lite_clk`` rising edge ends every core cycle in which ``lite_phase`` is
-high.
+Hand-off views
+--------------
+
+``make signoff`` builds both levels from the sources to GDS and runs
+sign-off and the project's own checks. ``make handoff`` then builds every
+view into ``build/handoff``, with ``MANIFEST.csv`` giving each file's size
+and sha256. It rebuilds nothing of the flow and runs no check of its own in
+place of sign-off. It stops with a message when a database, a sign-off
+output or a flat timing report is missing, or when sign-off ran on other
+databases than those in ``build/``, and the folder is cleared first so that
+no earlier view stays behind. The inputs are make variables
+(``HANDOFF_SLICE_BUILD``, ``HANDOFF_TOP_BUILD``, ``HANDOFF_SIGNOFF`` and
+``HANDOFF_FLAT``), which default to the folders that ``make signoff``
+leaves. On run 17's databases it took 141 s on two threads and wrote 144
+files (1.2 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made from
+   * - GDS
+     - ``gds/hrw_top.gds`` (the slices inside), ``gds/hrw_slice.gds``
+     - the flow's GDS of both levels
+   * - LEF
+     - ``lef/hrw_top.lef``, ``lef/hrw_slice.lef``
+     - ``write_abstract_lef`` of the top, the slice's own abstract
+   * - Liberty of the top at SS, TT and FF
+     - ``lib/hrw_top_{slow,typical,fast}.lib``
+     - ``write_timing_model``, one corner per session, on sign-off's parasitics and ``func`` constraints
+   * - Liberty of the slice
+     - ``lib/hrw_slice_{slow,typical,fast}.lib``
+     - the slice's own abstract, on the flow's extraction, which the top was built on
+   * - netlists
+     - ``netlist/LEVEL.v``, ``netlist/LEVEL.pg.v``
+     - the final databases; ``.pg.v`` has the supply pins and every cell, for LVS
+   * - parasitics
+     - ``spef/LEVEL.{SS,TT,FF}.spef``
+     - sign-off's extraction
+   * - constraints
+     - ``sdc/LEVEL.{func,shift}.{SS,TT,FF}.sdc``
+     - the constraints that sign-off timed, in ps and fF
+   * - timing reports
+     - ``timing/LEVEL/MODE/CORNER/*.rpt``, ``timing/flat/flat_MODE_{SS,FF}.txt``
+     - sign-off, and the flat timing of both levels
+   * - power-virus activity
+     - ``activity/LEVEL.activity.tcl``, ``activity/README.txt``
+     - sign-off's run of the bench's workload over its steady window
+   * - IR drop
+     - ``ir/LEVEL.{VDD,VSS}.worst.csv``, ``ir/LEVEL.{VDD,VSS}.png``
+     - sign-off's static analysis at the virus power
+   * - bump map
+     - ``bumps/hrw_top.bumps.csv``
+     - the power-grid stage
+
+A few points need care:
+
+- The port budgets count from the mean clock arrival at the registers, which
+  the constraints name as a reference pin. That register is found at each
+  corner, so there is one constraint file per mode and corner.
+- The constraint files begin with ``set_units -time ps -capacitance fF``. A
+  tool with libraries in ns warns there (OpenSTA STA-0345) and must not go on,
+  or every value is read 1,000 times too small. Sign-off's own
+  ``effective.sdc`` is in ns and fF, which is why it is not handed over as it
+  stands.
+- The SPEF files of the three corners are the same, because the kit gives
+  one set of wire resistances and capacitances. They name the hierarchy
+  with the divider ``|``, as their header states.
+- The SRAMs are the kit's abstract macros (``fakeram_256x128`` and
+  ``fakeram7_64x256``). Their GDS cells are empty, and their timing is a
+  typical view with a 10% derate, so every figure that rests on them is an
+  estimate.
+- The flow's own GDS of the top holds each standard cell that both levels
+  use twice over, because it reads the kit's cell layouts and then the
+  slice's GDS, which brings them again. The hand-off GDS gives those cells
+  (160 on run 17) the slice's single copy and checks that every cell of the
+  slice comes through unchanged.
+- The top's Liberty views time the slices through their own views, as the
+  top was built. ``clk`` has no driver in the model, so its arcs start at the
+  port.
+
+Clock
+-----
+
+``clk`` is the only clock input. It enters at the southwest corner, beside
+the neighbour that sources it, and a trunk at three times the wire width
+climbs the west strip to the central channel. There it splits along the
+channel to the four columns, and each column point feeds its two slices'
+clock pins and the spine stage beside it.
+
+The figures below are from the project's flat timing of both levels on run
+17 (``scripts/targets``), at SS unless the row says otherwise. Insertion is
+counted from the rising edge at ``clk`` to every register and SRAM clock pin,
+the slices included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run 17
+   * - ``core_clk`` insertion
+     - at most 595 ps
+     - 683.4 to 857.1 ps, mean 751.1 ps
+   * - ``core_clk`` skew
+     - at most 100 ps
+     - 173.7 ps (132.4 ps at FF)
+   * - ``lite_clk`` insertion
+     - at most 714 ps
+     - 781.5 to 786.7 ps, mean 783.7 ps
+   * - ``lite_clk`` skew
+     - at most 100 ps
+     - 5.2 ps
+
+Both insertion limits and the ``core_clk`` skew are missed. The port budgets
+count from the mean arrival, so until a later run meets these limits the
+neighbours' clocks must be balanced to this block's mean insertion and not
+to the limits.
+
+The AXI4-Lite phase
+~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite port runs on ``lite_clk``, which ``hrw_clock_div`` makes inside
+the top by passing every second rising edge of ``clk``. The master runs from
+the same core clock and must present and sample ``s_axil_*`` on the edges of
+``lite_clk``. It finds them from ``lite_phase``: a ``lite_clk`` rising edge
+ends every core cycle in which ``lite_phase`` is high.
 
 For example, if ``lite_phase`` is high in core cycles 10, 12 and 14, then
 ``lite_clk`` rises at the end of those cycles. A master that raises
 ``s_axil_arvalid`` just after the end of cycle 10 has it sampled at the end
 of cycle 12.
 
-The budgets of the AXI4-Lite port (1,040 ps in and out) count from the mean
-``lite_clk`` arrival at the top's registers, which the clock tree balances to
-within about 60 ps of the ``core_clk`` mean. ``lite_phase`` comes from a
-register on ``core_clk`` and is timed as a core-clock output.
+``lite_phase`` comes from the divider's toggle register on ``core_clk`` and
+is timed as a core-clock output. While both resets are asserted the toggle
+is held high, so ``lite_clk`` runs at the core rate and ``lite_phase`` stays
+high. In ``shift`` the divider's gate passes every edge.
 
 Resets
 ------
 
-``rst_n`` and ``lite_rst_n`` are asynchronous, active low, and synchronised
-inside the top. ``rst_n`` must be held low for at least 16 core cycles and
-``lite_rst_n`` for at least 8. The MACs are expected to share ``rst_n`` and to
-abandon a frame that is open when it is asserted. The packet buffer may keep
-its own reset: after ``rst_n`` the top discards beats up to the next one with
-the first-beat flag (``s_axis_tuser`` bit 46). A configuration master reset by
-``lite_rst_n`` alone can start a new access at once; a window access that was
-in flight is finished inside the top and its reply dropped, so the new access
-may wait for it.
+Both resets are asynchronous, active low, and synchronised inside the top
+by two registers in their own clock's domain. ``clk`` must run while they
+are asserted.
 
-After a core reset every template must be loaded again, since the
-descriptor tables are cleared. The same holds after BIST for the templates of
-that slice.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - minimum length
+     - while asserted
+   * - ``rst_n``
+     - everything on ``core_clk``: ingress, spine, registers, time of day, slices
+     - 16 core cycles
+     - ``s_axis_tready`` and every ``mN_axis_tvalid`` low; the AXI4-Lite slave accepts nothing and ends an accepted access with SLVERR
+   * - ``lite_rst_n``
+     - the AXI4-Lite slave only
+     - 8 core cycles (4 ``lite_clk`` cycles)
+     - the AXI4-Lite port is idle, and traffic goes on
+
+At power-up both resets are asserted together for at least 16 core cycles
+and may be released in either order. ``rst_n`` travels down the spine one
+register per stage, so the slices of column k leave reset k+2 cycles after
+the ingress. After a core reset ``CONTROL.enable`` is 0 and the descriptor
+tables are cleared, so software loads every template it uses through the
+slice windows before it sets ``CONTROL.enable``.
+
+Either reset can be asserted alone at any time:
+
+- ``rst_n`` alone. The MACs are expected to share it and to abandon a frame
+  that is open when it is asserted, since that frame ends without ``tlast``.
+  The packet buffer may keep its own reset: after ``rst_n`` the top discards
+  beats up to the next one with the first-beat flag (``s_axis_tuser`` bit
+  46). An access that the core has not answered is ended with SLVERR.
+- ``lite_rst_n`` alone. A write whose address and data were both accepted
+  takes effect and its response is lost. A window access that was in flight
+  is finished inside the top and its reply dropped, so the next access may
+  wait for it.
+
+The AXI4-Lite outputs are in their reset state by the sixth rising edge of
+``clk`` after ``lite_rst_n`` falls, and by the fourth when ``rst_n`` is low
+too. In ``test_mode`` each synchronised reset is taken straight from its port,
+so the tester holds the resets during shift.
 
 Port timing
 -----------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+4 fF. Delays count from the mean clock arrival at the top's registers, and
+every minimum delay is 0. In run 17 at SS that mean is 751.1 ps after the
+edge at ``clk`` for ``core_clk`` and 783.7 ps for ``lite_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +219,11 @@ Port timing
      - west
      - ``core_clk``
      - 425 ps
-     - 380 ps
+     - 380 ps (``s_axis_tready``)
    * - ``mN_axis_*``
-     - north (0 to 3), south (4 to 7)
+     - north (N = 0 to 3), south (N = 4 to 7)
      - ``core_clk``
-     - 470 ps (``tready``)
+     - 470 ps (``mN_axis_tready``)
      - 470 ps
    * - ``s_axil_*``
      - southwest
@@ -74,22 +234,155 @@ Port timing
      - southwest
      - ``core_clk``
      - none
-     - given in the constraints
-   * - ``scan_*``, ``test_mode``
+     - 520 ps
+   * - ``scan_in``, ``scan_out`` in ``func``
      - west and beside each slice
+     - ``core_clk``
+     - 200 ps
+     - 200 ps
+   * - every port in ``shift``
+     - all
      - ``scan_clk``, 10 ns
-     - in ``shift`` only
-     - in ``shift`` only
+     - 2,000 ps
+     - 2,000 ps
+   * - ``rst_n``, ``lite_rst_n``
+     - southwest
+     - none
+     - 943 ps to the first synchroniser register, no hold
+     - none
 
-Every delay counts from the mean clock arrival at the top's registers. The
-input delay of ``mN_axis_tready`` is not in the requirements; 470 ps is used,
-as for the outputs, because the MACs sit as far away in both directions.
+``lite_phase`` gets the same share of one core cycle (520 of 943 ps) as the
+AXI4-Lite outputs get of a ``lite_clk`` cycle, because the master sits at the
+same corner. The requirements give no input delay for ``mN_axis_tready``, so
+it takes 470 ps, as the outputs do. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0.
 
 Power and bumps
 ---------------
 
-Supply enters only through bumps on a 50 um grid over the whole top, VDD and
-VSS alternating. The bump map used for the IR analysis is generated with the
-power grid and is listed in the sign-off configuration of the top. The static
-drop budget is 2.0% from the bumps to the slice pins and 0.4% inside a slice,
-at the power-virus load.
+Supply enters only through 110 bumps of 16 um on a 50 um grid, 11 rows of 10
+from (30.204, 39.710) um, with VDD and VSS alternating along rows and
+columns (bump B0_0 at the southwest is VDD). Each bump feeds the M9 straps
+under it, M8 and M9 carry the supply over the block, and the slices take it
+at their M6 pins. ``bumps/hrw_top.bumps.csv`` lists every bump, and the
+sign-off configuration of the top reads the same map.
+
+The static drop limit is 3% at 1.25 times the virus power, which is 2.4% at
+the virus power. It is shared as 2.0% for the top, from the bumps to the slice
+pins, and 0.4% inside a slice. Sign-off's figures of run 17, at 0.7 V and
+the virus power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - VDD drop
+     - VSS drop
+     - limit
+   * - ``hrw_top``, bumps to every instance
+     - 299.6 mW with the slices
+     - 1.85% (12.9 mV)
+     - 1.21% (8.5 mV)
+     - 2.0%
+   * - ``hrw_slice``, pins to every instance
+     - 33.6 mW
+     - 0.33% (2.3 mV)
+     - 0.24% (1.7 mV)
+     - 0.4%
+
+The worst drops of both levels added at every instance are 1.85% and 1.21%,
+both on the top's own cells. The IR tables list the 1,000 worst instances of
+each level and rail, without fillers and taps, and the pictures draw each
+level from no drop (blue) to its share of the limit (red).
+
+Scan
+----
+
+Full scan is inserted at both levels. All 36 chains end on top ports: four
+of the top and four of each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops (run 17)
+   * - top
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1,677 to 1,678
+   * - slice k (k = 0 to 7)
+     - ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
+     - 3,986 to 3,987
+
+Shift runs at 100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1, so
+a full load takes 3,987 cycles (39.9 us). ``scan_en`` opens every clock gate,
+and ``test_mode`` takes the resets straight from their ports, which the
+tester holds inactive. No chain ends on a synchroniser's first stage. Three
+of each slice's four chains invert between ``scan_in`` and ``scan_out``, so
+the pattern tool must take each chain's inversion from the netlist.
+
+BIST
+----
+
+Each slice tests its four SRAMs with March C- on command over AXI4-Lite:
+
+#. Write bit k of ``BIST_START`` (0x0008). Frames for slice k, and every frame
+   behind them, wait at the ingress.
+#. Once every credit of slice k is back, the top starts the run and polls the
+   slice until it is done. Read ``BIST_STATUS`` (0x000C) until bit 8+k (done)
+   is set. Bit 16+k is set when every macro passed. After a failure, the
+   slice's ``STATUS`` (offset 0x4C of its window) names the failing macros.
+#. Load the slice's templates again, since BIST leaves the template macros
+   cleared.
+#. Write bit k of ``BIST_RELEASE`` (0x0024).
+
+Several slices can run at once. On an idle block, done is seen 2,604 to 2,624
+cycles after the start for one slice and 2,820 to 2,840 cycles for five at
+once (2.5 to 2.7 us at 943 ps), measured with the final netlists of run 15
+(``make -f tests/sim.mk sim-bist-top``). Under traffic the run starts only
+when the slice's frames in flight have left. Window accesses to a slice in
+BIST answer SLVERR until it is done.
+
+Known limits and open items
+---------------------------
+
+These items are open on run 17, the run that the hand-off views come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 17
+   * - top setup at SS
+     - -48.6 ps on 54 endpoints (``u_ingress.word_credit`` to ``u_regs.g_bist`` state)
+   * - top hold
+     - -47.7 ps at FF (95 endpoints), -51.5 ps at SS (19), -47.9 ps at TT (23), worst on the scan input of ``s_axil_rdata[0]``
+   * - top slew
+     - 322.3 ps against 320 ps on 1 pin at SS
+   * - top clock slew
+     - 122.4 ps at TT against 60 ps on 24 pins of ``u_ingress.data_entry``
+   * - top detailed route
+     - 12 markers: 11 M3 spacings to VSS (10 at the west strip's edge) and 1 M3 short of VDD to a signal in the central channel
+   * - top LVS
+     - VDD shorted to one signal net (``_10155_``) by that M3 short
+   * - slice setup at SS
+     - -0.09 ps on 1 endpoint (``u_merge.beat_data[2]``)
+   * - slice clock slew
+     - 61.1 ps at TT against 60 ps on 5 pins
+   * - levels
+     - the slice's sign-off ends OPEN, so the top's level check cannot pass
+   * - clock insertion and skew
+     - over their limits, as in the clock table
+   * - flat timing
+     - fails as sign-off does: setup -48.6 ps at SS, hold -51.5 ps (SS) and -47.7 ps (FF)
+
+Other limits of the hand-off:
+
+- The scan shift through all 36 chains and BIST with the top's final
+  netlist were last run on run 15, where they passed.
+- Two to four copies of 1,500-byte frames to one slice run at 955 to 973
+  beats per 1,000 cycles instead of one a cycle.
+- The top's sign-off run of run 17 ended SIGNOFF FAIL on two pending rows
+  that no longer had a failure under them (IR drop and DRC). The rows were
+  removed, and the run was not repeated against the corrected rows.
