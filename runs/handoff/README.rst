@@ -80,5 +80,13 @@ TT and FF. The hand-off GDS of the top gives 160 standard cells that the
 flow's GDS holds twice (once from the kit, once through the slice's GDS)
 their single copy.
 
-Not done on this build: the views were not read back by a chip-level tool,
-and LVS was not run on the hand-off GDS and ``.pg.v`` netlists.
+The views read back from ``build/handoff`` alone. OpenSTA took the kit's SS
+libraries, the slice's slow view, the top's three views, the top's netlist,
+``hrw_top.func.SS.sdc`` and ``hrw_top.SS.spef`` and read setup -48.6 ps (TNS
+-631.8 ps) and hold -51.5 ps, as sign-off did. OpenROAD read both LEFs on
+the kit's: ``hrw_slice`` 113.076 x 279.72 um with 633 pins and ``hrw_top``
+510.408 x 579.42 um with 2,860 pins.
+
+Not done on this build: LVS on the hand-off GDS and ``.pg.v`` netlists, a
+read of the views in a chip-level flow, and the other modes and corners of
+the read-back.
