@@ -82,8 +82,9 @@ their single copy.
 
 The views read back from ``build/handoff`` alone. OpenSTA took the kit's SS
 libraries, the slice's slow view, the top's three views, the top's netlist,
-``hrw_top.func.SS.sdc`` and ``hrw_top.SS.spef`` and read setup -48.6 ps (TNS
--631.8 ps) and hold -51.5 ps, as sign-off did. OpenROAD read both LEFs on
+``hrw_top.func.SS.sdc`` and ``hrw_top.SS.spef`` and read setup -48.6 ps and
+hold -51.5 ps, as sign-off did. Its setup TNS of -631.8 ps is 1.9 ps short
+of sign-off's -633.7 ps, which we did not trace. OpenROAD read both LEFs on
 the kit's: ``hrw_slice`` 113.076 x 279.72 um with 633 pins and ``hrw_top``
 510.408 x 579.42 um with 2,860 pins.
 
