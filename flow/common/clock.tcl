@@ -243,3 +243,126 @@ proc split_long_leaves {limit_um} {
   }
   puts "long leaves: $split split at over $limit_um um"
 }
+
+# Clock gates at the leaves
+# A gate of the RTL clocks up to 674 registers, so the builder hung a tree of
+# two or three levels below each gate, and the ungated registers, with none,
+# got delay buffers to match: 296 to 369 ps of insertion over the slice's
+# registers before any useful skew (run 17). Each gate's registers are split
+# here into clusters of at most max_sinks within diameter_um of half-perimeter,
+# and each cluster gets a gate of its own, a copy of the original with the
+# same enable and test enable, placed at the cluster's centre. A gate then
+# drives its registers directly, as a leaf buffer does, and the builder
+# balances one tree over the gates and the ungated registers. A copy joins
+# its original's fence. Gates that match keep_pattern stay whole (a gate
+# that a generated clock is defined on).
+proc cluster_sinks {sinks max_sinks diameter} {
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $dx + $dy <= $diameter} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [cluster_sinks [lrange $ordered 0 [expr {$half - 1}]] $max_sinks $diameter] \
+    [cluster_sinks [lrange $ordered $half end] $max_sinks $diameter]]
+}
+
+proc split_clock_gates {max_sinks diameter_um master_name {keep_pattern ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        ($keep_pattern eq "" || ![string match $keep_pattern [$inst getName]])} {
+      lappend gates $inst
+    }
+  }
+  set added 0
+  foreach gate $gates {
+    $gate swapMaster $master
+    set out [[$gate findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $sinks]} continue
+    set clusters [cluster_sinks $sinks $max_sinks [expr {$diameter_um * $dbu}]]
+    set index 0
+    foreach cluster $clusters {
+      set xs [lmap entry $cluster {lindex $entry 1}]
+      set ys [lmap entry $cluster {lindex $entry 2}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+      if {$index == 0} {
+        set driver $gate
+      } else {
+        set name "[$gate getName]_leaf_$index"
+        set driver [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} {
+          [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        if {[$gate getGroup] ne "NULL"} {
+          [$gate getGroup] addInst $driver
+        }
+        set net [odb::dbNet_create $block "${name}_clk"]
+        $net setSigType CLOCK
+        [$driver findITerm GCLK] connect $net
+        foreach entry $cluster {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+      }
+      $driver setLocation [expr {round($x)}] [expr {round($y)}]
+      $driver setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock gates: [llength $gates] split into [expr {[llength $gates] + $added}] of at most $max_sinks registers within $diameter_um um"
+  return $added
+}
+
+# Endpoints under limit_ps of hold slack at the fast corner, counted by the
+# unit that they lie in (a slice's input pins count as the slice), with each
+# unit's worst slack, into a report file.
+proc report_hold_by_unit {report_file limit_ps} {
+  set scratch $report_file.paths
+  utl::redirectFileBegin $scratch
+  report_checks -path_delay min -corner ff -group_path_count 1000000 -endpoint_path_count 1 \
+    -format end -slack_max $limit_ps -digits 1
+  utl::redirectFileEnd
+  set handle [open $scratch]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  file delete $scratch
+  set counts {}
+  set worst {}
+  foreach line $lines {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 3]]} continue
+    lassign $line endpoint required arrival slack
+    regexp {^([^./]+)} $endpoint -> unit
+    dict incr counts $unit
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+      dict set worst $unit $slack
+    }
+  }
+  set handle [open $report_file w]
+  puts $handle "hold endpoints under $limit_ps ps at ff, by unit"
+  foreach unit [lsort [dict keys $counts]] {
+    puts $handle [format "  %-24s %6d  worst %7.1f ps" $unit [dict get $counts $unit] [dict get $worst $unit]]
+  }
+  close $handle
+  puts "hold endpoints under $limit_ps ps: [tcl::mathop::+ 0 {*}[dict values $counts]] in [dict size $counts] units (see $report_file)"
+}

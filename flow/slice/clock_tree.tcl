@@ -13,16 +13,26 @@ set_routing_limits
 set block [ord::get_db_block]
 
 # tree
-# SLVT BUFx12f buffers keep the insertion near the 280 ps that the slice's
-# share of the clock budget allows; the SRAMs join the tree afterwards.
+# The clock gates are split to the leaves first (flow/common/clock.tcl) and
+# the builder is given the root net alone, so that it balances one tree over
+# the gates and the ungated registers and builds none below a gate: 246 to
+# 306 ps at the registers, against 296 to 369 ps with a tree below each gate
+# and 296 to 431 ps once useful skew was added (run 17 and its trial from the
+# same placement). The new gates' enables and test enables are buffered
+# before the tree, or scan_en reached 365 of them from one buffer.
 set sram_clocks [detach_macro_clock_pins clk]
 repair_clock_inverters
+split_clock_gates 12 20 ICGx4_ASAP7_75t_SL
+detailed_placement
+repair_design
 set tree_buffer BUFx12f_ASAP7_75t_SL
 # Leaves of at most 10 sinks within 20 um: with the builder's default
 # clusters, 16 flop clock pins on the gated context clocks of u_copy_sched
-# saw 63.3 ps of slew at TT against 60 (run 9).
-clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+# saw 63.3 ps of slew at TT against 60 (run 9). The gates count as macro
+# sinks to the builder, whose default clusters of four span up to 168 um.
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -clk_nets clk \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 hang_macro_clock_pins $sram_clocks clk
 # Leaves are clustered within 20 um, yet one of u_regs.reply_shift saw 84.1
@@ -47,74 +57,6 @@ read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 report_clock_insertion $reports/clock_tree_insertion.txt
 report_stage clock_tree_built $reports/summary.txt
-
-# useful skew at the clock gates
-# The builder delays the ungated register tree to balance it against the
-# clock gates' branches, so a gate's registers can be clocked well before
-# the ungated registers that feed them: those of u_merge.u_rotate_gate came
-# 70 ps before the u_merge.order_stream registers ahead of them, and 40 of
-# them missed setup by 14.7 ps at sign-off, while the paths that they launch
-# had 367 ps to spare (run 15). A gate whose registers' inputs have under 20
-# ps of setup slack, and whose outputs have at least 40 ps more, gets tree
-# buffers ahead of its clock pin, about 16 ps each at SS: enough for half of
-# the difference, counted up to 200 ps, so at most six. With at most three
-# (48 ps) the rotate registers still read -34.3 ps after routing (run 16).
-# Hold repair below takes up what this costs the short paths into those
-# registers.
-proc gate_registers {} {
-  set groups {}
-  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
-    set net [[sta::sta_to_db_pin [get_pins -of_objects $cell -filter "name == CLK"]] getNet]
-    set gate ""
-    for {set depth 0} {$depth < 64} {incr depth} {
-      set driver [instance_driving $net]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gate [$inst getName]
-        break
-      }
-      set net [[$inst findITerm A] getNet]
-    }
-    if {$gate ne ""} {
-      dict lappend groups $gate $cell
-    }
-  }
-  return $groups
-}
-proc worst_pin_slack {pins} {
-  set worst 1e9
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-report_worst_slack -max -digits 1
-set gate_delays 0
-dict for {gate cells} [gate_registers] {
-  set inbound [worst_pin_slack [get_pins -of_objects $cells -filter "name == D"]]
-  set outbound [worst_pin_slack [get_pins -of_objects $cells -filter "direction == output"]]
-  if {$inbound >= 20 || $outbound - $inbound < 40} continue
-  set count [expr {min(6, int((min($outbound, 200.0) - $inbound) / 2 / 16.0))}]
-  if {$count < 1} continue
-  set root [list [[$block findInst $gate] findITerm CLK]]
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [delay_ahead $root gate_delay_[incr gate_delays] $tree_buffer]
-    set root [list [$buffer findITerm A]]
-  }
-  puts [format "useful skew: %s, %d registers, setup slack %.1f ps in and %.1f ps out, %d buffers ahead" \
-    $gate [llength $cells] $inbound $outbound $count]
-}
-puts "useful skew: $gate_delays buffers ahead of clock gates"
-if {$gate_delays} {
-  detailed_placement
-  read_sdc $::env(SLICE_SDC)
-  estimate_parasitics -placement
-  report_clock_insertion $reports/clock_tree_insertion_skewed.txt
-}
 
 # repair
 # Hold is repaired at the fast corner with 10 ps to spare, because hold

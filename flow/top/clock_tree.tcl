@@ -13,6 +13,12 @@ set clock_port_net [[$block findBTerm clk] getNet]
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_SL
 
+# clock gates at the leaves (see flow/common/clock.tcl), all but the
+# divider's, which lite_clk is defined on
+split_clock_gates 12 20 ICGx4_ASAP7_75t_SL u_clock_div.*
+detailed_placement
+repair_design
+
 # sinks
 # The slices' clock pins and every register clock pin leave the clock input,
 # so that it drives the trunk alone. The trunk feeds the slices and one tap
@@ -46,13 +52,15 @@ proc place_buffer {net x y name {master BUFx16f_ASAP7_75t_SL}} {
   return $out
 }
 
-# Buffers at most 140 um apart on a straight run; returns the net at its end.
+# Buffers at most 100 um apart on a straight run; returns the net at its end.
+# At 140 um the routed trunk took 31 ps for each 93 um of the wide strip run
+# and 56 ps for each 122 um of the channel at normal width (run 17).
 proc run_to {net from to name} {
   global dbu trunk_cell trunk_nets
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / (140.0 * $dbu))))}]
+  set steps [expr {max(1, int(ceil($length / (100.0 * $dbu))))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
@@ -104,20 +112,17 @@ foreach half {0 1} {
   }
 }
 
-# The trunk's run up the west strip is routed at three times the width on
-# M6 and M7, with wide spacing on M4 to M7, which cuts its resistance to a
-# third. The deck forbids widths of an even multiple of the minimum on M6
-# and M7 (M6.W.3, M7.W.3): at twice the width sign-off's DRC found 6 markers
-# on the trunk (run 15). On M4 and M5 the wide wires left off-grid shapes
-# that the router could not mend (run 13b), so there they keep the normal
-# width. Along the central channel the trunk keeps the normal width: there
-# the router gave up the wide rule itself (GRT-0273), one net at a time,
-# each after another ten rounds against overflow.
+# The whole trunk is routed at three times the width on M6 and M7, with wide
+# spacing on M4 to M7, which cuts its resistance to a third. The deck
+# forbids widths of an even multiple of the minimum on M6 and M7 (M6.W.3,
+# M7.W.3): at twice the width sign-off's DRC found 6 markers on the trunk
+# (run 15). On M4 and M5 the wide wires left off-grid shapes that the router
+# could not mend (run 13b), so there they keep the normal width. Along the
+# central channel the router gave up the wide rule on run 10 (GRT-0273),
+# when the channel ran over its capacity; it runs under 80% since run 17.
 create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M4:M7 0.072}
 foreach net $trunk_nets {
-  if {[string match clock_root* [$net getName]] || [string match clock_strip_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # taps
@@ -157,18 +162,45 @@ proc split_taps {feed sinks name} {
   }
   return $nets
 }
-set tap_nets [split_taps $strip_net $strip_sinks clock_tap_strip]
+# The west strip is about 570 um tall, and with one tap for its gates its
+# tree spread 356 to 467 ps (run 18 trial), so its sinks are cut into bands
+# of at most 100 um, each with a tap of its own on the trunk buffer nearest
+# in height.
+set strip_feeds {}
+foreach net $trunk_nets {
+  if {[regexp {^clock_(root|strip_\d+)_net$} [$net getName]]} {
+    set driver [[instance_driving $net] getInst]
+    lappend strip_feeds [list $net [lindex [$driver getLocation] 1]]
+  }
+}
+set strip_ys [lmap iterm $strip_sinks {lindex [[$iterm getInst] getLocation] 1}]
+set strip_bottom [tcl::mathfunc::min {*}$strip_ys]
+set band_count [expr {max(1, int(ceil(([tcl::mathfunc::max {*}$strip_ys] - $strip_bottom) / (100.0 * $dbu))))}]
+set bands {}
+foreach iterm $strip_sinks y $strip_ys {
+  dict lappend bands [expr {min($band_count - 1, int(($y - $strip_bottom) / (100.0 * $dbu)))}] $iterm
+}
+set tap_nets {}
+dict for {band sinks} $bands {
+  set centre [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]] / [llength $sinks]}]
+  set feed [lindex [lsort -integer -index 1 [lmap entry $strip_feeds {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $centre)}]
+  }]] 0 0]
+  lappend tap_nets [tap $feed $sinks clock_tap_strip_$band]
+}
+puts "west strip: [dict size $bands] bands of clock sinks"
 foreach stage [lsort [dict keys $stage_sinks]] {
   lappend tap_nets {*}[split_taps [dict get $column_nets $stage] [dict get $stage_sinks $stage] clock_tap_stage_$stage]
 }
 
 # trees
 # Below a clock gate the builder makes a tree only for a net that it is
-# given, so the gated nets are listed with the taps. The builder splits the
-# list at spaces, so the names go unquoted.
+# given: the split gates drive their registers directly, and only the
+# divider's gate gets a tree. The builder splits the list at spaces, so the
+# names go unquoted.
 set tree_nets [lmap net $tap_nets {$net getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match u_clock_div.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -179,6 +211,7 @@ foreach inst [$block getInsts] {
 set tree_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none -no_insertion_delay
 detailed_placement
 
@@ -336,8 +369,12 @@ foreach column [dict keys $column_nets] {
 # A delay buffer adds 15 to 20 ps here, so counts are taken at 20 ps and
 # the loop closes what is left. The target is set once, from the first
 # round, so that a group which overshoots does not pull the others along.
+# With the gates split to the leaves, the top has about 900 groups, and a
+# tolerance of 10 ps gave 6,036 delay buffers (run 18 trial). A group is
+# now delayed on its own only when it lies over 30 ps under the target.
 set step_ps 20.0
 set tolerance_ps 10.0
+set group_tolerance_ps 30.0
 set inserted 0
 set target ""
 for {set round 0} {$round < 30} {incr round} {
@@ -387,7 +424,7 @@ for {set round 0} {$round < 30} {incr round} {
       continue
     }
     dict for {group mean} $by_group {
-      if {$target - $mean <= $tolerance_ps} continue
+      if {$target - $mean <= $group_tolerance_ps} continue
       set count [expr {max(1, int(($target - $mean) / $step_ps))}]
       set roots [group_root $group [dict get $groups $tap $group]]
       set master [expr {[llength $roots] > 1 ? $trunk_cell : $delay_cell}]
@@ -416,6 +453,7 @@ report_top_insertion $reports/clock_tree_insertion_balanced.txt
 # the spine stages (data inputs and scan enables) over 320 ps at SS (run 14).
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
+report_hold_by_unit $reports/clock_tree_hold_units.txt 10
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
