@@ -174,18 +174,30 @@ A copy is the patched head (H bytes, 0 to 64), the frame (L bytes, 60 to
 ceil((H+L+8)/32) beats.
 
 Copy 0 of every frame streams. ``hrw_body_writer`` pushes every data beat of
-a frame that the slice took into a stream queue of 24 beats, and writes it
-into the body buffer only when the frame has more than one copy, because only
-copies 1 to c-1 read the buffer. The merge takes copy 0's body from the stream
-queue, and each beat popped returns a stream credit on ``stream_ready``.
+a frame that the slice took into a stream queue of 24 beats. The merge takes
+copy 0's body from the stream queue, and each beat popped returns a stream
+credit on ``stream_ready``. Only copies 1 to c-1 read the body buffer, so a
+beat is written there only when its frame has more than one copy. The write
+comes from the stream queue, not from the spine: a write pointer follows the
+pushes through the queue and writes each such beat in a cycle that no read
+wants. The pointer never falls behind the merge. When the merge pops the beat
+under it, the pointer moves on with the pop, and a beat that was not yet
+written is taken into a register and written in the next cycle, ahead of any
+read. The words of the body ring are therefore written in order, and the
+write count marks how far.
 
 ``hrw_copy_sched`` holds ``CONTEXTS`` (12) contexts in arrival order, each
 with the frame's start word, length, template base, copy count, TCI and
 timestamp. It issues copies in order, frame by frame and copy by copy, and
 reads the body words of copies 1 to c-1 into a read-ahead queue of eight
-beats. The body buffer has one port: a write (from the spine, which cannot
-wait) wins, then a BIST access, then a read. A read is issued only when the
-queue has room for it and every read already in flight.
+beats. The body buffer has one port. A write of a beat that copy 0 has
+already popped wins, then a BIST access, then a read, and a write from the
+stream queue takes a cycle only when no read is issued. A read is issued only
+when the queue has room for it and every read already in flight, and only for
+a word that is written. When the word that the read-ahead engine waits for is
+written, it goes into the read-ahead queue with the write (from the same
+register or queue entry), so copy 1 fills its queue while copy 0 pops and
+writes, without a read.
 
 A copy is scheduled when its template read is issued. The scheduler issues a
 copy only when (a) the first body beat of the copy is in its queue (the
@@ -254,9 +266,32 @@ lanes one frame every two cycles.
    * - one copy, 60 bytes, no head, all slices
      - 2 beats per 3 output beats, descriptor lanes 2 cycles per frame
      - 1.0
-   * - 2 to 4 copies, 1,500 bytes, one slice
-     - below 0.5
-     - 0.94 to 0.99 (estimate from a cycle model; writes win the port and starve the read-ahead queue while the next frame arrives)
+   * - 2 to 4 copies, 1,500 bytes, 64-byte heads, one slice
+     - 47 beats per 50c output beats, at most 0.47
+     - 1.0
+
+The rows above follow from the body port and the queues. The power virus
+costs the port 8 accesses per frame (2 writes, 6 reads) in 20 cycles, so each
+beat is written from the stream queue within a cycle or two of its arrival,
+long before copy 1 of its frame is scheduled. Broadcast and small frames have
+one copy and never use the port. The rate of the last row is derived here.
+
+Several copies to one slice. A copy of a 1,500-byte frame with a 64-byte head
+is ceil(1,572/32) = 50 beats and takes B = 47 words. While copies 1 to c-1 of
+frame N go out, the reads take 47 of every 50 cycles, and the stream queue
+fills with the first 24 beats of frame N+1, of which only the 3 free cycles
+per copy are written. When copy 0 of frame N+1 starts, the merge pops one beat
+a cycle, each unwritten beat is written in the cycle after its pop, and the
+read-ahead engine, waiting for word 0 of frame N+1, takes each written word
+into its queue until the queue holds 8. Copy 1 finds its first body beat
+queued well before copy 0 ends, and once copy 0 ends the reads have the port
+to themselves, because the beats of frame N+2 that arrive meanwhile are
+written only in free cycles. Copies 1 to c-1 then read at one word per cycle
+behind a full queue, so the egress emits one beat per cycle for every c from
+2 to 4. When writes from the spine won the port, they took it from the reads
+of copies 1 to c-1 while the next frame arrived, and the bench run
+``workload`` measured 973, 955 and 965 beats per 1,000 cycles for 2, 3 and 4
+copies. It now measures 1,000 for each.
 
 Stream credits. A stream credit loops from the ingress's decision through
 the output register, the spine (5 cycles to column 3), the slice's input

@@ -2,7 +2,7 @@
 module hrw_body_buffer (
   input  logic         clk,
 
-  // spine write, first priority
+  // body writer, first priority
   input  logic         write,
   input  logic [7:0]   write_address,
   input  logic [255:0] write_data,

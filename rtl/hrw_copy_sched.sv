@@ -19,7 +19,9 @@ module hrw_copy_sched
 
   // body writer
   input  logic                    stream_push,
+  input  logic                    pop_write,
   input  logic                    body_write,
+  input  logic [255:0]            body_write_data,
   input  logic [9:0]              write_count,
 
   // body buffer read port
@@ -299,6 +301,7 @@ module hrw_copy_sched
   logic signed [9:0] read_ahead_available;
   logic              body_ready;
   logic              read_inflight;
+  logic              read_ahead_push;
 
   assign b_stream = b_copy == 2'd0;
   assign b_beats = b_length[13:5] + {6'd0, b_extra_beats};
@@ -347,7 +350,7 @@ module hrw_copy_sched
   // body beats present beyond those owed to earlier scheduled copies
   assign stream_pushed = stream_available + (stream_push ? 10'sd1 : 10'sd0);
   assign stream_claimed = stream_pushed - $signed({1'b0, b_words});
-  assign read_ahead_pushed = read_ahead_available + (read_inflight ? 10'sd1 : 10'sd0);
+  assign read_ahead_pushed = read_ahead_available + (read_ahead_push ? 10'sd1 : 10'sd0);
   assign read_ahead_claimed = read_ahead_pushed - $signed({1'b0, b_words});
 
   always_ff @(posedge clk) begin
@@ -423,6 +426,9 @@ module hrw_copy_sched
   logic                    read_word_last;
   logic                    read_copy_last;
   logic                    read_context_done;
+  logic                    read_forward;
+  logic                    read_step;
+  logic [255:0]            read_ahead_push_data;
 
   assign read_load = read_pending != '0 && !read_loaded;
   assign read_skip = read_load && context_copies_m1[read_context] == 2'd0;
@@ -431,9 +437,17 @@ module hrw_copy_sched
   assign read_written = !read_distance[9] && read_distance != 10'd0;
   assign read_word_last = read_left == 9'd1;
   assign read_copy_last = read_copy == read_copies_m1;
-  assign body_read = read_loaded && !body_write && !bist_active && read_room && read_written;
+  assign body_read = read_loaded && !pop_write && !bist_active && read_room && read_written;
   assign body_read_address = read_address[7:0];
-  assign read_context_done = read_skip || (body_read && read_word_last && read_copy_last);
+
+  // A word that is written while the engine waits for exactly that word goes straight into the
+  // queue, so copy 1 fills its queue while copy 0 streams and the writes hold the port. The
+  // push waits for a free cycle behind an earlier read, which is still on its way.
+  assign read_forward = read_loaded && body_write && read_distance == 10'd0 && read_room && !read_inflight;
+  assign read_step = body_read || read_forward;
+  assign read_context_done = read_skip || (read_step && read_word_last && read_copy_last);
+  assign read_ahead_push = read_inflight || read_forward;
+  assign read_ahead_push_data = read_inflight ? body_read_data : body_write_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -450,10 +464,10 @@ module hrw_copy_sched
       end
       if (read_load && !read_skip) begin
         read_loaded <= 1'b1;
-      end else if (body_read && read_word_last && read_copy_last) begin
+      end else if (read_step && read_word_last && read_copy_last) begin
         read_loaded <= 1'b0;
       end
-      if (body_read) begin
+      if (read_step) begin
         if (read_word_last && !read_copy_last) begin
           read_address <= read_start;
         end else begin
@@ -470,7 +484,7 @@ module hrw_copy_sched
       read_words <= context_words[read_context];
       read_left <= context_words[read_context];
       read_start <= read_address;
-    end else if (body_read) begin
+    end else if (read_step) begin
       if (read_word_last) begin
         read_copy <= read_copy + 2'd1;
         read_left <= read_words;
@@ -487,11 +501,13 @@ module hrw_copy_sched
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
-    .push(read_inflight),
-    .push_data(body_read_data),
+    .push(read_ahead_push),
+    .push_data(read_ahead_push_data),
     .pop(read_ahead_pop),
     .pop_data(read_ahead_data),
-    .count(read_ahead_count)
+    .count(read_ahead_count),
+    .peek_select('0),
+    .peek_data()
   );
 
   assign read_ahead_ready = read_ahead_count != '0;

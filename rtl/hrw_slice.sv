@@ -82,7 +82,10 @@ module hrw_slice
   logic [255:0] stream_data;
   logic         stream_nonempty;
   logic         stream_push;
+  logic         body_read;
+  logic         pop_write;
   logic         body_write;
+  logic [255:0] body_write_data;
   logic [7:0]   body_write_address;
   logic [9:0]   write_count;
 
@@ -101,7 +104,10 @@ module hrw_slice
     .stream_data(stream_data),
     .stream_ready(stream_nonempty),
     .stream_push(stream_push),
+    .body_read(body_read),
+    .pop_write(pop_write),
     .body_write(body_write),
+    .body_data(body_write_data),
     .body_address(body_write_address),
     .write_count(write_count)
   );
@@ -113,7 +119,6 @@ module hrw_slice
   logic         bist_write;
   logic [7:0]   bist_address;
   logic         bist_pattern;
-  logic         body_read;
   logic [7:0]   body_read_address;
   logic [127:0] body_low_data;
   logic [127:0] body_high_data;
@@ -122,7 +127,7 @@ module hrw_slice
     .clk(clk),
     .write(body_write),
     .write_address(body_write_address),
-    .write_data(input_data),
+    .write_data(body_write_data),
     .bist_active(bist_active),
     .bist_enable(bist_body_enable),
     .bist_write(bist_write),
@@ -172,7 +177,9 @@ module hrw_slice
     .descriptor_word(input_descriptor),
     .descriptor_words(descriptor_words),
     .stream_push(stream_push),
+    .pop_write(pop_write),
     .body_write(body_write),
+    .body_write_data(body_write_data),
     .write_count(write_count),
     .body_read(body_read),
     .body_read_address(body_read_address),
