@@ -407,7 +407,15 @@ credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
 ``hrw_mbist`` in the slice runs March C- on all four macros (the two body
 macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
-1 write 0; read 0. The slice answers the BIST command as soon as the run
+1 write 0; read 0. The ingress gives ``hrw_regs`` a registered idle flag per
+slice, because the credit counters and their comparison took the whole cycle
+in front of the BIST state. While all of a slice's credits are back, none
+can return and no beat can take a stream credit, so only an admission can
+take one, and the flag is cleared in the cycle of that admission. The flag is
+therefore never set while a credit is out, and it is set one cycle after the
+last credit returns. The BIST
+command therefore leaves at most one cycle later than with a combinational
+flag, and nothing else changes. The slice answers the BIST command as soon as the run
 starts, so the reply path is free again at once. ``hrw_regs`` then reads the
 slice's ``STATUS`` every 256 cycles, between other window accesses, until it
 shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices

@@ -357,9 +357,22 @@ module hrw_ingress
       end
     end
 
-    assign credits_idle[slice] = (word_credit[slice] == WORD_WIDTH'(BODY_WORDS))
-                                 && (context_credit[slice] == CONTEXT_WIDTH'(CONTEXTS))
-                                 && (stream_credit[slice] == STREAM_WIDTH'(STREAM_DEPTH));
+    // Registered for timing. While every credit is home nothing can return and no beat can
+    // take a stream credit, so only an admission ends idle, and it is masked here in the same
+    // cycle. The flag is thus never set while a credit is out, and rises a cycle late.
+    logic credits_full;
+
+    assign credits_full = (word_credit[slice] == WORD_WIDTH'(BODY_WORDS))
+                          && (context_credit[slice] == CONTEXT_WIDTH'(CONTEXTS))
+                          && (stream_credit[slice] == STREAM_WIDTH'(STREAM_DEPTH));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits_idle[slice] <= 1'b0;
+      end else begin
+        credits_idle[slice] <= credits_full && !(admit && head_mask[slice]);
+      end
+    end
   end
 
   // Frame slots. The queued frame is admitted and has not sent its first
