@@ -153,7 +153,7 @@ body port.
    * - 21
      - moderate
      - Two to four copies of 1,500-byte frames to one slice: writes of the next frame win the port and starve the read-ahead queue, 942 to 990 beats per 1,000 cycles.
-     - Multi-copy frames are written into the body buffer from the stream queue in cycles that no read wants. A beat that copy 0 pops before it is written is written in the next cycle and wins the port, and a word written while the read-ahead engine waits for it goes into the read-ahead queue with the write.
+     - Multi-copy frames are written into the body buffer in cycles that no read wants, on arrival or from a two-beat write buffer. Beats that find the buffer full are deferred until copy 0 pops them, and are then written in the next cycle, ahead of any read. A word written while the read-ahead engine waits for it goes into the read-ahead queue with the write.
      - bench run ``workload`` (2, 3 and 4 copies, 1,000 beats per 1,000 cycles)
    * - 22
      - moderate

@@ -177,26 +177,28 @@ Copy 0 of every frame streams. ``hrw_body_writer`` pushes every data beat of
 a frame that the slice took into a stream queue of 24 beats. The merge takes
 copy 0's body from the stream queue, and each beat popped returns a stream
 credit on ``stream_ready``. Only copies 1 to c-1 read the body buffer, so a
-beat is written there only when its frame has more than one copy. The write
-comes from the stream queue, not from the spine: a write pointer follows the
-pushes through the queue and writes each such beat in a cycle that no read
-wants. The pointer never falls behind the merge. When the merge pops the beat
-under it, the pointer moves on with the pop, and a beat that was not yet
-written is taken into a register and written in the next cycle, ahead of any
-read. The words of the body ring are therefore written in order, and the
-write count marks how far.
+beat is written there only when its frame has more than one copy. Such a
+beat is written as it arrives if no read wants the port in that cycle, and
+otherwise waits in a write buffer of two beats, which is written in the next
+cycles that no read wants. When the buffer is full, that beat and every later
+one are deferred until the merge pops them for copy 0. A beat that the merge
+pops before it is written enters the write buffer (or is already at its head)
+and is written in the next cycle, ahead of any read. The words of the body
+ring are therefore written in order, and the write count marks how far. A
+second read port on the stream queue, from which every waiting beat could be
+written, cost about 3,400 cells more than the two-beat buffer.
 
 ``hrw_copy_sched`` holds ``CONTEXTS`` (12) contexts in arrival order, each
 with the frame's start word, length, template base, copy count, TCI and
 timestamp. It issues copies in order, frame by frame and copy by copy, and
 reads the body words of copies 1 to c-1 into a read-ahead queue of eight
 beats. The body buffer has one port. A write of a beat that copy 0 has
-already popped wins, then a BIST access, then a read, and a write from the
-stream queue takes a cycle only when no read is issued. A read is issued only
+already popped wins, then a BIST access, then a read, and any other write
+takes a cycle only when no read is issued. A read is issued only
 when the queue has room for it and every read already in flight, and only for
 a word that is written. When the word that the read-ahead engine waits for is
-written, it goes into the read-ahead queue with the write (from the same
-register or queue entry), so copy 1 fills its queue while copy 0 pops and
+written, it goes into the read-ahead queue with the write (from the slice's
+input register or the write buffer), so copy 1 fills its queue while copy 0 pops and
 writes, without a read.
 
 A copy is scheduled when its template read is issued. The scheduler issues a
@@ -271,22 +273,23 @@ lanes one frame every two cycles.
      - 1.0
 
 The rows above follow from the body port and the queues. The power virus
-costs the port 8 accesses per frame (2 writes, 6 reads) in 20 cycles, so each
-beat is written from the stream queue within a cycle or two of its arrival,
-long before copy 1 of its frame is scheduled. Broadcast and small frames have
+costs the port 8 accesses per frame (2 writes, 6 reads) in 20 cycles. Each
+beat is written on arrival or from the write buffer a few cycles later, long
+before copy 1 of its frame is scheduled, and since a frame has two beats the
+buffer never fills. Broadcast and small frames have
 one copy and never use the port. The rate of the last row is derived here.
 
 Several copies to one slice. A copy of a 1,500-byte frame with a 64-byte head
 is ceil(1,572/32) = 50 beats and takes B = 47 words. While copies 1 to c-1 of
 frame N go out, the reads take 47 of every 50 cycles, and the stream queue
-fills with the first 24 beats of frame N+1, of which only the 3 free cycles
-per copy are written. When copy 0 of frame N+1 starts, the merge pops one beat
+fills with the first 24 beats of frame N+1. Only the 3 free cycles per copy
+write some of them, and the rest are deferred. When copy 0 of frame N+1 starts, the merge pops one beat
 a cycle, each unwritten beat is written in the cycle after its pop, and the
 read-ahead engine, waiting for word 0 of frame N+1, takes each written word
 into its queue until the queue holds 8. Copy 1 finds its first body beat
 queued well before copy 0 ends, and once copy 0 ends the reads have the port
 to themselves, because the beats of frame N+2 that arrive meanwhile are
-written only in free cycles. Copies 1 to c-1 then read at one word per cycle
+written only in free cycles or deferred to their own copy 0. Copies 1 to c-1 then read at one word per cycle
 behind a full queue, so the egress emits one beat per cycle for every c from
 2 to 4. When writes from the spine won the port, they took it from the reads
 of copies 1 to c-1 while the next frame arrived, and the bench run

@@ -1,10 +1,9 @@
 // Attributes spine data beats to frames and feeds the stream queue and the body buffer.
 // A four-entry tracker holds, in descriptor order, whether each frame is ours, whether it
 // has more than one copy and how many beats it still owes. Every beat of a taken frame is
-// pushed into the stream queue for copy 0. A write pointer walks the queue behind the pushes
-// and writes the beats that later copies read back into the body ring, in cycles that the
-// read-ahead engine leaves free. A beat that the merge pops before it was written is written
-// in the next cycle from a register, and that write wins the port.
+// pushed into the stream queue for copy 0, and the beats that later copies read back are
+// written into the body ring in cycles that the read-ahead engine leaves free, or at the
+// latest in the cycle after the merge pops them.
 module hrw_body_writer
   import hrw_pkg::*;
 (
@@ -29,7 +28,7 @@ module hrw_body_writer
 
   // body buffer write port
   input  logic         body_read,
-  output logic         pop_write,
+  output logic         write_urgent,
   output logic         body_write,
   output logic [255:0] body_data,
   output logic [7:0]   body_address,
@@ -80,67 +79,90 @@ module hrw_body_writer
   assign stream_push = data_valid && tracker_taken[0];
   assign stream_ready = stream_count != '0;
 
-  // write pointer
-  // The pointer never falls behind the pops: when the merge pops the entry under it, the
-  // pointer moves on with the pop, and the beat is written from store_data if it has not
-  // been written yet.
-  localparam int COUNT_BITS = $clog2(STREAM_DEPTH + 1);
+  // body ring writes
+  // Stored beats are written in arrival order, so write_count marks a written prefix. A beat
+  // is written on arrival when no read wants the port, or else waits in a two-entry write
+  // buffer that drains in free cycles. With the buffer full, it and every later beat are
+  // deferred until the merge pops them. A beat that is popped before it is written enters
+  // (or stays at the head of) the buffer and is written in the next cycle, ahead of any read.
+  logic [255:0] buffer_data [2];
+  logic         buffer_write_pointer;
+  logic         buffer_read_pointer;
+  logic [1:0]   buffer_count;
+  logic [9:0]   push_count;
+  logic [9:0]   pop_count;
+  logic         store_push;
+  logic         store_pop;
+  logic         none_deferred;
+  logic         drain;
+  logic         direct;
+  logic         buffer_push;
+  logic         popped_unwritten;
+  logic         popped_push;
+  logic [255:0] buffer_push_data;
+  logic [256:0] pop_entry;
 
-  logic [STREAM_DEPTH-1:0] write_select;
-  logic [COUNT_BITS-1:0]   unwritten;
-  logic                    write_stored;
-  logic                    write_present;
-  logic                    write_popped;
-  logic                    queue_write;
-  logic                    write_advance;
-  logic                    write_late;
-  logic [255:0]            write_data;
-  logic [256:0]            pop_entry;
-  logic [255:0]            store_data;
-  logic                    store_clk;
+  assign store_push = stream_push && tracker_multiple[0];
+  assign store_pop = stream_pop && pop_entry[256];
+  assign none_deferred = push_count == write_count + 10'(buffer_count);
+  assign drain = buffer_count != 2'd0 && (write_urgent || !body_read);
+  assign direct = store_push && buffer_count == 2'd0 && none_deferred && !body_read;
+  assign body_write = drain || direct;
+  assign body_data = drain ? buffer_data[buffer_read_pointer] : data;
+  assign body_address = write_count[7:0];
 
-  assign write_present = unwritten != '0;
-  assign write_popped = stream_pop && unwritten == stream_count;
-  assign queue_write = write_present && write_stored && !body_read && !pop_write;
-  assign write_advance = write_present && (!write_stored || queue_write || write_popped);
-  assign write_late = write_popped && write_stored && !queue_write;
+  assign popped_unwritten = store_pop && pop_count == write_count + 10'(body_write);
+  assign popped_push = popped_unwritten && buffer_count == 2'(drain);
+  assign buffer_push = popped_push
+                       || (store_push && !direct && none_deferred && (buffer_count != 2'd2 || drain));
+  assign buffer_push_data = popped_push ? stream_data : data;
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic entry_clk;
+    logic [255:0] entry_data;
+
+    hrw_clock_gate u_gate (
+      .clk(clk),
+      .enable(buffer_push && buffer_write_pointer == 1'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= buffer_push_data;
+    end
+
+    assign buffer_data[i] = entry_data;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_select <= STREAM_DEPTH'(1);
-      unwritten <= '0;
-      pop_write <= 1'b0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+      buffer_count <= '0;
+      write_urgent <= 1'b0;
+      push_count <= '0;
+      pop_count <= '0;
       write_count <= '0;
     end else begin
-      if (write_advance) begin
-        write_select <= {write_select[STREAM_DEPTH-2:0], write_select[STREAM_DEPTH-1]};
+      if (buffer_push) begin
+        buffer_write_pointer <= !buffer_write_pointer;
       end
-      unwritten <= unwritten + COUNT_BITS'(stream_push) - COUNT_BITS'(write_advance);
-      pop_write <= write_late;
+      if (drain) begin
+        buffer_read_pointer <= !buffer_read_pointer;
+      end
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(drain);
+      write_urgent <= popped_unwritten;
+      push_count <= push_count + 10'(store_push);
+      pop_count <= pop_count + 10'(store_pop);
       write_count <= write_count + 10'(body_write);
     end
   end
 
-  hrw_clock_gate u_store_gate (
-    .clk(clk),
-    .enable(write_late),
-    .test_enable(test_enable),
-    .gated_clk(store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
-    store_data <= stream_data;
-  end
-
-  assign body_write = queue_write || pop_write;
-  assign body_data = pop_write ? store_data : write_data;
-  assign body_address = write_count[7:0];
-
   // each entry carries whether its frame has later copies
   hrw_fifo #(
     .WIDTH(257),
-    .DEPTH(STREAM_DEPTH),
-    .PEEK(1'b1)
+    .DEPTH(STREAM_DEPTH)
   ) u_stream_queue (
     .clk(clk),
     .reset(reset),
@@ -149,9 +171,7 @@ module hrw_body_writer
     .push_data({tracker_multiple[0], data}),
     .pop(stream_pop),
     .pop_data(pop_entry),
-    .count(stream_count),
-    .peek_select(write_select),
-    .peek_data({write_stored, write_data})
+    .count(stream_count)
   );
 
   assign stream_data = pop_entry[255:0];
@@ -173,7 +193,8 @@ module hrw_body_writer
 
   assert property (@(posedge clk) disable iff (reset || !checks_armed) !(data_valid && tracker_count == 3'd0));
   assert property (@(posedge clk) disable iff (reset || !checks_armed) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset || !checks_armed) unwritten <= stream_count);
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(write_urgent && buffer_count == 2'd0));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(buffer_push && !drain && buffer_count == 2'd2));
   assert property (@(posedge clk) disable iff (reset || !checks_armed) !(body_write && body_read));
 
 endmodule

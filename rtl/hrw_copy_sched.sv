@@ -19,7 +19,7 @@ module hrw_copy_sched
 
   // body writer
   input  logic                    stream_push,
-  input  logic                    pop_write,
+  input  logic                    write_urgent,
   input  logic                    body_write,
   input  logic [255:0]            body_write_data,
   input  logic [9:0]              write_count,
@@ -437,7 +437,7 @@ module hrw_copy_sched
   assign read_written = !read_distance[9] && read_distance != 10'd0;
   assign read_word_last = read_left == 9'd1;
   assign read_copy_last = read_copy == read_copies_m1;
-  assign body_read = read_loaded && !pop_write && !bist_active && read_room && read_written;
+  assign body_read = read_loaded && !write_urgent && !bist_active && read_room && read_written;
   assign body_read_address = read_address[7:0];
 
   // A word that is written while the engine waits for exactly that word goes straight into the
@@ -505,9 +505,7 @@ module hrw_copy_sched
     .push_data(read_ahead_push_data),
     .pop(read_ahead_pop),
     .pop_data(read_ahead_data),
-    .count(read_ahead_count),
-    .peek_select('0),
-    .peek_data()
+    .count(read_ahead_count)
   );
 
   assign read_ahead_ready = read_ahead_count != '0;

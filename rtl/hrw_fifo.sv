@@ -1,10 +1,8 @@
 // First-in first-out queue of any depth with one clock-gated register bank per entry. The
-// pointers are one-hot, so the read is a plain AND-OR across the entries. With PEEK set, a
-// second AND-OR reads the entry that peek_select names.
+// pointers are one-hot, so the read is a plain AND-OR across the entries.
 module hrw_fifo #(
   parameter int WIDTH = 256,
-  parameter int DEPTH = 16,
-  parameter bit PEEK = 1'b0
+  parameter int DEPTH = 16
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -13,9 +11,7 @@ module hrw_fifo #(
   input  logic [WIDTH-1:0]             push_data,
   input  logic                         pop,
   output logic [WIDTH-1:0]             pop_data,
-  output logic [$clog2(DEPTH+1)-1:0]   count,
-  input  logic [DEPTH-1:0]             peek_select,
-  output logic [WIDTH-1:0]             peek_data
+  output logic [$clog2(DEPTH+1)-1:0]   count
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -48,17 +44,6 @@ module hrw_fifo #(
     for (int i = 0; i < DEPTH; i++) begin
       pop_data = pop_data | (entry[i] & {WIDTH{read_select[i]}});
     end
-  end
-
-  if (PEEK) begin : g_peek
-    always_comb begin
-      peek_data = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        peek_data = peek_data | (entry[i] & {WIDTH{peek_select[i]}});
-      end
-    end
-  end else begin : g_no_peek
-    assign peek_data = '0;
   end
 
   // pointers and occupancy

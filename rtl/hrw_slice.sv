@@ -83,7 +83,7 @@ module hrw_slice
   logic         stream_nonempty;
   logic         stream_push;
   logic         body_read;
-  logic         pop_write;
+  logic         write_urgent;
   logic         body_write;
   logic [255:0] body_write_data;
   logic [7:0]   body_write_address;
@@ -105,7 +105,7 @@ module hrw_slice
     .stream_ready(stream_nonempty),
     .stream_push(stream_push),
     .body_read(body_read),
-    .pop_write(pop_write),
+    .write_urgent(write_urgent),
     .body_write(body_write),
     .body_data(body_write_data),
     .body_address(body_write_address),
@@ -177,7 +177,7 @@ module hrw_slice
     .descriptor_word(input_descriptor),
     .descriptor_words(descriptor_words),
     .stream_push(stream_push),
-    .pop_write(pop_write),
+    .write_urgent(write_urgent),
     .body_write(body_write),
     .body_write_data(body_write_data),
     .write_count(write_count),
