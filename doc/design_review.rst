@@ -101,8 +101,8 @@ Second review
    * - 14
      - moderate
      - With ``CONTEXTS`` = 4, 60-byte single-copy frames to slice 3 hold a context for about 19 cycles and give 12 beats in that time, about 630 beats per 1,000 cycles.
-     - ``CONTEXTS`` = 8 covers 24 beats in the round trip. The smaller settings that the requirements accept are not built.
-     - bench run ``small`` (60-byte frames to slice 3)
+     - A descriptor queue of 6 entries in the slice covers the 15-cycle credit round trip, and a context is freed when the frame's last copy is scheduled, about 5 cycles after it is taken, with each copy's timestamp carried in a trailer queue. ``CONTEXTS`` = 4 then holds the rate, and so does every larger setting.
+     - bench run ``small`` (60-byte frames to slice 3), built at 4, 8, 12 and 16 contexts
 
 Review of the streamed plan
 ---------------------------
@@ -148,8 +148,8 @@ body port.
    * - 20
      - moderate
      - A context turns around in 24 cycles for three-beat copies to column 3, so 8 contexts give exactly one beat a cycle with nothing to spare.
-     - ``CONTEXTS`` = 12.
-     - bench run ``small``
+     - ``CONTEXTS`` = 12 at first. Since the descriptor queue and the early release of row 14, the ingress counts queue entries (15 cycles for 5 frames, 6 entries) and a context is held for about 5 cycles, so ``CONTEXTS`` = 4.
+     - bench run ``small``, built at 4, 8, 12 and 16 contexts
    * - 21
      - moderate
      - Two to four copies of 1,500-byte frames to one slice: writes of the next frame win the port and starve the read-ahead queue, 942 to 990 beats per 1,000 cycles.

@@ -278,11 +278,13 @@ from bits 7:0 up to bits 31:24 (zero for a write). A slice answers each
 command exactly once; a commit answers when it is done, and the BIST start
 as soon as BIST has started.
 
-Credits. The ingress starts each slice with 256 word credits, ``CONTEXTS``
-context credits and 24 stream credits. A slice pulses ``stream_ready`` once
-for every data beat that it takes, when the beat leaves its stream queue, and
-``credit_context`` once and ``credit_word`` once per word of a frame's stored
-words after the last copy of the frame has left the merge.
+Credits. The ingress starts each slice with 256 word credits, 6 context
+credits (the entries of the slice's descriptor queue) and 24 stream credits.
+A slice pulses ``stream_ready`` once for every data beat that it takes, when
+the beat leaves its stream queue, ``credit_context`` once for every
+descriptor that it takes, when the descriptor leaves its descriptor queue,
+and ``credit_word`` once per word of a frame's stored words after the last
+copy of the frame has left the merge.
 
 Top registers
 -------------

@@ -135,7 +135,7 @@ the next frame can be admitted while the current one is sent.
 
 A frame is admitted when ``CONTROL.enable`` is set and, for every slice in its
 mask, the slice is not held for BIST and the ingress holds at least one
-context credit and, for a frame of more than one copy, ceil(L/32) word
+context credit (a free entry in the slice's descriptor queue) and, for a frame of more than one copy, ceil(L/32) word
 credits. Admission takes those credits and sends word 0 and word 1 of the
 descriptor on the descriptor lanes, with the time of day of that cycle as the
 timestamp. Word 0 of the next frame goes no earlier than the cycle in which
@@ -188,9 +188,12 @@ ring are therefore written in order, and the write count marks how far. A
 second read port on the stream queue, from which every waiting beat could be
 written, cost about 3,400 cells more than the two-beat buffer.
 
-``hrw_copy_sched`` holds ``CONTEXTS`` (12) contexts in arrival order, each
-with the frame's start word, length, template base, copy count, TCI and
-timestamp. It issues copies in order, frame by frame and copy by copy, and
+``hrw_copy_sched`` takes each descriptor it receives into a descriptor queue
+of 6 entries (``DESCRIPTOR_DEPTH``), once word 1 has arrived. From the queue
+the descriptor moves, in arrival order, into one of ``CONTEXTS`` (4)
+contexts, each with the frame's length, template base, copy count, TCI and
+timestamp, and the slice returns a context credit on ``credit_context`` at
+that move. The scheduler issues copies in order, frame by frame and copy by copy, and
 reads the body words of copies 1 to c-1 into a read-ahead queue of eight
 beats. The body buffer has one port. A write of a beat that copy 0 has
 already popped wins, then a BIST access, then a read, and any other write
@@ -233,9 +236,16 @@ which the merge is held (a registered egress stall, or a body beat of the
 previous copy that has not arrived) do not count. An assertion in
 ``hrw_copy_sched`` holds this bound.
 
-A context's credit and its word credits return only after the trailer of its
-last copy has left the merge, so a reused context never lends its timestamp
-or length to an older copy.
+A context is freed once its last copy is scheduled and the read-ahead engine
+has loaded or skipped the frame, because both copy what they still need into
+their own registers. Every scheduled copy carries its length and head fields
+down the copy pipeline, and its timestamp and the body words that it frees in
+a trailer queue of 4 entries, which the merge pops as each trailer leaves. At
+most three copies are scheduled and not finished (two heads waiting and the
+copy in the merge), so the trailer queue never fills, and a reused context
+never lends its timestamp or length to an older copy. The word credits of a
+stored frame return only after the trailer of its last copy has left the
+merge, so no word is overwritten while a copy may still read it.
 
 Body port and rates
 ~~~~~~~~~~~~~~~~~~~
@@ -315,14 +325,28 @@ the second frame for slice 0 waits in the spine until slice 0 has room for
 it, and slice 1's frame arrives only after that, although the spine itself
 was free. Slices are therefore coupled by the order of the frames.
 
-Contexts. A frame holds its context from admission at the ingress until its
-credit is back there. For 60-byte single-copy frames with heads of up to 28
-bytes (3 output beats) to column 3, that is: admission (0), first data beat
-sent (3), in the slice's stream queue (9), three beats in the output register
-(17 to 19), the credit pulse (19) and back at the ingress (24). One beat a
-cycle then needs 24 / 3 = 8 contexts with nothing to spare, and any further
-register in the loop breaks it, so ``CONTEXTS`` is 12. With 4 contexts the
-rate would be about 500 beats per 1,000 cycles.
+Contexts. The shortest frames are the hardest case: 60-byte single-copy
+frames with heads of up to 28 bytes give 3 output beats each, so one beat a
+cycle needs a new frame every 3 cycles. Two loops must each cover that.
+
+The context credit covers the spine. For column 3 it is out from admission
+(0), through word 1 in the slice's input register (7), the descriptor queue
+(8) and the ``credit_context`` register (9), to its return at the ingress's
+counter and the registered admission check: 15 cycles. That is 5 frames in
+flight, so the queue has 6 entries, one spare, and covers 18 cycles. With 4
+entries the bench run ``small`` measured 799 beats per 1,000 cycles, which
+is 12 beats in 15 cycles and confirms the loop.
+
+A context covers only the slice's own scheduling: it is taken at cycle 8,
+the copy passes candidates A and B and is scheduled at about cycle 11, once
+its first beat is in the stream queue, and the context is free for the next
+descriptor two cycles later. About 5 cycles is under two frames, so every accepted
+setting of ``CONTEXTS`` holds the rate, and 4, the smallest, is the default.
+When a frame held its context from admission until its last trailer had
+left the merge and its credit was back at the ingress (24 cycles), the bench
+measured 480 beats per 1,000 cycles at 4 contexts and 960 at 8. It now
+measures 1,000 in every rate run (power virus, broadcast, small frames, 2 to
+4 copies) at 4, 8, 12 and 16 contexts.
 
 Templates
 ~~~~~~~~~
@@ -405,7 +429,7 @@ BIST
 
 A write of 1 to bit k of ``BIST_START`` holds slice k at the ingress: frames
 whose mask has bit k wait, in order, with the frames behind them. Once every
-credit of slice k is back (all contexts, 256 word credits and 24 stream
+credit of slice k is back (6 context credits, 256 word credits and 24 stream
 credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
 ``hrw_mbist`` in the slice runs March C- on all four macros (the two body
 macros over 256 words and the two template macros over 64, side by side):
@@ -418,7 +442,11 @@ take one, and the flag is cleared in the cycle of that admission. The flag is
 therefore never set while a credit is out, and it is set one cycle after the
 last credit returns. The BIST
 command therefore leaves at most one cycle later than with a combinational
-flag, and nothing else changes. The slice answers the BIST command as soon as the run
+flag, and nothing else changes. Context credits return as soon as a descriptor takes a context,
+before its copies are done, but a frame's stream credits return only as the
+merge pops its beats, after its copy 0 is scheduled, and the word credits of
+a stored frame only after its last trailer. Once every credit is back, no
+template or body access of the slice is therefore pending. The slice answers the BIST command as soon as the run
 starts, so the reply path is free again at once. ``hrw_regs`` then reads the
 slice's ``STATUS`` every 256 cycles, between other window accesses, until it
 shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices
@@ -460,22 +488,57 @@ flop count, and a flop in ASAP7 comes with its input mux or gate:
      - 6,144
    * - read-ahead queue, 8 x 256 bits
      - 2,048
+   * - body write buffer, 2 x 256 bits
+     - 512
    * - head register, patch stage and two-entry head buffer, 64 bytes each
      - about 2,600
    * - rotate, residue select, output register and skid, 256 bits each
      - about 1,300
-   * - staging registers, descriptor table, 12 contexts
-     - about 2,600
+   * - staging registers and template descriptor table
+     - about 1,300
+   * - descriptor queue, 6 x 111 bits, and its staging register
+     - 723
+   * - 4 contexts, 111 bits each, and the trailer queue, 4 x 73 bits
+     - 736
    * - ingress data FIFO, 12 x 258 bits (top)
      - 3,096
    * - spine stages, 4 x 316 bits (top)
      - 1,264
 
-``CONTEXTS`` moves the slice by about 110 flops a context, so no setting in
-the accepted range brings the slice near 24,000 cells, and the smallest
-settings lose the rate for small frames. The planned sizes are therefore
-about 43,000 cells for a slice and 19,000 for the top's own logic, both below the
-sizes that the sign-off limits lock (48,000 and 26,000). The slice outline follows from the
+The slice's synthesis now gives these counts (the same script, with
+``HRW_CONTEXTS`` set for each build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - flops
+     - area with macros (um2)
+   * - 4
+     - 50,445
+     - 16,622
+     - 13,958
+   * - 8
+     - 51,625
+     - 17,078
+     - 14,152
+   * - 12
+     - 52,956
+     - 17,528
+     - 14,374
+   * - 16
+     - 54,163
+     - 17,978
+     - 14,574
+
+A context costs about 113 flops and 310 cells. Before the write buffer, the
+descriptor queue and the trailer queue, the slice came to 48,447 cells at 12
+contexts. Since every setting now holds the rate, ``CONTEXTS`` is 4, and the
+planned sizes are about 50,500 cells for a slice and 19,000 for the top's own
+logic. The slice is then 5% above the 48,000 cells that the sign-off limits
+lock as its plan, within the 1.5 times that the size check allows, and the
+top stays below its 26,000. The slice outline follows from the
 measured area in the floorplan below.
 
 Floorplan

@@ -1,9 +1,10 @@
-// Holds the frame contexts in arrival order, issues their copies in order and keeps the
-// read-ahead queue filled. A two-stage candidate pipeline looks up the next copy's template
-// descriptor ahead of time; a copy is scheduled (its template read issued) when its first
-// output beat can be formed, the merge will have taken in every earlier copy by the time its
-// head arrives, and fewer than two heads wait for the merge. Contexts are released in order
-// after the trailer of their last copy, which returns their context and word credits.
+// Queues the slice's descriptors, moves them into frame contexts in arrival order, issues
+// their copies in order and keeps the read-ahead queue filled. A two-stage candidate pipeline
+// looks up the next copy's template descriptor ahead of time; a copy is scheduled (its
+// template read issued) when its first output beat can be formed, the merge will have taken
+// in every earlier copy by the time its head arrives, and fewer than two heads wait for the
+// merge. A context is freed once its last copy is scheduled; each copy's timestamp waits in
+// a trailer queue, and a stored frame's word credits return after its last trailer.
 module hrw_copy_sched
   import hrw_pkg::*;
 (
@@ -45,8 +46,6 @@ module hrw_copy_sched
   // template address register and copy information
   output logic                    schedule_valid,
   output logic [5:0]              schedule_template,
-  output logic [CONTEXT_BITS-1:0] schedule_context,
-  output logic                    schedule_last,
   output logic                    schedule_stream,
   output logic [6:0]              schedule_head_length,
   output logic [5:0]              schedule_offset,
@@ -59,8 +58,6 @@ module hrw_copy_sched
   // merge
   input  logic                    head_release,
   input  logic                    copy_done,
-  input  logic                    copy_done_last,
-  input  logic [CONTEXT_BITS-1:0] trailer_context,
   output logic [63:0]             trailer_timestamp,
   input  logic                    merge_held,
   input  logic                    first_beat_out,
@@ -79,6 +76,56 @@ module hrw_copy_sched
     return index + 1'b1;
   endfunction
 
+  // descriptor queue
+  // Word 0 waits a cycle in the staging register for word 1, and the whole descriptor then
+  // enters the queue. The ingress counts queue entries, and a credit returns when a
+  // descriptor leaves the queue for a context, so the spine's credit round trip is covered by
+  // the queue and the contexts only cover the time until a frame's last copy is scheduled.
+  localparam int DESCRIPTOR_BITS = 111;
+
+  logic                       arrive;
+  logic                       arrive_second;
+  logic [56:0]                staged_descriptor;
+  logic                       staged_clk;
+  logic [$clog2(DESCRIPTOR_DEPTH+1)-1:0] queue_count;
+  logic [DESCRIPTOR_BITS-1:0] queue_data;
+  logic                       allocate;
+
+  assign arrive = descriptor_valid && descriptor_take;
+
+  hrw_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(arrive),
+    .test_enable(test_enable),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_descriptor <= {descriptor_word[55:8], descriptor_words};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive_second <= 1'b0;
+    end else begin
+      arrive_second <= arrive;
+    end
+  end
+
+  hrw_fifo #(
+    .WIDTH(DESCRIPTOR_BITS),
+    .DEPTH(DESCRIPTOR_DEPTH)
+  ) u_descriptor_queue (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .push(arrive_second),
+    .push_data({descriptor_word[53:0], staged_descriptor}),
+    .pop(allocate),
+    .pop_data(queue_data),
+    .count(queue_count)
+  );
+
   // contexts
   logic [5:0]  context_template [CONTEXTS];
   logic [1:0]  context_copies_m1 [CONTEXTS];
@@ -87,30 +134,20 @@ module hrw_copy_sched
   logic [8:0]  context_words [CONTEXTS];
   logic [63:0] context_timestamp [CONTEXTS];
 
-  logic                    allocate;
-  logic                    allocate_second;
   logic [CONTEXT_BITS-1:0] allocate_context;
-  logic [CONTEXT_BITS-1:0] second_context;
-  logic [CONTEXT_BITS-1:0] release_context;
+  logic [COUNT_BITS-1:0]   live_contexts;
+  logic                    context_free;
 
-  assign allocate = descriptor_valid && descriptor_take;
+  assign allocate = queue_count != '0 && live_contexts != COUNT_BITS'(CONTEXTS);
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
-    logic first_clk;
-    logic second_clk;
+    logic entry_clk;
 
-    hrw_clock_gate u_first_gate (
+    hrw_clock_gate u_gate (
       .clk(clk),
       .enable(allocate && allocate_context == CONTEXT_BITS'(i)),
       .test_enable(test_enable),
-      .gated_clk(first_clk)
-    );
-
-    hrw_clock_gate u_second_gate (
-      .clk(clk),
-      .enable(allocate_second && second_context == CONTEXT_BITS'(i)),
-      .test_enable(test_enable),
-      .gated_clk(second_clk)
+      .gated_clk(entry_clk)
     );
 
     logic [5:0]  entry_template;
@@ -118,20 +155,15 @@ module hrw_copy_sched
     logic [15:0] entry_tci;
     logic [13:0] entry_length;
     logic [8:0]  entry_words;
-    logic [9:0]  entry_timestamp_low;
-    logic [53:0] entry_timestamp_high;
+    logic [63:0] entry_timestamp;
 
-    always_ff @(posedge first_clk) begin
-      entry_copies_m1 <= descriptor_word[9:8];
-      entry_template <= descriptor_word[15:10];
-      entry_tci <= descriptor_word[31:16];
-      entry_length <= descriptor_word[45:32];
-      entry_words <= descriptor_words;
-      entry_timestamp_low <= descriptor_word[55:46];
-    end
-
-    always_ff @(posedge second_clk) begin
-      entry_timestamp_high <= descriptor_word[53:0];
+    always_ff @(posedge entry_clk) begin
+      entry_words <= queue_data[8:0];
+      entry_copies_m1 <= queue_data[10:9];
+      entry_template <= queue_data[16:11];
+      entry_tci <= queue_data[32:17];
+      entry_length <= queue_data[46:33];
+      entry_timestamp <= {queue_data[110:57], queue_data[56:47]};
     end
 
     assign context_template[i] = entry_template;
@@ -139,28 +171,22 @@ module hrw_copy_sched
     assign context_tci[i] = entry_tci;
     assign context_length[i] = entry_length;
     assign context_words[i] = entry_words;
-    assign context_timestamp[i] = {entry_timestamp_high, entry_timestamp_low};
+    assign context_timestamp[i] = entry_timestamp;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       allocate_context <= '0;
-      allocate_second <= 1'b0;
+      live_contexts <= '0;
+      credit_context <= 1'b0;
     end else begin
-      allocate_second <= allocate;
       if (allocate) begin
         allocate_context <= next_context(allocate_context);
       end
+      live_contexts <= live_contexts + COUNT_BITS'(allocate) - COUNT_BITS'(context_free);
+      credit_context <= allocate;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      second_context <= allocate_context;
-    end
-  end
-
-  assign trailer_timestamp = context_timestamp[trailer_context];
 
   // candidate generator
   logic [CONTEXT_BITS-1:0] generate_context;
@@ -395,8 +421,6 @@ module hrw_copy_sched
   // the scheduled copy for the two cycles that the template read and its decode need.
   always_ff @(posedge clk) begin
     schedule_template <= b_template;
-    schedule_context <= b_context;
-    schedule_last <= b_last;
     schedule_stream <= b_stream;
     schedule_head_length <= b_head_length;
     schedule_offset <= b_offset;
@@ -510,30 +534,63 @@ module hrw_copy_sched
 
   assign read_ahead_ready = read_ahead_count != '0;
 
-  // context release and credit return
-  logic       release_event;
-  logic [8:0] pending_words;
-  logic [8:0] released_words;
+  // context release
+  // A context is freed once its last copy is scheduled and the read-ahead engine has loaded
+  // or skipped it, since both take what they need from it into their own registers.
+  logic [COUNT_BITS-1:0] issue_lead;
+  logic [COUNT_BITS-1:0] read_lead;
 
-  assign released_words = (context_copies_m1[release_context] != 2'd0) ? context_words[release_context] : 9'd0;
+  assign context_free = issue_lead != '0 && read_lead != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_event <= 1'b0;
-      release_context <= '0;
+      issue_lead <= '0;
+      read_lead <= '0;
+    end else begin
+      issue_lead <= issue_lead + COUNT_BITS'(schedule && b_last) - COUNT_BITS'(context_free);
+      read_lead <= read_lead + COUNT_BITS'(read_load) - COUNT_BITS'(context_free);
+    end
+  end
+
+  // trailer queue
+  // Every scheduled copy takes its frame's timestamp along, with the body words that its
+  // trailer frees (only the last copy of a stored frame frees any). At most three copies are
+  // scheduled and not finished: two heads waiting and the copy in the merge.
+  localparam int TRAILER_DEPTH = 4;
+
+  logic [8:0]  trailer_words;
+  logic [8:0]  schedule_free_words;
+  logic [2:0]  trailer_count;
+
+  assign schedule_free_words = (b_last && b_copy != 2'd0) ? b_words : 9'd0;
+
+  hrw_fifo #(
+    .WIDTH(73),
+    .DEPTH(TRAILER_DEPTH)
+  ) u_trailer_queue (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .push(schedule),
+    .push_data({context_timestamp[b_context], schedule_free_words}),
+    .pop(copy_done),
+    .pop_data({trailer_timestamp, trailer_words}),
+    .count(trailer_count)
+  );
+
+  // word credit return
+  logic [8:0] released_words;
+  logic [8:0] pending_words;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released_words <= '0;
       pending_words <= '0;
-      credit_context <= 1'b0;
       credit_word <= 1'b0;
     end else begin
-      release_event <= copy_done && copy_done_last;
-      credit_context <= release_event;
+      released_words <= copy_done ? trailer_words : 9'd0;
       credit_word <= pending_words != 9'd0;
-      if (release_event) begin
-        release_context <= next_context(release_context);
-      end
-      pending_words <= pending_words
-          + (release_event ? released_words : 9'd0)
-          - ((pending_words != 9'd0) ? 9'd1 : 9'd0);
+      pending_words <= pending_words + released_words - ((pending_words != 9'd0) ? 9'd1 : 9'd0);
     end
   end
 
@@ -587,7 +644,5 @@ module hrw_copy_sched
       first_beat_out |-> schedule_time_count != 3'd0 && (effective_time - schedule_time[0]) <= 5'd9);
   assert property (@(posedge clk) disable iff (reset || !checks_armed)
       schedule |-> b_context == issue_context && b_copy == issue_copy);
-  assert property (@(posedge clk) disable iff (reset || !checks_armed)
-      copy_done && copy_done_last |-> trailer_context == release_context);
 
 endmodule

@@ -16,8 +16,6 @@ module hrw_field_patch
   input  logic [2:0]              flags,
   input  logic [13:0]             length,
   input  logic [15:0]             tci,
-  input  logic [CONTEXT_BITS-1:0] copy_context,
-  input  logic                    copy_last,
   input  logic [8:0]              copy_beats,
   input  logic [8:0]              copy_words,
 
@@ -28,8 +26,6 @@ module hrw_field_patch
   // patched head, one cycle after the second stage
   output logic                    patched_valid,
   output logic [511:0]            patched_head,
-  output logic [CONTEXT_BITS-1:0] patched_context,
-  output logic                    patched_last,
   output logic [6:0]              patched_head_length,
   output logic [8:0]              patched_beats,
   output logic [8:0]              patched_words,
@@ -78,8 +74,6 @@ module hrw_field_patch
   logic [63:0]             decode_offset;
   logic [63:0]             decode_mask;
   logic                    decode_odd;
-  logic [CONTEXT_BITS-1:0] decode_context;
-  logic                    decode_last;
   logic [6:0]              decode_head_length;
   logic [8:0]              decode_beats;
   logic [8:0]              decode_words;
@@ -95,8 +89,6 @@ module hrw_field_patch
     decode_offset <= offset_decode;
     decode_mask <= sum_mask;
     decode_odd <= offset[0];
-    decode_context <= copy_context;
-    decode_last <= copy_last;
     decode_head_length <= head_length;
     decode_beats <= copy_beats;
     decode_words <= copy_words;
@@ -191,8 +183,6 @@ module hrw_field_patch
     stage_offset <= decode_offset;
     stage_total <= decode_total;
     stage_udp_length <= decode_udp;
-    patched_context <= decode_context;
-    patched_last <= decode_last;
     patched_head_length <= decode_head_length;
     patched_beats <= decode_beats;
     patched_words <= decode_words;

@@ -53,7 +53,7 @@ module hrw_ingress
 
   localparam int DATA_DEPTH = 12;
   localparam int DESC_DEPTH = 4;
-  localparam int CONTEXT_WIDTH = $clog2(CONTEXTS + 1);
+  localparam int CONTEXT_WIDTH = $clog2(DESCRIPTOR_DEPTH + 1);
   localparam int STREAM_WIDTH = $clog2(STREAM_DEPTH + 1);
   localparam int WORD_WIDTH = $clog2(BODY_WORDS + 1);
 
@@ -348,7 +348,7 @@ module hrw_ingress
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         word_credit[slice] <= WORD_WIDTH'(BODY_WORDS);
-        context_credit[slice] <= CONTEXT_WIDTH'(CONTEXTS);
+        context_credit[slice] <= CONTEXT_WIDTH'(DESCRIPTOR_DEPTH);
         stream_credit[slice] <= STREAM_WIDTH'(STREAM_DEPTH);
       end else begin
         word_credit[slice] <= (admit && head_mask[slice] && head_multiple) ? word_spent : word_kept;
@@ -363,7 +363,7 @@ module hrw_ingress
     logic credits_full;
 
     assign credits_full = (word_credit[slice] == WORD_WIDTH'(BODY_WORDS))
-                          && (context_credit[slice] == CONTEXT_WIDTH'(CONTEXTS))
+                          && (context_credit[slice] == CONTEXT_WIDTH'(DESCRIPTOR_DEPTH))
                           && (stream_credit[slice] == STREAM_WIDTH'(STREAM_DEPTH));
 
     always_ff @(posedge clk) begin

@@ -14,8 +14,6 @@ module hrw_merge
   // patched heads
   input  logic                    head_write,
   input  logic [511:0]            head_data,
-  input  logic [CONTEXT_BITS-1:0] head_context,
-  input  logic                    head_last,
   input  logic [6:0]              head_length,
   input  logic [8:0]              head_beats,
   input  logic [8:0]              head_words,
@@ -36,7 +34,6 @@ module hrw_merge
   output logic                    read_ahead_pop,
 
   // trailer
-  output logic [CONTEXT_BITS-1:0] trailer_context,
   input  logic [63:0]             trailer_timestamp,
 
   // residue select register
@@ -50,7 +47,6 @@ module hrw_merge
   // scheduler
   output logic                    head_release,
   output logic                    copy_done,
-  output logic                    copy_done_last,
   output logic                    held
 );
 
@@ -150,8 +146,6 @@ module hrw_merge
 
   // head buffer
   logic [511:0]            buffer_head [2];
-  logic [CONTEXT_BITS-1:0] buffer_context [2];
-  logic                    buffer_last [2];
   logic [6:0]              buffer_length [2];
   logic [8:0]              buffer_beats [2];
   logic [8:0]              buffer_words [2];
@@ -171,8 +165,6 @@ module hrw_merge
     );
 
     logic [511:0]            entry_head_data;
-    logic [CONTEXT_BITS-1:0] entry_copy_context;
-    logic                    entry_copy_last;
     logic [6:0]              entry_head_length;
     logic [8:0]              entry_copy_beats;
     logic [8:0]              entry_copy_words;
@@ -180,8 +172,6 @@ module hrw_merge
 
     always_ff @(posedge entry_clk) begin
       entry_head_data <= head_data;
-      entry_copy_context <= head_context;
-      entry_copy_last <= head_last;
       entry_head_length <= head_length;
       entry_copy_beats <= head_beats;
       entry_copy_words <= head_words;
@@ -189,8 +179,6 @@ module hrw_merge
     end
 
     assign buffer_head[i] = entry_head_data;
-    assign buffer_context[i] = entry_copy_context;
-    assign buffer_last[i] = entry_copy_last;
     assign buffer_length[i] = entry_head_length;
     assign buffer_beats[i] = entry_copy_beats;
     assign buffer_words[i] = entry_copy_words;
@@ -214,8 +202,6 @@ module hrw_merge
   end
 
   logic [511:0]            entry_head;
-  logic [CONTEXT_BITS-1:0] entry_context;
-  logic                    entry_last;
   logic [6:0]              entry_length;
   logic [8:0]              entry_beats;
   logic [8:0]              entry_words;
@@ -223,8 +209,6 @@ module hrw_merge
   logic [1:0]              entry_head_words;
 
   assign entry_head = buffer_head[buffer_read_pointer];
-  assign entry_context = buffer_context[buffer_read_pointer];
-  assign entry_last = buffer_last[buffer_read_pointer];
   assign entry_length = buffer_length[buffer_read_pointer];
   assign entry_beats = buffer_beats[buffer_read_pointer];
   assign entry_words = buffer_words[buffer_read_pointer];
@@ -240,8 +224,6 @@ module hrw_merge
   logic                    current_release;
   logic [4:0]              current_shift;
   logic [4:0]              current_lane;
-  logic [CONTEXT_BITS-1:0] current_context;
-  logic                    current_last;
   logic                    active;
   logic                    last_beat;
   logic                    second_last_beat;
@@ -254,8 +236,6 @@ module hrw_merge
   assign second_last_beat = busy && current_beats_left == 9'd2;
   assign head_release = advance && (busy ? current_release : entry_length <= 7'd32);
   assign copy_done = advance && last_beat;
-  assign copy_done_last = current_last;
-  assign trailer_context = current_context;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -279,8 +259,6 @@ module hrw_merge
         current_release <= entry_length > 7'd32;
         current_shift <= entry_length[4:0];
         current_lane <= entry_lane;
-        current_context <= entry_context;
-        current_last <= entry_last;
       end else begin
         current_beats_left <= current_beats_left - 9'd1;
         current_release <= 1'b0;

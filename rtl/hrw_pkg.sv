@@ -1,6 +1,6 @@
 // Context count, which the rate runs also build at 4, 8 and 16
 `ifndef HRW_CONTEXTS
-`define HRW_CONTEXTS 12
+`define HRW_CONTEXTS 4
 `endif
 
 package hrw_pkg;
@@ -8,6 +8,7 @@ package hrw_pkg;
   // sizing
   localparam int CONTEXTS = `HRW_CONTEXTS;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
+  localparam int DESCRIPTOR_DEPTH = 6;
   localparam int SLICES = 8;
 
   // slice queues and buffer

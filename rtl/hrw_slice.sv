@@ -150,8 +150,6 @@ module hrw_slice
   logic                    commit_go;
   logic                    schedule_valid;
   logic [5:0]              schedule_template;
-  logic [CONTEXT_BITS-1:0] schedule_context;
-  logic                    schedule_last;
   logic                    schedule_stream;
   logic [6:0]              schedule_head_length;
   logic [5:0]              schedule_offset;
@@ -162,8 +160,6 @@ module hrw_slice
   logic [8:0]              schedule_words;
   logic                    head_release;
   logic                    copy_done;
-  logic                    copy_done_last;
-  logic [CONTEXT_BITS-1:0] trailer_context;
   logic [63:0]             trailer_timestamp;
   logic                    merge_held;
   logic                    first_beat_out;
@@ -195,8 +191,6 @@ module hrw_slice
     .bist_active(bist_active),
     .schedule_valid(schedule_valid),
     .schedule_template(schedule_template),
-    .schedule_context(schedule_context),
-    .schedule_last(schedule_last),
     .schedule_stream(schedule_stream),
     .schedule_head_length(schedule_head_length),
     .schedule_offset(schedule_offset),
@@ -207,8 +201,6 @@ module hrw_slice
     .schedule_words(schedule_words),
     .head_release(head_release),
     .copy_done(copy_done),
-    .copy_done_last(copy_done_last),
-    .trailer_context(trailer_context),
     .trailer_timestamp(trailer_timestamp),
     .merge_held(merge_held),
     .first_beat_out(first_beat_out),
@@ -256,8 +248,6 @@ module hrw_slice
   // field patch
   logic                    patched_valid;
   logic [511:0]            patched_head;
-  logic [CONTEXT_BITS-1:0] patched_context;
-  logic                    patched_last;
   logic [6:0]              patched_head_length;
   logic [8:0]              patched_beats;
   logic [8:0]              patched_words;
@@ -272,16 +262,12 @@ module hrw_slice
     .flags(schedule_flags),
     .length(schedule_length),
     .tci(schedule_tci),
-    .copy_context(schedule_context),
-    .copy_last(schedule_last),
     .copy_beats(schedule_beats),
     .copy_words(schedule_words),
     .head_valid(head_valid),
     .head(head),
     .patched_valid(patched_valid),
     .patched_head(patched_head),
-    .patched_context(patched_context),
-    .patched_last(patched_last),
     .patched_head_length(patched_head_length),
     .patched_beats(patched_beats),
     .patched_words(patched_words),
@@ -302,8 +288,6 @@ module hrw_slice
     .test_enable(scan_en),
     .head_write(patched_valid),
     .head_data(patched_head),
-    .head_context(patched_context),
-    .head_last(patched_last),
     .head_length(patched_head_length),
     .head_beats(patched_beats),
     .head_words(patched_words),
@@ -318,7 +302,6 @@ module hrw_slice
     .read_ahead_data(read_ahead_data),
     .read_ahead_ready(read_ahead_nonempty),
     .read_ahead_pop(read_ahead_pop),
-    .trailer_context(trailer_context),
     .trailer_timestamp(trailer_timestamp),
     .stall(stall),
     .beat_valid(beat_valid),
@@ -328,7 +311,6 @@ module hrw_slice
     .beat_first(beat_first),
     .head_release(head_release),
     .copy_done(copy_done),
-    .copy_done_last(copy_done_last),
     .held(merge_held)
   );
 
