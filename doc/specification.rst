@@ -129,18 +129,18 @@ Ingress
 ``s_axis_tready`` is a register (high while the data FIFO and the descriptor
 FIFO each have 3 or more free entries, and low in core reset). A beat with
 ``first`` also pushes its descriptor into a descriptor FIFO of 12 entries,
-enough for 12 one-beat frames behind a blocked admission. Admission works on the head
-of the descriptor FIFO and the data engine on the head of the data FIFO, so
-the next frame can be admitted while the current one is sent.
+enough for 12 one-beat frames behind a blocked admission. Admission works on
+the head of the descriptor FIFO and the data engine on the head of the data
+FIFO, so the next frame can be admitted while the current one is sent.
 
 A frame is admitted when ``CONTROL.enable`` is set and, for every slice in its
 mask, the slice is not held for BIST and the ingress holds at least one
-context credit (a free entry in the slice's descriptor queue) and, for a frame of more than one copy, ceil(L/32) word
-credits. Admission takes those credits and sends word 0 and word 1 of the
-descriptor on the descriptor lanes, with the time of day of that cycle as the
-timestamp. Word 0 of the next frame goes no earlier than the cycle in which
-the first data beat of this one is sent, so back-to-back frames of B beats
-take max(2, B) spine cycles each.
+context credit (a free entry in the slice's descriptor queue) and, for a frame
+of more than one copy, ceil(L/32) word credits. Admission takes those credits
+and sends word 0 and word 1 of the descriptor on the descriptor lanes, with
+the time of day of that cycle as the timestamp. Word 0 of the next frame goes
+no earlier than the cycle in which the first data beat of this one is sent, so
+back-to-back frames of B beats take max(2, B) spine cycles each.
 
 The data engine sends the frame's ceil(L/32) beats, starting at least two
 cycles after word 0. Each beat needs one stream credit from every slice in
@@ -190,19 +190,19 @@ written, cost about 3,400 cells more than the two-beat buffer.
 
 ``hrw_copy_sched`` takes each descriptor it receives into a descriptor queue
 of 6 entries (``DESCRIPTOR_DEPTH``), once word 1 has arrived. From the queue
-the descriptor moves, in arrival order, into one of ``CONTEXTS`` (4)
-contexts, each with the frame's length, template base, copy count, TCI and
-timestamp, and the slice returns a context credit on ``credit_context`` at
-that move. The scheduler issues copies in order, frame by frame and copy by copy, and
-reads the body words of copies 1 to c-1 into a read-ahead queue of eight
-beats. The body buffer has one port. A write of a beat that copy 0 has
-already popped wins, then a BIST access, then a read, and any other write
-takes a cycle only when no read is issued. A read is issued only
-when the queue has room for it and every read already in flight, and only for
-a word that is written. When the word that the read-ahead engine waits for is
-written, it goes into the read-ahead queue with the write (from the slice's
-input register or the write buffer), so copy 1 fills its queue while copy 0 pops and
-writes, without a read.
+the descriptor moves, in arrival order, into one of ``CONTEXTS`` (4) contexts,
+each with the frame's length, template base, copy count, TCI and timestamp,
+and the slice returns a context credit on ``credit_context`` at that move. The
+scheduler issues copies in order, frame by frame and copy by copy, and reads
+the body words of copies 1 to c-1 into a read-ahead queue of eight beats. The
+body buffer has one port. A write of a beat that copy 0 has already popped
+wins, then a BIST access, then a read, and any other write takes a cycle only
+when no read is issued. A read is issued only when the queue has room for it
+and every read already in flight, and only for a word that is written. When
+the word that the read-ahead engine waits for is written, it goes into the
+read-ahead queue with the write (from the slice's input register or the write
+buffer), so copy 1 fills its queue while copy 0 pops and writes, without a
+read.
 
 A copy is scheduled when its template read is issued. The scheduler issues a
 copy only when (a) the first body beat of the copy is in its queue (the
@@ -293,18 +293,18 @@ Several copies to one slice. A copy of a 1,500-byte frame with a 64-byte head
 is ceil(1,572/32) = 50 beats and takes B = 47 words. While copies 1 to c-1 of
 frame N go out, the reads take 47 of every 50 cycles, and the stream queue
 fills with the first 24 beats of frame N+1. Only the 3 free cycles per copy
-write some of them, and the rest are deferred. When copy 0 of frame N+1 starts, the merge pops one beat
-a cycle, each unwritten beat is written in the cycle after its pop, and the
-read-ahead engine, waiting for word 0 of frame N+1, takes each written word
-into its queue until the queue holds 8. Copy 1 finds its first body beat
-queued well before copy 0 ends, and once copy 0 ends the reads have the port
-to themselves, because the beats of frame N+2 that arrive meanwhile are
-written only in free cycles or deferred to their own copy 0. Copies 1 to c-1 then read at one word per cycle
-behind a full queue, so the egress emits one beat per cycle for every c from
-2 to 4. When writes from the spine won the port, they took it from the reads
-of copies 1 to c-1 while the next frame arrived, and the bench run
-``workload`` measured 973, 955 and 965 beats per 1,000 cycles for 2, 3 and 4
-copies. It now measures 1,000 for each.
+write some of them, and the rest are deferred. When copy 0 of frame N+1
+starts, the merge pops one beat a cycle, each unwritten beat is written in the
+cycle after its pop, and the read-ahead engine, waiting for word 0 of frame
+N+1, takes each written word into its queue until the queue holds 8. Copy 1
+finds its first body beat queued well before copy 0 ends, and once copy 0 ends
+the reads have the port to themselves, because the beats of frame N+2 that
+arrive meanwhile are written only in free cycles or deferred to their own copy
+0. Copies 1 to c-1 then read at one word per cycle behind a full queue, so the
+egress emits one beat per cycle for every c from 2 to 4. When writes from the
+spine won the port, they took it from the reads of copies 1 to c-1 while the
+next frame arrived, and the bench run ``workload`` measured 973, 955 and 965
+beats per 1,000 cycles for 2, 3 and 4 copies. It now measures 1,000 for each.
 
 Stream credits. A stream credit loops from the ingress's decision through
 the output register, the spine (5 cycles to column 3), the slice's input
@@ -337,16 +337,16 @@ flight, so the queue has 6 entries, one spare, and covers 18 cycles. With 4
 entries the bench run ``small`` measured 799 beats per 1,000 cycles, which
 is 12 beats in 15 cycles and confirms the loop.
 
-A context covers only the slice's own scheduling: it is taken at cycle 8,
-the copy passes candidates A and B and is scheduled at about cycle 11, once
-its first beat is in the stream queue, and the context is free for the next
-descriptor two cycles later. About 5 cycles is under two frames, so every accepted
-setting of ``CONTEXTS`` holds the rate, and 4, the smallest, is the default.
-When a frame held its context from admission until its last trailer had
-left the merge and its credit was back at the ingress (24 cycles), the bench
-measured 480 beats per 1,000 cycles at 4 contexts and 960 at 8. It now
-measures 1,000 in every rate run (power virus, broadcast, small frames, 2 to
-4 copies) at 4, 8, 12 and 16 contexts.
+A context covers only the slice's own scheduling: it is taken at cycle 8, the
+copy passes candidates A and B and is scheduled at about cycle 11, once its
+first beat is in the stream queue, and the context is free for the next
+descriptor two cycles later. About 5 cycles is under two frames, so every
+accepted setting of ``CONTEXTS`` holds the rate, and 4, the smallest, is the
+default. When a frame held its context from admission until its last trailer
+had left the merge and its credit was back at the ingress (24 cycles), the
+bench measured 480 beats per 1,000 cycles at 4 contexts and 960 at 8. It now
+measures 1,000 in every rate run (power virus, broadcast, small frames, 2 to 4
+copies) at 4, 8, 12 and 16 contexts.
 
 Templates
 ~~~~~~~~~
@@ -436,29 +436,30 @@ macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
 1 write 0; read 0. The ingress gives ``hrw_regs`` a registered idle flag per
 slice, because the credit counters and their comparison took the whole cycle
-in front of the BIST state. While all of a slice's credits are back, none
-can return and no beat can take a stream credit, so only an admission can
-take one, and the flag is cleared in the cycle of that admission. The flag is
+in front of the BIST state. While all of a slice's credits are back, none can
+return and no beat can take a stream credit, so only an admission can take
+one, and the flag is cleared in the cycle of that admission. The flag is
 therefore never set while a credit is out, and it is set one cycle after the
-last credit returns. The BIST
-command therefore leaves at most one cycle later than with a combinational
-flag, and nothing else changes. Context credits return as soon as a descriptor takes a context,
-before its copies are done, but a frame's stream credits return only as the
-merge pops its beats, after its copy 0 is scheduled, and the word credits of
-a stored frame only after its last trailer. Once every credit is back, no
-template or body access of the slice is therefore pending. The slice answers the BIST command as soon as the run
-starts, so the reply path is free again at once. ``hrw_regs`` then reads the
-slice's ``STATUS`` every 256 cycles, between other window accesses, until it
-shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices
-can run BIST at once. A waiting window access goes before a BIST command, and
-among BIST commands the lowest slice goes first. An error reply ends a run as
-done and not passed. ``BIST_START`` to a slice that is done but not released
-runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still runs is
-ignored. Done and passed stay set until the next start or core reset. Window accesses to the slice
-answer SLVERR while its BIST runs and are served again once it is done. BIST
-leaves the template macros cleared and the descriptor table as it was, so the
-slice stays held at the ingress until ``BIST_RELEASE`` is written, which
-software does after loading the templates again.
+last credit returns. The BIST command therefore leaves at most one cycle later
+than with a combinational flag, and nothing else changes. Context credits
+return as soon as a descriptor takes a context, before its copies are done,
+but a frame's stream credits return only as the merge pops its beats, after
+its copy 0 is scheduled, and the word credits of a stored frame only after its
+last trailer. Once every credit is back, no template or body access of the
+slice is therefore pending. The slice answers the BIST command as soon as the
+run starts, so the reply path is free again at once. ``hrw_regs`` then reads
+the slice's ``STATUS`` every 256 cycles, between other window accesses, until
+it shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several
+slices can run BIST at once. A waiting window access goes before a BIST
+command, and among BIST commands the lowest slice goes first. An error reply
+ends a run as done and not passed. ``BIST_START`` to a slice that is done but
+not released runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still
+runs is ignored. Done and passed stay set until the next start or core reset.
+Window accesses to the slice answer SLVERR while its BIST runs and are served
+again once it is done. BIST leaves the template macros cleared and the
+descriptor table as it was, so the slice stays held at the ingress until
+``BIST_RELEASE`` is written, which software does after loading the templates
+again.
 
 Test
 ----
@@ -550,24 +551,24 @@ Slice
 The slice outline comes from its measured area: the cell area after scan,
 grown by 15% for repair, buffering and the clock tree, plus 5,921 um2 of
 macros, at 53% utilization and 1:2.5. With 9,000 um2 of cells after scan that
-is 113.1 x 279.7 um, against the 88 x 220 um that the first plan drew from
-the size estimate. In its own frame
-the spine band is the north end and the egress and scan chains are on the
-south edge. The clock pin is centred on the north edge. The spine pins (about
-330, on every other M4 track) sit on the west edge in the top 32 um, facing the vertical
-channel where the column's stage register stands. On the north edge they
-would have to be reached along the central channel, and beside each stage
-that channel would carry the 656 wires of its two slices on top of the 315 of
-the through spine, about 1,000 wires against 526 derated tracks. The slice
-routes its signals on M2 to M5 and keeps M6 for its supply straps, so that the
-top can take the wires that cross the central channel up to M7 over the
-slices. The body buffer macros (16.72 x 84.0 um) stand
-against the west and east edges below the spine band, the west one mirrored
-so that both pin edges face inward, and the template macros (33.25 x 46.8 um)
-below them on the same edges. The patch, merge and egress logic fill the full
-width of the southern third. Soft blockages keep standard cells out of the
-macro channels. At RTL freeze the outline was fixed at 113.076 x 279.720 um
-(core 110.916 x 277.560 um), 53.1% utilized by the routed slice of run 15.
+is 113.1 x 279.7 um, against the 88 x 220 um that the first plan drew from the
+size estimate. In its own frame the spine band is the north end and the egress
+and scan chains are on the south edge. The clock pin is centred on the north
+edge. The spine pins (about 330, on every other M4 track) sit on the west edge
+in the top 32 um, facing the vertical channel where the column's stage
+register stands. On the north edge they would have to be reached along the
+central channel, and beside each stage that channel would carry the 656 wires
+of its two slices on top of the 315 of the through spine, about 1,000 wires
+against 526 derated tracks. The slice routes its signals on M2 to M5 and keeps
+M6 for its supply straps, so that the top can take the wires that cross the
+central channel up to M7 over the slices. The body buffer macros (16.72 x 84.0
+um) stand against the west and east edges below the spine band, the west one
+mirrored so that both pin edges face inward, and the template macros (33.25 x
+46.8 um) below them on the same edges. The patch, merge and egress logic fill
+the full width of the southern third. Soft blockages keep standard cells out
+of the macro channels. At RTL freeze the outline was fixed at 113.076 x
+279.720 um (core 110.916 x 277.560 um), 53.1% utilized by the routed slice of
+run 15.
 
 Top
 ~~~
@@ -609,12 +610,12 @@ Clock budgets
 ``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
 included: about 280 ps for the top's trunk and 280 ps inside a slice, with 35
 ps spare. The trunk climbs the west strip to the channel and splits as an
-H-tree along it to the four columns. Its run up the strip is routed at three times
-the normal width. Each column point feeds its north and south slice's clock
-pin and two taps beside its spine stage, one for the stage's clock gates and
-one for its ungated registers. Where the trunk reaches the channel, two more
-taps feed the west strip in the same way, and the tree builder makes a tree
-below each tap and each clock gate.
+H-tree along it to the four columns. Its run up the strip is routed at three
+times the normal width. Each column point feeds its north and south slice's
+clock pin and two taps beside its spine stage, one for the stage's clock gates
+and one for its ungated registers. Where the trunk reaches the channel, two
+more taps feed the west strip in the same way, and the tree builder makes a
+tree below each tap and each clock gate.
 
 A slice's registers arrive at its clock pin plus the slice's own insertion,
 which its timing view gives as the clock tree path. Every register group of
