@@ -129,18 +129,18 @@ Ingress
 ``s_axis_tready`` is a register (high while the data FIFO and the descriptor
 FIFO each have 3 or more free entries, and low in core reset). A beat with
 ``first`` also pushes its descriptor into a descriptor FIFO of 12 entries,
-enough for 12 one-beat frames behind a blocked admission. Admission works on the head
-of the descriptor FIFO and the data engine on the head of the data FIFO, so
-the next frame can be admitted while the current one is sent.
+enough for 12 one-beat frames behind a blocked admission. Admission works on
+the head of the descriptor FIFO and the data engine on the head of the data
+FIFO, so the next frame can be admitted while the current one is sent.
 
 A frame is admitted when ``CONTROL.enable`` is set and, for every slice in its
 mask, the slice is not held for BIST and the ingress holds at least one
-context credit and, for a frame of more than one copy, ceil(L/32) word
-credits. Admission takes those credits and sends word 0 and word 1 of the
-descriptor on the descriptor lanes, with the time of day of that cycle as the
-timestamp. Word 0 of the next frame goes no earlier than the cycle in which
-the first data beat of this one is sent, so back-to-back frames of B beats
-take max(2, B) spine cycles each.
+context credit (a free entry in the slice's descriptor queue) and, for a frame
+of more than one copy, ceil(L/32) word credits. Admission takes those credits
+and sends word 0 and word 1 of the descriptor on the descriptor lanes, with
+the time of day of that cycle as the timestamp. Word 0 of the next frame goes
+no earlier than the cycle in which the first data beat of this one is sent, so
+back-to-back frames of B beats take max(2, B) spine cycles each.
 
 The data engine sends the frame's ceil(L/32) beats, starting at least two
 cycles after word 0. Each beat needs one stream credit from every slice in
@@ -174,18 +174,35 @@ A copy is the patched head (H bytes, 0 to 64), the frame (L bytes, 60 to
 ceil((H+L+8)/32) beats.
 
 Copy 0 of every frame streams. ``hrw_body_writer`` pushes every data beat of
-a frame that the slice took into a stream queue of 24 beats, and writes it
-into the body buffer only when the frame has more than one copy, because only
-copies 1 to c-1 read the buffer. The merge takes copy 0's body from the stream
-queue, and each beat popped returns a stream credit on ``stream_ready``.
+a frame that the slice took into a stream queue of 24 beats. The merge takes
+copy 0's body from the stream queue, and each beat popped returns a stream
+credit on ``stream_ready``. Only copies 1 to c-1 read the body buffer, so a
+beat is written there only when its frame has more than one copy. Such a
+beat is written as it arrives if no read wants the port in that cycle, and
+otherwise waits in a write buffer of two beats, which is written in the next
+cycles that no read wants. When the buffer is full, that beat and every later
+one are deferred until the merge pops them for copy 0. A beat that the merge
+pops before it is written enters the write buffer (or is already at its head)
+and is written in the next cycle, ahead of any read. The words of the body
+ring are therefore written in order, and the write count marks how far. A
+second read port on the stream queue, from which every waiting beat could be
+written, cost about 3,400 cells more than the two-beat buffer.
 
-``hrw_copy_sched`` holds ``CONTEXTS`` (12) contexts in arrival order, each
-with the frame's start word, length, template base, copy count, TCI and
-timestamp. It issues copies in order, frame by frame and copy by copy, and
-reads the body words of copies 1 to c-1 into a read-ahead queue of eight
-beats. The body buffer has one port: a write (from the spine, which cannot
-wait) wins, then a BIST access, then a read. A read is issued only when the
-queue has room for it and every read already in flight.
+``hrw_copy_sched`` takes each descriptor it receives into a descriptor queue
+of 6 entries (``DESCRIPTOR_DEPTH``), once word 1 has arrived. From the queue
+the descriptor moves, in arrival order, into one of ``CONTEXTS`` (4) contexts,
+each with the frame's length, template base, copy count, TCI and timestamp,
+and the slice returns a context credit on ``credit_context`` at that move. The
+scheduler issues copies in order, frame by frame and copy by copy, and reads
+the body words of copies 1 to c-1 into a read-ahead queue of eight beats. The
+body buffer has one port. A write of a beat that copy 0 has already popped
+wins, then a BIST access, then a read, and any other write takes a cycle only
+when no read is issued. A read is issued only when the queue has room for it
+and every read already in flight, and only for a word that is written. When
+the word that the read-ahead engine waits for is written, it goes into the
+read-ahead queue with the write (from the slice's input register or the write
+buffer), so copy 1 fills its queue while copy 0 pops and writes, without a
+read.
 
 A copy is scheduled when its template read is issued. The scheduler issues a
 copy only when (a) the first body beat of the copy is in its queue (the
@@ -219,9 +236,16 @@ which the merge is held (a registered egress stall, or a body beat of the
 previous copy that has not arrived) do not count. An assertion in
 ``hrw_copy_sched`` holds this bound.
 
-A context's credit and its word credits return only after the trailer of its
-last copy has left the merge, so a reused context never lends its timestamp
-or length to an older copy.
+A context is freed once its last copy is scheduled and the read-ahead engine
+has loaded or skipped the frame, because both copy what they still need into
+their own registers. Every scheduled copy carries its length and head fields
+down the copy pipeline, and its timestamp and the body words that it frees in
+a trailer queue of 4 entries, which the merge pops as each trailer leaves. At
+most three copies are scheduled and not finished (two heads waiting and the
+copy in the merge), so the trailer queue never fills, and a reused context
+never lends its timestamp or length to an older copy. The word credits of a
+stored frame return only after the trailer of its last copy has left the
+merge, so no word is overwritten while a copy may still read it.
 
 Body port and rates
 ~~~~~~~~~~~~~~~~~~~
@@ -254,9 +278,33 @@ lanes one frame every two cycles.
    * - one copy, 60 bytes, no head, all slices
      - 2 beats per 3 output beats, descriptor lanes 2 cycles per frame
      - 1.0
-   * - 2 to 4 copies, 1,500 bytes, one slice
-     - below 0.5
-     - 0.94 to 0.99 (estimate from a cycle model; writes win the port and starve the read-ahead queue while the next frame arrives)
+   * - 2 to 4 copies, 1,500 bytes, 64-byte heads, one slice
+     - 47 beats per 50c output beats, at most 0.47
+     - 1.0
+
+The rows above follow from the body port and the queues. The power virus
+costs the port 8 accesses per frame (2 writes, 6 reads) in 20 cycles. Each
+beat is written on arrival or from the write buffer a few cycles later, long
+before copy 1 of its frame is scheduled, and since a frame has two beats the
+buffer never fills. Broadcast and small frames have
+one copy and never use the port. The rate of the last row is derived here.
+
+Several copies to one slice. A copy of a 1,500-byte frame with a 64-byte head
+is ceil(1,572/32) = 50 beats and takes B = 47 words. While copies 1 to c-1 of
+frame N go out, the reads take 47 of every 50 cycles, and the stream queue
+fills with the first 24 beats of frame N+1. Only the 3 free cycles per copy
+write some of them, and the rest are deferred. When copy 0 of frame N+1
+starts, the merge pops one beat a cycle, each unwritten beat is written in the
+cycle after its pop, and the read-ahead engine, waiting for word 0 of frame
+N+1, takes each written word into its queue until the queue holds 8. Copy 1
+finds its first body beat queued well before copy 0 ends, and once copy 0 ends
+the reads have the port to themselves, because the beats of frame N+2 that
+arrive meanwhile are written only in free cycles or deferred to their own copy
+0. Copies 1 to c-1 then read at one word per cycle behind a full queue, so the
+egress emits one beat per cycle for every c from 2 to 4. When writes from the
+spine won the port, they took it from the reads of copies 1 to c-1 while the
+next frame arrived, and the bench run ``workload`` measured 973, 955 and 965
+beats per 1,000 cycles for 2, 3 and 4 copies. It now measures 1,000 for each.
 
 Stream credits. A stream credit loops from the ingress's decision through
 the output register, the spine (5 cycles to column 3), the slice's input
@@ -277,14 +325,28 @@ the second frame for slice 0 waits in the spine until slice 0 has room for
 it, and slice 1's frame arrives only after that, although the spine itself
 was free. Slices are therefore coupled by the order of the frames.
 
-Contexts. A frame holds its context from admission at the ingress until its
-credit is back there. For 60-byte single-copy frames with heads of up to 28
-bytes (3 output beats) to column 3, that is: admission (0), first data beat
-sent (3), in the slice's stream queue (9), three beats in the output register
-(17 to 19), the credit pulse (19) and back at the ingress (24). One beat a
-cycle then needs 24 / 3 = 8 contexts with nothing to spare, and any further
-register in the loop breaks it, so ``CONTEXTS`` is 12. With 4 contexts the
-rate would be about 500 beats per 1,000 cycles.
+Contexts. The shortest frames are the hardest case: 60-byte single-copy
+frames with heads of up to 28 bytes give 3 output beats each, so one beat a
+cycle needs a new frame every 3 cycles. Two loops must each cover that.
+
+The context credit covers the spine. For column 3 it is out from admission
+(0), through word 1 in the slice's input register (7), the descriptor queue
+(8) and the ``credit_context`` register (9), to its return at the ingress's
+counter and the registered admission check: 15 cycles. That is 5 frames in
+flight, so the queue has 6 entries, one spare, and covers 18 cycles. With 4
+entries the bench run ``small`` measured 799 beats per 1,000 cycles, which
+is 12 beats in 15 cycles and confirms the loop.
+
+A context covers only the slice's own scheduling: it is taken at cycle 8, the
+copy passes candidates A and B and is scheduled at about cycle 11, once its
+first beat is in the stream queue, and the context is free for the next
+descriptor two cycles later. About 5 cycles is under two frames, so every
+accepted setting of ``CONTEXTS`` holds the rate, and 4, the smallest, is the
+default. When a frame held its context from admission until its last trailer
+had left the merge and its credit was back at the ingress (24 cycles), the
+bench measured 480 beats per 1,000 cycles at 4 contexts and 960 at 8. It now
+measures 1,000 in every rate run (power virus, broadcast, small frames, 2 to 4
+copies) at 4, 8, 12 and 16 contexts.
 
 Templates
 ~~~~~~~~~
@@ -367,24 +429,37 @@ BIST
 
 A write of 1 to bit k of ``BIST_START`` holds slice k at the ingress: frames
 whose mask has bit k wait, in order, with the frames behind them. Once every
-credit of slice k is back (all contexts, 256 word credits and 24 stream
+credit of slice k is back (6 context credits, 256 word credits and 24 stream
 credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
 ``hrw_mbist`` in the slice runs March C- on all four macros (the two body
 macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
-1 write 0; read 0. The slice answers the BIST command as soon as the run
-starts, so the reply path is free again at once. ``hrw_regs`` then reads the
-slice's ``STATUS`` every 256 cycles, between other window accesses, until it
-shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices
-can run BIST at once. A waiting window access goes before a BIST command, and
-among BIST commands the lowest slice goes first. An error reply ends a run as
-done and not passed. ``BIST_START`` to a slice that is done but not released
-runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still runs is
-ignored. Done and passed stay set until the next start or core reset. Window accesses to the slice
-answer SLVERR while its BIST runs and are served again once it is done. BIST
-leaves the template macros cleared and the descriptor table as it was, so the
-slice stays held at the ingress until ``BIST_RELEASE`` is written, which
-software does after loading the templates again.
+1 write 0; read 0. The ingress gives ``hrw_regs`` a registered idle flag per
+slice, because the credit counters and their comparison took the whole cycle
+in front of the BIST state. While all of a slice's credits are back, none can
+return and no beat can take a stream credit, so only an admission can take
+one, and the flag is cleared in the cycle of that admission. The flag is
+therefore never set while a credit is out, and it is set one cycle after the
+last credit returns. The BIST command therefore leaves at most one cycle later
+than with a combinational flag, and nothing else changes. Context credits
+return as soon as a descriptor takes a context, before its copies are done,
+but a frame's stream credits return only as the merge pops its beats, after
+its copy 0 is scheduled, and the word credits of a stored frame only after its
+last trailer. Once every credit is back, no template or body access of the
+slice is therefore pending. The slice answers the BIST command as soon as the
+run starts, so the reply path is free again at once. ``hrw_regs`` then reads
+the slice's ``STATUS`` every 256 cycles, between other window accesses, until
+it shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several
+slices can run BIST at once. A waiting window access goes before a BIST
+command, and among BIST commands the lowest slice goes first. An error reply
+ends a run as done and not passed. ``BIST_START`` to a slice that is done but
+not released runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still
+runs is ignored. Done and passed stay set until the next start or core reset.
+Window accesses to the slice answer SLVERR while its BIST runs and are served
+again once it is done. BIST leaves the template macros cleared and the
+descriptor table as it was, so the slice stays held at the ingress until
+``BIST_RELEASE`` is written, which software does after loading the templates
+again.
 
 Test
 ----
@@ -414,22 +489,57 @@ flop count, and a flop in ASAP7 comes with its input mux or gate:
      - 6,144
    * - read-ahead queue, 8 x 256 bits
      - 2,048
+   * - body write buffer, 2 x 256 bits
+     - 512
    * - head register, patch stage and two-entry head buffer, 64 bytes each
      - about 2,600
    * - rotate, residue select, output register and skid, 256 bits each
      - about 1,300
-   * - staging registers, descriptor table, 12 contexts
-     - about 2,600
+   * - staging registers and template descriptor table
+     - about 1,300
+   * - descriptor queue, 6 x 111 bits, and its staging register
+     - 723
+   * - 4 contexts, 111 bits each, and the trailer queue, 4 x 73 bits
+     - 736
    * - ingress data FIFO, 12 x 258 bits (top)
      - 3,096
    * - spine stages, 4 x 316 bits (top)
      - 1,264
 
-``CONTEXTS`` moves the slice by about 110 flops a context, so no setting in
-the accepted range brings the slice near 24,000 cells, and the smallest
-settings lose the rate for small frames. The planned sizes are therefore
-about 43,000 cells for a slice and 19,000 for the top's own logic, both below the
-sizes that the sign-off limits lock (48,000 and 26,000). The slice outline follows from the
+The slice's synthesis now gives these counts (the same script, with
+``HRW_CONTEXTS`` set for each build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - flops
+     - area with macros (um2)
+   * - 4
+     - 50,445
+     - 16,622
+     - 13,958
+   * - 8
+     - 51,625
+     - 17,078
+     - 14,152
+   * - 12
+     - 52,956
+     - 17,528
+     - 14,374
+   * - 16
+     - 54,163
+     - 17,978
+     - 14,574
+
+A context costs about 113 flops and 310 cells. Before the write buffer, the
+descriptor queue and the trailer queue, the slice came to 48,447 cells at 12
+contexts. Since every setting now holds the rate, ``CONTEXTS`` is 4, and the
+planned sizes are about 50,500 cells for a slice and 19,000 for the top's own
+logic. The slice is then 5% above the 48,000 cells that the sign-off limits
+lock as its plan, within the 1.5 times that the size check allows, and the
+top stays below its 26,000. The slice outline follows from the
 measured area in the floorplan below.
 
 Floorplan
@@ -441,24 +551,24 @@ Slice
 The slice outline comes from its measured area: the cell area after scan,
 grown by 15% for repair, buffering and the clock tree, plus 5,921 um2 of
 macros, at 53% utilization and 1:2.5. With 9,000 um2 of cells after scan that
-is 113.1 x 279.7 um, against the 88 x 220 um that the first plan drew from
-the size estimate. In its own frame
-the spine band is the north end and the egress and scan chains are on the
-south edge. The clock pin is centred on the north edge. The spine pins (about
-330, on every other M4 track) sit on the west edge in the top 32 um, facing the vertical
-channel where the column's stage register stands. On the north edge they
-would have to be reached along the central channel, and beside each stage
-that channel would carry the 656 wires of its two slices on top of the 315 of
-the through spine, about 1,000 wires against 526 derated tracks. The slice
-routes its signals on M2 to M5 and keeps M6 for its supply straps, so that the
-top can take the wires that cross the central channel up to M7 over the
-slices. The body buffer macros (16.72 x 84.0 um) stand
-against the west and east edges below the spine band, the west one mirrored
-so that both pin edges face inward, and the template macros (33.25 x 46.8 um)
-below them on the same edges. The patch, merge and egress logic fill the full
-width of the southern third. Soft blockages keep standard cells out of the
-macro channels. At RTL freeze the outline was fixed at 113.076 x 279.720 um
-(core 110.916 x 277.560 um), 53.1% utilized by the routed slice of run 15.
+is 113.1 x 279.7 um, against the 88 x 220 um that the first plan drew from the
+size estimate. In its own frame the spine band is the north end and the egress
+and scan chains are on the south edge. The clock pin is centred on the north
+edge. The spine pins (about 330, on every other M4 track) sit on the west edge
+in the top 32 um, facing the vertical channel where the column's stage
+register stands. On the north edge they would have to be reached along the
+central channel, and beside each stage that channel would carry the 656 wires
+of its two slices on top of the 315 of the through spine, about 1,000 wires
+against 526 derated tracks. The slice routes its signals on M2 to M5 and keeps
+M6 for its supply straps, so that the top can take the wires that cross the
+central channel up to M7 over the slices. The body buffer macros (16.72 x 84.0
+um) stand against the west and east edges below the spine band, the west one
+mirrored so that both pin edges face inward, and the template macros (33.25 x
+46.8 um) below them on the same edges. The patch, merge and egress logic fill
+the full width of the southern third. Soft blockages keep standard cells out
+of the macro channels. At RTL freeze the outline was fixed at 113.076 x
+279.720 um (core 110.916 x 277.560 um), 53.1% utilized by the routed slice of
+run 15.
 
 Top
 ~~~
@@ -500,12 +610,12 @@ Clock budgets
 ``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
 included: about 280 ps for the top's trunk and 280 ps inside a slice, with 35
 ps spare. The trunk climbs the west strip to the channel and splits as an
-H-tree along it to the four columns. Its run up the strip is routed at three times
-the normal width. Each column point feeds its north and south slice's clock
-pin and two taps beside its spine stage, one for the stage's clock gates and
-one for its ungated registers. Where the trunk reaches the channel, two more
-taps feed the west strip in the same way, and the tree builder makes a tree
-below each tap and each clock gate.
+H-tree along it to the four columns. Its run up the strip is routed at three
+times the normal width. Each column point feeds its north and south slice's
+clock pin and two taps beside its spine stage, one for the stage's clock gates
+and one for its ungated registers. Where the trunk reaches the channel, two
+more taps feed the west strip in the same way, and the tree builder makes a
+tree below each tap and each clock gate.
 
 A slice's registers arrive at its clock pin plus the slice's own insertion,
 which its timing view gives as the clock tree path. Every register group of

@@ -1,8 +1,9 @@
 // Attributes spine data beats to frames and feeds the stream queue and the body buffer.
 // A four-entry tracker holds, in descriptor order, whether each frame is ours, whether it
 // has more than one copy and how many beats it still owes. Every beat of a taken frame is
-// pushed into the stream queue for copy 0, and written into the body ring only when later
-// copies will read it back.
+// pushed into the stream queue for copy 0, and the beats that later copies read back are
+// written into the body ring in cycles that the read-ahead engine leaves free, or at the
+// latest in the cycle after the merge pops them.
 module hrw_body_writer
   import hrw_pkg::*;
 (
@@ -26,7 +27,10 @@ module hrw_body_writer
   output logic         stream_push,
 
   // body buffer write port
+  input  logic         body_read,
+  output logic         write_urgent,
   output logic         body_write,
+  output logic [255:0] body_data,
   output logic [7:0]   body_address,
   output logic [9:0]   write_count
 );
@@ -71,33 +75,106 @@ module hrw_body_writer
     end
   end
 
-  // stream queue and body ring
+  // stream queue
   assign stream_push = data_valid && tracker_taken[0];
-  assign body_write = stream_push && tracker_multiple[0];
-  assign body_address = write_count[7:0];
   assign stream_ready = stream_count != '0;
+
+  // body ring writes
+  // Stored beats are written in arrival order, so write_count marks a written prefix. A beat
+  // is written on arrival when no read wants the port, or else waits in a two-entry write
+  // buffer that drains in free cycles. With the buffer full, it and every later beat are
+  // deferred until the merge pops them. A beat that is popped before it is written enters
+  // (or stays at the head of) the buffer and is written in the next cycle, ahead of any read.
+  logic [255:0] buffer_data [2];
+  logic         buffer_write_pointer;
+  logic         buffer_read_pointer;
+  logic [1:0]   buffer_count;
+  logic [9:0]   push_count;
+  logic [9:0]   pop_count;
+  logic         store_push;
+  logic         store_pop;
+  logic         none_deferred;
+  logic         drain;
+  logic         direct;
+  logic         buffer_push;
+  logic         popped_unwritten;
+  logic         popped_push;
+  logic [255:0] buffer_push_data;
+  logic [256:0] pop_entry;
+
+  assign store_push = stream_push && tracker_multiple[0];
+  assign store_pop = stream_pop && pop_entry[256];
+  assign none_deferred = push_count == write_count + 10'(buffer_count);
+  assign drain = buffer_count != 2'd0 && (write_urgent || !body_read);
+  assign direct = store_push && buffer_count == 2'd0 && none_deferred && !body_read;
+  assign body_write = drain || direct;
+  assign body_data = drain ? buffer_data[buffer_read_pointer] : data;
+  assign body_address = write_count[7:0];
+
+  assign popped_unwritten = store_pop && pop_count == write_count + 10'(body_write);
+  assign popped_push = popped_unwritten && buffer_count == 2'(drain);
+  assign buffer_push = popped_push
+                       || (store_push && !direct && none_deferred && (buffer_count != 2'd2 || drain));
+  assign buffer_push_data = popped_push ? stream_data : data;
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    logic entry_clk;
+    logic [255:0] entry_data;
+
+    hrw_clock_gate u_gate (
+      .clk(clk),
+      .enable(buffer_push && buffer_write_pointer == 1'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= buffer_push_data;
+    end
+
+    assign buffer_data[i] = entry_data;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+      buffer_count <= '0;
+      write_urgent <= 1'b0;
+      push_count <= '0;
+      pop_count <= '0;
       write_count <= '0;
-    end else if (body_write) begin
-      write_count <= write_count + 10'd1;
+    end else begin
+      if (buffer_push) begin
+        buffer_write_pointer <= !buffer_write_pointer;
+      end
+      if (drain) begin
+        buffer_read_pointer <= !buffer_read_pointer;
+      end
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(drain);
+      write_urgent <= popped_unwritten;
+      push_count <= push_count + 10'(store_push);
+      pop_count <= pop_count + 10'(store_pop);
+      write_count <= write_count + 10'(body_write);
     end
   end
 
+  // each entry carries whether its frame has later copies
   hrw_fifo #(
-    .WIDTH(256),
+    .WIDTH(257),
     .DEPTH(STREAM_DEPTH)
   ) u_stream_queue (
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
     .push(stream_push),
-    .push_data(data),
+    .push_data({tracker_multiple[0], data}),
     .pop(stream_pop),
-    .pop_data(stream_data),
+    .pop_data(pop_entry),
     .count(stream_count)
   );
+
+  assign stream_data = pop_entry[255:0];
 
   // assertion arming
   // The checks start once the reset has been held for 12 cycles, longer than
@@ -116,5 +193,8 @@ module hrw_body_writer
 
   assert property (@(posedge clk) disable iff (reset || !checks_armed) !(data_valid && tracker_count == 3'd0));
   assert property (@(posedge clk) disable iff (reset || !checks_armed) !(descriptor_valid && insert_index == 3'(TRACKER_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(write_urgent && buffer_count == 2'd0));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(buffer_push && !drain && buffer_count == 2'd2));
+  assert property (@(posedge clk) disable iff (reset || !checks_armed) !(body_write && body_read));
 
 endmodule

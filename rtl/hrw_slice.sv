@@ -82,7 +82,10 @@ module hrw_slice
   logic [255:0] stream_data;
   logic         stream_nonempty;
   logic         stream_push;
+  logic         body_read;
+  logic         write_urgent;
   logic         body_write;
+  logic [255:0] body_write_data;
   logic [7:0]   body_write_address;
   logic [9:0]   write_count;
 
@@ -101,7 +104,10 @@ module hrw_slice
     .stream_data(stream_data),
     .stream_ready(stream_nonempty),
     .stream_push(stream_push),
+    .body_read(body_read),
+    .write_urgent(write_urgent),
     .body_write(body_write),
+    .body_data(body_write_data),
     .body_address(body_write_address),
     .write_count(write_count)
   );
@@ -113,7 +119,6 @@ module hrw_slice
   logic         bist_write;
   logic [7:0]   bist_address;
   logic         bist_pattern;
-  logic         body_read;
   logic [7:0]   body_read_address;
   logic [127:0] body_low_data;
   logic [127:0] body_high_data;
@@ -122,7 +127,7 @@ module hrw_slice
     .clk(clk),
     .write(body_write),
     .write_address(body_write_address),
-    .write_data(input_data),
+    .write_data(body_write_data),
     .bist_active(bist_active),
     .bist_enable(bist_body_enable),
     .bist_write(bist_write),
@@ -145,8 +150,6 @@ module hrw_slice
   logic                    commit_go;
   logic                    schedule_valid;
   logic [5:0]              schedule_template;
-  logic [CONTEXT_BITS-1:0] schedule_context;
-  logic                    schedule_last;
   logic                    schedule_stream;
   logic [6:0]              schedule_head_length;
   logic [5:0]              schedule_offset;
@@ -157,8 +160,6 @@ module hrw_slice
   logic [8:0]              schedule_words;
   logic                    head_release;
   logic                    copy_done;
-  logic                    copy_done_last;
-  logic [CONTEXT_BITS-1:0] trailer_context;
   logic [63:0]             trailer_timestamp;
   logic                    merge_held;
   logic                    first_beat_out;
@@ -172,7 +173,9 @@ module hrw_slice
     .descriptor_word(input_descriptor),
     .descriptor_words(descriptor_words),
     .stream_push(stream_push),
+    .write_urgent(write_urgent),
     .body_write(body_write),
+    .body_write_data(body_write_data),
     .write_count(write_count),
     .body_read(body_read),
     .body_read_address(body_read_address),
@@ -188,8 +191,6 @@ module hrw_slice
     .bist_active(bist_active),
     .schedule_valid(schedule_valid),
     .schedule_template(schedule_template),
-    .schedule_context(schedule_context),
-    .schedule_last(schedule_last),
     .schedule_stream(schedule_stream),
     .schedule_head_length(schedule_head_length),
     .schedule_offset(schedule_offset),
@@ -200,8 +201,6 @@ module hrw_slice
     .schedule_words(schedule_words),
     .head_release(head_release),
     .copy_done(copy_done),
-    .copy_done_last(copy_done_last),
-    .trailer_context(trailer_context),
     .trailer_timestamp(trailer_timestamp),
     .merge_held(merge_held),
     .first_beat_out(first_beat_out),
@@ -249,8 +248,6 @@ module hrw_slice
   // field patch
   logic                    patched_valid;
   logic [511:0]            patched_head;
-  logic [CONTEXT_BITS-1:0] patched_context;
-  logic                    patched_last;
   logic [6:0]              patched_head_length;
   logic [8:0]              patched_beats;
   logic [8:0]              patched_words;
@@ -265,16 +262,12 @@ module hrw_slice
     .flags(schedule_flags),
     .length(schedule_length),
     .tci(schedule_tci),
-    .copy_context(schedule_context),
-    .copy_last(schedule_last),
     .copy_beats(schedule_beats),
     .copy_words(schedule_words),
     .head_valid(head_valid),
     .head(head),
     .patched_valid(patched_valid),
     .patched_head(patched_head),
-    .patched_context(patched_context),
-    .patched_last(patched_last),
     .patched_head_length(patched_head_length),
     .patched_beats(patched_beats),
     .patched_words(patched_words),
@@ -295,8 +288,6 @@ module hrw_slice
     .test_enable(scan_en),
     .head_write(patched_valid),
     .head_data(patched_head),
-    .head_context(patched_context),
-    .head_last(patched_last),
     .head_length(patched_head_length),
     .head_beats(patched_beats),
     .head_words(patched_words),
@@ -311,7 +302,6 @@ module hrw_slice
     .read_ahead_data(read_ahead_data),
     .read_ahead_ready(read_ahead_nonempty),
     .read_ahead_pop(read_ahead_pop),
-    .trailer_context(trailer_context),
     .trailer_timestamp(trailer_timestamp),
     .stall(stall),
     .beat_valid(beat_valid),
@@ -321,7 +311,6 @@ module hrw_slice
     .beat_first(beat_first),
     .head_release(head_release),
     .copy_done(copy_done),
-    .copy_done_last(copy_done_last),
     .held(merge_held)
   );
 
