@@ -608,25 +608,81 @@ Clock budgets
 -------------
 
 ``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
-included: about 280 ps for the top's trunk and 280 ps inside a slice, with 35
-ps spare. The trunk climbs the west strip to the channel and splits as an
-H-tree along it to the four columns. Its run up the strip is routed at three
-times the normal width. Each column point feeds its north and south slice's
-clock pin and two taps beside its spine stage, one for the stage's clock gates
-and one for its ungated registers. Where the trunk reaches the channel, two
-more taps feed the west strip in the same way, and the tree builder makes a
-tree below each tap and each clock gate.
+included, and the spread over all ``core_clk`` registers of both levels is
+at most 100 ps. ``core_clk`` enters at the top's southwest corner. The trunk
+climbs the west strip to the central channel, runs along the channel to its
+centre and splits there as an H-tree to one buffer at each column point,
+which drives the clock pins of the column's north and south slice. The whole
+trunk is routed at three times the normal width on M6 and M7. Inside a slice
+one balanced tree runs from ``clk`` to the clock gates and the ungated
+registers, and each gate drives its registers directly: the gates of the RTL
+are split into copies of at most 12 registers within 20 um, each beside its
+registers, so that no tree hangs below a gate.
+
+The budget is derived from the delays that run 17 measured at SS on its
+routed and extracted databases, segment by segment, for the farthest column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length
+     - run 17 at SS
+     - target at SS
+   * - clock port and root buffer
+     - 2 um
+     - 20 ps
+     - 20 ps
+   * - up the west strip to the channel
+     - 290 um
+     - 105 ps (3 buffers, triple width)
+     - 90 ps
+   * - along the channel to its centre
+     - 258 um
+     - 128 ps (3 buffers, normal width)
+     - 80 ps
+   * - centre to the column points
+     - 188 um
+     - 120 ps (2 buffers, normal width)
+     - 60 ps
+   * - column point to the slice pins
+     - 6 um
+     - 5 ps
+     - 5 ps
+   * - top, ``clk`` port to the slice pins
+     -
+     - 378 ps
+     - 255 ps
+   * - slice, ``clk`` pin to its registers
+     -
+     - 241 to 410 ps (useful skew of up to 6 buffers on four gates)
+     - 250 to 320 ps
+   * - ``core_clk``, port to every register
+     -
+     - 683 to 857 ps (flat timing)
+     - 505 to 575 ps
+   * - ``lite_clk``, port to every register
+     -
+     - 782 to 787 ps (flat timing)
+     - 505 to 575 ps
+
+The wide trunk takes about a third of the normal wire's resistance, which is
+where the channel and centre segments lose most of their time today, with
+one buffer every 100 um. The slice's share assumes no useful skew. The eight
+slice pins arrive within 20 ps of each other, since the H-tree is symmetric.
 
 A slice's registers arrive at its clock pin plus the slice's own insertion,
-which its timing view gives as the clock tree path. Every register group of
-the top is brought to that mean at the slow corner: delay buffers go ahead of
-a tap for its whole group, then ahead of a clock gate or a leaf buffer for
-what is left, until each group's mean is within 10 ps under it. ``lite_clk``
-comes from the divider's clock gate and is balanced the same way, so its
-registers arrive with the ``core_clk`` mean, well inside its 714 ps limit.
-After routing, the timing ECO measures each tap's registers on the extracted
-wires again, and takes delay buffers out of a late tap's chain or adds them
-ahead of an early one. Skew stays within 100 ps in each domain.
+which its timing view gives as the clock tree path. The top's registers hang
+on taps of the trunk: one for each 100 um band of the west strip, fed from
+the strip's nearest trunk buffer, and two beside each spine stage, one for
+its clock gates and one for its ungated registers. Delay buffers go ahead of
+each tap, and ahead of a group that still lies over 30 ps under the target,
+until every group's mean is at the slices' register mean at the slow corner.
+``lite_clk`` comes from the divider's clock gate in the west strip and is
+balanced the same way, so its registers arrive with the ``core_clk`` mean.
+The global route's parasitics take the trunk at the normal width and read it
+about 90 ps slow, so the taps are measured again on the extracted wires after
+routing, in the timing ECO, before hold is repaired there.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
