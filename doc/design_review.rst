@@ -195,3 +195,57 @@ body port.
      - Found by the top's global route after row 16's fix: each stage feeds both slices of its column, so about 330 nets cross the central channel vertically at every column, and with the spine inputs and returns along the vertical channel, 575 nets pass just north of a crossing against about 560 derated vertical tracks. 3,846 overflows.
      - The crossing wires climb on M7 over the slices. The global router closes the layer above a block's highest obstruction, and the slice's M6 obstruction closed M7 over every slice, leaving the 12 um channel alone for the crossing. The slice now routes its signals on M2 to M5, its spine pins sit on every other M4 track, and its abstract carries no M6 obstruction, so M6 holds only the slice's supply straps and M7 is open above it. Each stage register also moved into the central channel around its column point, so that only the wires to its two slices cross the channel's edges. This gives the central channel rows along its length, which the plan had kept free of cells; the spine keeps M4 and M6 there, and M2 loses the followpins' share. Stage 0 stands in the west strip beside the first slices' spine pins instead, since from the channel its wires turned back west through the channel's mouth and overflowed it (runs, runs 15 and 16a).
      - top global route: no overflow, the central channel's worst column at 78.9% of its capacity (M2 there 80.8%) (runs, run 17)
+
+Review of the rate, context and clock changes
+---------------------------------------------
+
+The changes to the body port, the descriptor queue ahead of the contexts,
+the registered ``credits_idle`` and the clock plan were read against the
+requirements and the changed specification by a reviewer who had no part in
+them, working each case by hand from the specification's numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 40 30 16
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 30
+     - serious
+     - A context credit now returns when the descriptor leaves the slice's descriptor queue. Frame F (60 bytes, slice 6) is admitted behind a 1,500-byte frame E for slice 1, whose data it waits for. F's credits are all home, so ``BIST_START`` for slice 6 passes the idle check, and the BIST command reaches slice 6 right behind F's data: F's head is read from a template macro that March C- is clearing.
+     - The idle check also waits until the ingress holds no admitted frame for the slice whose data is not all sent.
+     - a directed bench case of this order, with the head bytes and ``BIST_STATUS`` checked
+   * - 31
+     - serious
+     - The clock budget's targets for the channel and the H-tree (0.31 and 0.32 ps/um) are not shown by run 17, whose triple-width strip ran at 0.36 ps/um. At the strip's rate the top takes about 291 ps, and with the slice at its 320 ps the insertion is 611 ps, over 595.
+     - The targets stand until a routed top with the whole trunk at triple width measures them, and are derived again from it.
+     - flat timing's insertion on the next routed top (runs, run 18)
+   * - 32
+     - moderate
+     - The global route reads the wide trunk about 90 ps slow, so taps balanced before routing sit late once extracted, and the text said only that the taps are measured again.
+     - The taps are balanced at the clock stage on an estimate near the routed trunk, not rebalanced on the global route, and the timing ECO on the extracted top takes delay buffers out of a late tap's chain and adds them ahead of an early one.
+     - tap means before and after the ECO (runs, run 18)
+   * - 33
+     - moderate
+     - With a group tolerance of 30 ps, a stage register can launch about 60 ps before the mean of the slice that it feeds, more than the slice's 20 ps minimum input budget covers at FF.
+     - The top's hold repair covers the slices' input pins (delay cells ahead of each short one), and flat timing judges hold across the boundary.
+     - flat timing, hold at FF
+   * - 34
+     - moderate
+     - The slice grew by about 2,000 cells after RTL freeze, and the specification's area and utilization still gave run 15's figures for the frozen outline.
+     - The Size section is measured again on the placed slice at ``CONTEXTS`` 4.
+     - placed slice's utilization (runs, run 18)
+   * - 35
+     - minor
+     - A word forwarded into the read-ahead queue could overtake a read still on its way if the forward did not wait for it.
+     - None needed: the forward waits while a read is in flight (``read_inflight`` in ``hrw_copy_sched``), so the queue stays in word order. The specification now says so.
+     - bench runs ``mixed`` and ``workload`` (copies' bytes checked)
+   * - 36
+     - minor
+     - The trailer queue holds up to four entries at a copy handover, not three, so "never fills" was wrong.
+     - The bound is stated as four, which the queue's depth holds.
+     - bench runs ``small`` and ``workload``
+

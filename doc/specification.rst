@@ -202,7 +202,8 @@ and every read already in flight, and only for a word that is written. When
 the word that the read-ahead engine waits for is written, it goes into the
 read-ahead queue with the write (from the slice's input register or the write
 buffer), so copy 1 fills its queue while copy 0 pops and writes, without a
-read.
+read. Such a forward waits while a read is in flight, so the queue takes its
+words in order.
 
 A copy is scheduled when its template read is issued. The scheduler issues a
 copy only when (a) the first body beat of the copy is in its queue (the
@@ -241,8 +242,10 @@ has loaded or skipped the frame, because both copy what they still need into
 their own registers. Every scheduled copy carries its length and head fields
 down the copy pipeline, and its timestamp and the body words that it frees in
 a trailer queue of 4 entries, which the merge pops as each trailer leaves. At
-most three copies are scheduled and not finished (two heads waiting and the
-copy in the merge), so the trailer queue never fills, and a reused context
+a handover the trailer of the copy that ends is still in the merge while the
+next copy has started and two more heads may be issued, so the queue can hold
+four entries. A fifth copy is issued only once the next copy has started, by
+which time the oldest trailer has left, so the queue is deep enough, and a reused context
 never lends its timestamp or length to an older copy. The word credits of a
 stored frame return only after the trailer of its last copy has left the
 merge, so no word is overwritten while a copy may still read it.
