@@ -19,8 +19,48 @@ SIM_LIBERTY := $(foreach vt,LVT RVT SLVT,\
 	$(SIM_LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
 	$(SIM_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-.PHONY: sim-xcheck sim-xcheck-fault sim-slice-netlist sim-scan sim-scan-fault sim-scan-top sim-scan-top-fault \
+.PHONY: sim-rates sim-xcheck sim-xcheck-fault sim-slice-netlist sim-scan sim-scan-fault sim-scan-top sim-scan-top-fault \
 	sim-bist-gates sim-bist-gates-fault sim-bist-top sim-bist-top-fault
+
+# Rate runs at several context counts
+SIM_RATES_BUILD ?= $(SIM_BUILD)/rates
+SIM_RATES_CONTEXTS ?= 4 8 16
+SIM_RATES_RUNS := workload broadcast small
+SIM_RATES_RTL ?= $(SIM_TOP_RTL)
+SIM_RATES_LIMIT := 1000
+SIM_RATES_JOBS ?= 1
+
+.PRECIOUS: $(SIM_RATES_BUILD)/contexts%/obj/hrw_tb
+
+$(SIM_RATES_BUILD)/contexts%/obj/hrw_tb: $(SIM_RATES_RTL) $(SIM_MODELS) tb/hrw_tb.sv
+	@rm -rf $(SIM_RATES_BUILD)/contexts$*
+	@mkdir -p $(SIM_RATES_BUILD)/contexts$*
+	@echo "verilator --binary --timing +define+HRW_CONTEXTS=$* --top-module hrw_tb -j $(SIM_RATES_JOBS)"
+	@start=$$(date +%s); \
+	timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL +define+HRW_CONTEXTS=$* --x-initial unique --x-assign unique --top-module hrw_tb \
+	  -j $(SIM_RATES_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SIM_RATES_BUILD)/contexts$*/obj -o hrw_tb \
+	  $(SIM_MODELS) $(SIM_RATES_RTL) tb/hrw_tb.sv > $(SIM_RATES_BUILD)/contexts$*/verilator.log 2>&1; \
+	status=$$?; \
+	echo "CONTEXTS $* build: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(SIM_RATES_BUILD)/contexts$*/verilator.log; rm -f $@; exit 1; fi
+
+# A run that fails is recorded with its exit status and judged with the others.
+$(SIM_RATES_BUILD)/contexts%/runs: $(SIM_RATES_BUILD)/contexts%/obj/hrw_tb FORCE
+	@rm -f $@ $(foreach run,$(SIM_RATES_RUNS),$(SIM_RATES_BUILD)/contexts$*/$(run).log $(SIM_RATES_BUILD)/contexts$*/$(run).status)
+	@for run in $(SIM_RATES_RUNS); do \
+	  timeout 120 $< +verilator+seed+1 +test=$$run +period_ns=0.943 +max_errors=100 \
+	    > $(SIM_RATES_BUILD)/contexts$*/$$run.log 2>&1; \
+	  echo $$? > $(SIM_RATES_BUILD)/contexts$*/$$run.status; \
+	done
+	@touch $@
+
+sim-rates: $(foreach count,$(SIM_RATES_CONTEXTS),$(SIM_RATES_BUILD)/contexts$(count)/runs)
+	$(SIM_PYTHON) tests/rates/rate_table.py --build $(SIM_RATES_BUILD) --contexts $(SIM_RATES_CONTEXTS) \
+	  --limit $(SIM_RATES_LIMIT)
+
+.PHONY: FORCE
+FORCE:
 
 # Four-state check of hrw_top in Icarus
 SIM_XCHECK_BUILD ?= $(SIM_BUILD)/xcheck
