@@ -28,6 +28,7 @@ OP_VERSIONS = 0x0E
 OP_READ_AT = 0x0F
 OP_JOIN = 0x10
 OP_BIST = 0x11
+OP_EMITTED = 0x12
 
 FIGURE_VIRUS = 0
 FIGURE_BROADCAST = 1
@@ -258,6 +259,13 @@ class Case:
                 self.record(slice_index, stream, unsent, frame.first_beat, kind, 0, alternative)
                 self.primary_records += 1
                 self.copies_done[slice_index] += 1
+
+    def send_held(self, slice_mask, cycles):
+        """Sends the first beat of the pending frames and holds the rest back for cycles, in which every
+        slice in slice_mask must start its copy: copy 0 is scheduled once its first body beat is queued."""
+        self.op(OP_SEND, 0, len(self.beats) + 1)
+        self.op(OP_EMITTED, slice_mask, cycles, 1)
+        self.send()
 
     def release(self, slice_mask):
         """BIST_RELEASE; the deferred frames are sent only after it, with the templates as they are now."""
@@ -500,6 +508,11 @@ def latency(case):
         case.frame(mask, 2, 0, 64)
         case.frame(mask, 2, 0, 254 * BEAT_BYTES - 17)
     case.send()
+    case.wait_copies()
+
+    # a copy starts on its frame's first beat while the packet buffer holds the rest
+    case.frame(0xFF, 1, 0, 1500)
+    case.send_held(0xFF, 100)
     case.wait_copies()
     case.check_counters([0, 3, 4, 7])
 

@@ -37,6 +37,7 @@ module hrw_tb;
   localparam logic [7:0] OP_READ_AT = 8'h0F;
   localparam logic [7:0] OP_JOIN = 8'h10;
   localparam logic [7:0] OP_BIST = 8'h11;
+  localparam logic [7:0] OP_EMITTED = 8'h12;
 
   localparam logic [15:0] ADDRESS_BIST_START = 16'h0008;
   localparam logic [15:0] ADDRESS_BIST_STATUS = 16'h000C;
@@ -406,6 +407,12 @@ module hrw_tb;
         reason = $sformatf("last beat carries %0d of the frame's %0d unsent bytes in lanes with tkeep low",
                            matching, sources);
         return 1'b0;
+      end
+      for (int lane = length % 32; lane < 32; lane++) begin
+        if (data[8 * lane +: 8] !== 8'd0) begin
+          reason = $sformatf("last beat lane %0d has tkeep low and carries %h, not zero", lane, data[8 * lane +: 8]);
+          return 1'b0;
+        end
       end
     end
     for (int lane = 0; lane < 32; lane++) begin
@@ -1117,6 +1124,21 @@ module hrw_tb;
     end
   endtask
 
+  // beats that each slice of the mask emits within a number of cycles
+  task automatic emitted_within(input logic [7:0] mask, input int cycles, input int fewest);
+    longint beats_before [8];
+    for (int s = 0; s < 8; s++) begin
+      beats_before[s] = beats_out[s];
+    end
+    wait_cycles(cycles);
+    for (int s = 0; s < 8; s++) begin
+      if (mask[s] && beats_out[s] - beats_before[s] < fewest) begin
+        fail($sformatf("slice %0d emitted %0d beats within %0d cycles, expected at least %0d", s,
+                       beats_out[s] - beats_before[s], cycles, fewest));
+      end
+    end
+  endtask
+
   task automatic wait_lite_reset_done();
     while (lite_left > 0 || !reset_started || (step_kind == 1 && core_left > 0)) begin
       @(posedge clk);
@@ -1569,6 +1591,9 @@ module hrw_tb;
         end
         OP_BIST: begin
           timed_bist(a[7:0], int'(b), int'(c));
+        end
+        OP_EMITTED: begin
+          emitted_within(a[7:0], int'(b), int'(c));
         end
         OP_VERSIONS: begin
           for (int s = 0; s < 8; s++) begin
