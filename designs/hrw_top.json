@@ -67,7 +67,8 @@
       "+test=resets_step",
       "+test=reuse +seed=6",
       "+test=stall +seed=7",
-      "+test=small"
+      "+test=small",
+      "+test=bist_stuck +fakeram7_64x256_stuck"
     ]
   },
   "spec": "doc/specification.rst",
