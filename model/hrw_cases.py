@@ -29,6 +29,7 @@ OP_READ_AT = 0x0F
 OP_JOIN = 0x10
 OP_BIST = 0x11
 OP_EMITTED = 0x12
+OP_REPLAY = 0x13
 
 FIGURE_VIRUS = 0
 FIGURE_BROADCAST = 1
@@ -266,6 +267,24 @@ class Case:
         self.op(OP_SEND, 0, len(self.beats) + 1)
         self.op(OP_EMITTED, slice_mask, cycles, 1)
         self.send()
+
+    def replay(self, start, passes):
+        """Sends the beats from start to the end again, passes more times, each pass once every copy of the
+        one before has been seen. The copies of these beats must be the case's last records."""
+        end = len(self.beats)
+        primary = [record for record in self.records if not record[2] & KIND_ALTERNATIVE]
+        segment = [record for record in primary if start <= record[6] < end]
+        assert all(record[6] >= start for record in primary[len(primary) - len(segment):])
+        self.wait_copies()
+        self.op(OP_REPLAY, passes, start, end)
+        beat_index = self.ingress.beat_index
+        for _ in range(passes):
+            for beat in self.beats[start:end]:
+                self.ingress.push(beat)
+        self.ingress.beat_index = beat_index
+        for record in segment:
+            self.copies_done[record[0]] += passes
+        self.primary_records += passes * len(segment)
 
     def release(self, slice_mask):
         """BIST_RELEASE; the deferred frames are sent only after it, with the templates as they are now."""
@@ -831,6 +850,19 @@ def stall(case):
     case.check_counters()
 
 
+def counters(case):
+    """More than 65,536 admitted frames, so that FRAMES carries into its third byte."""
+    payload = case.random.randbytes(2 * BEAT_BYTES)
+    case.enable()
+    start = len(case.beats)
+    for number in range(1024):
+        case.frame(1 << number % SLICES, 1, 0, 60, tci=0, payload=payload)
+    case.send()
+    case.replay(start, 64)
+    case.wait_copies()
+    case.check_counters()
+
+
 RUNS = {
     "workload": workload,
     "broadcast": broadcast,
@@ -845,6 +877,7 @@ RUNS = {
     "reuse": reuse,
     "stall": stall,
     "bist_stuck": bist_stuck,
+    "counters": counters,
 }
 
 

@@ -38,6 +38,7 @@ module hrw_tb;
   localparam logic [7:0] OP_JOIN = 8'h10;
   localparam logic [7:0] OP_BIST = 8'h11;
   localparam logic [7:0] OP_EMITTED = 8'h12;
+  localparam logic [7:0] OP_REPLAY = 8'h13;
 
   localparam logic [15:0] ADDRESS_BIST_START = 16'h0008;
   localparam logic [15:0] ADDRESS_BIST_STATUS = 16'h000C;
@@ -293,6 +294,7 @@ module hrw_tb;
   longint tod_write_value;
   longint release_at;
   int background_reads;
+  int replayed_copies;
 
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
@@ -1139,6 +1141,35 @@ module hrw_tb;
     end
   endtask
 
+  // The input beats from first up to limit are sent again, passes more times, each pass once every
+  // copy of the one before has been seen. Their copies must be the last records of the case.
+  task automatic replay(input int passes, input int first, input int limit);
+    int heads [8];
+    int copies;
+    copies = 0;
+    for (int s = 0; s < 8; s++) begin
+      heads[s] = -1;
+    end
+    for (int i = record_count - 1; i >= 0; i--) begin
+      if ((record_kind(i) & KIND_ALTERNATIVE) == 0 && record_first_beat(i) >= first && record_first_beat(i) < limit) begin
+        heads[record_slice(i)] = i;
+        copies++;
+      end
+    end
+    for (int pass = 0; pass < passes && !finished; pass++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (heads[s] >= 0) begin
+          queue_head[s] = heads[s];
+        end
+      end
+      replayed_copies += copies;
+      input_pointer = first;
+      input_limit = limit;
+      progress_cycle = int'(cycle);
+      wait_resolved(resolved + copies);
+    end
+  endtask
+
   task automatic wait_lite_reset_done();
     while (lite_left > 0 || !reset_started || (step_kind == 1 && core_left > 0)) begin
       @(posedge clk);
@@ -1437,6 +1468,7 @@ module hrw_tb;
     tod_write_value = 0;
     release_at = -1;
     background_reads = 0;
+    replayed_copies = 0;
 
     // ports
     clk = 1'b0;
@@ -1481,8 +1513,9 @@ module hrw_tb;
       case (code)
         OP_END: begin
           wait_cycles(200);
-          if (resolved != record_count_primary()) begin
-            fail($sformatf("%0d of %0d copies resolved at the end", resolved, record_count_primary()));
+          if (resolved != record_count_primary() + replayed_copies) begin
+            fail($sformatf("%0d of %0d copies resolved at the end", resolved,
+                           record_count_primary() + replayed_copies));
           end
           if (input_pointer < input_limit) begin
             fail($sformatf("input stopped at beat %0d of %0d", input_pointer, input_limit));
@@ -1594,6 +1627,9 @@ module hrw_tb;
         end
         OP_EMITTED: begin
           emitted_within(a[7:0], int'(b), int'(c));
+        end
+        OP_REPLAY: begin
+          replay(int'(a), int'(b), int'(c));
         end
         OP_VERSIONS: begin
           for (int s = 0; s < 8; s++) begin

@@ -19,45 +19,62 @@ SIM_LIBERTY := $(foreach vt,LVT RVT SLVT,\
 	$(SIM_LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
 	$(SIM_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
-.PHONY: sim-rates sim-xcheck sim-xcheck-fault sim-slice-netlist sim-scan sim-scan-fault sim-scan-top sim-scan-top-fault \
+.PHONY: sim-rates sim-counters sim-xcheck sim-xcheck-fault sim-slice-netlist sim-scan sim-scan-fault sim-scan-top sim-scan-top-fault \
 	sim-bist-gates sim-bist-gates-fault sim-bist-top sim-bist-top-fault
 
-# Rate runs at several context counts
-SIM_RATES_BUILD ?= $(SIM_BUILD)/rates
-SIM_RATES_CONTEXTS ?= 4 8 16
-SIM_RATES_RUNS := workload broadcast small
-SIM_RATES_RTL ?= $(SIM_TOP_RTL)
-SIM_RATES_LIMIT := 1000
-SIM_RATES_JOBS ?= 1
+# RTL testbench builds at a context count
+SIM_BENCH_BUILD ?= $(SIM_BUILD)/bench
+SIM_BENCH_RTL ?= $(SIM_TOP_RTL)
+SIM_BENCH_JOBS ?= 1
 
-.PRECIOUS: $(SIM_RATES_BUILD)/contexts%/obj/hrw_tb
+.PRECIOUS: $(SIM_BENCH_BUILD)/contexts%/obj/hrw_tb
 
-$(SIM_RATES_BUILD)/contexts%/obj/hrw_tb: $(SIM_RATES_RTL) $(SIM_MODELS) tb/hrw_tb.sv
-	@rm -rf $(SIM_RATES_BUILD)/contexts$*
-	@mkdir -p $(SIM_RATES_BUILD)/contexts$*
-	@echo "verilator --binary --timing +define+HRW_CONTEXTS=$* --top-module hrw_tb -j $(SIM_RATES_JOBS)"
+$(SIM_BENCH_BUILD)/contexts%/obj/hrw_tb: $(SIM_BENCH_RTL) $(SIM_MODELS) tb/hrw_tb.sv
+	@rm -rf $(SIM_BENCH_BUILD)/contexts$*
+	@mkdir -p $(SIM_BENCH_BUILD)/contexts$*
+	@echo "verilator --binary --timing +define+HRW_CONTEXTS=$* --top-module hrw_tb -j $(SIM_BENCH_JOBS)"
 	@start=$$(date +%s); \
 	timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL +define+HRW_CONTEXTS=$* --x-initial unique --x-assign unique --top-module hrw_tb \
-	  -j $(SIM_RATES_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SIM_RATES_BUILD)/contexts$*/obj -o hrw_tb \
-	  $(SIM_MODELS) $(SIM_RATES_RTL) tb/hrw_tb.sv > $(SIM_RATES_BUILD)/contexts$*/verilator.log 2>&1; \
+	  -j $(SIM_BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SIM_BENCH_BUILD)/contexts$*/obj -o hrw_tb \
+	  $(SIM_MODELS) $(SIM_BENCH_RTL) tb/hrw_tb.sv > $(SIM_BENCH_BUILD)/contexts$*/verilator.log 2>&1; \
 	status=$$?; \
 	echo "CONTEXTS $* build: $$(( $$(date +%s) - start )) s, exit $$status"; \
-	if [ $$status -ne 0 ]; then tail -20 $(SIM_RATES_BUILD)/contexts$*/verilator.log; rm -f $@; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -20 $(SIM_BENCH_BUILD)/contexts$*/verilator.log; rm -f $@; exit 1; fi
 
-# A run that fails is recorded with its exit status and judged with the others.
-$(SIM_RATES_BUILD)/contexts%/runs: $(SIM_RATES_BUILD)/contexts%/obj/hrw_tb FORCE
-	@rm -f $@ $(foreach run,$(SIM_RATES_RUNS),$(SIM_RATES_BUILD)/contexts$*/$(run).log $(SIM_RATES_BUILD)/contexts$*/$(run).status)
+# Rate runs at several context counts. A run that fails is recorded with its
+# exit status and judged with the others.
+SIM_RATES_CONTEXTS ?= 4 8 16
+SIM_RATES_RUNS := workload broadcast small
+SIM_RATES_LIMIT := 1000
+
+$(SIM_BENCH_BUILD)/contexts%/runs: $(SIM_BENCH_BUILD)/contexts%/obj/hrw_tb FORCE
+	@rm -f $@ $(foreach run,$(SIM_RATES_RUNS),$(SIM_BENCH_BUILD)/contexts$*/$(run).log $(SIM_BENCH_BUILD)/contexts$*/$(run).status)
 	@for run in $(SIM_RATES_RUNS); do \
 	  timeout 120 $< +verilator+seed+1 +test=$$run +period_ns=0.943 +max_errors=100 \
-	    > $(SIM_RATES_BUILD)/contexts$*/$$run.log 2>&1; \
-	  echo $$? > $(SIM_RATES_BUILD)/contexts$*/$$run.status; \
+	    > $(SIM_BENCH_BUILD)/contexts$*/$$run.log 2>&1; \
+	  echo $$? > $(SIM_BENCH_BUILD)/contexts$*/$$run.status; \
 	done
 	@touch $@
 
-sim-rates: $(foreach count,$(SIM_RATES_CONTEXTS),$(SIM_RATES_BUILD)/contexts$(count)/runs)
-	$(SIM_PYTHON) tests/rates/rate_table.py --build $(SIM_RATES_BUILD) --contexts $(SIM_RATES_CONTEXTS) \
+sim-rates: $(foreach count,$(SIM_RATES_CONTEXTS),$(SIM_BENCH_BUILD)/contexts$(count)/runs)
+	$(SIM_PYTHON) tests/rates/rate_table.py --build $(SIM_BENCH_BUILD) --contexts $(SIM_RATES_CONTEXTS) \
 	  --limit $(SIM_RATES_LIMIT)
+
+# Bench run counters: FRAMES past 65,536 admitted frames, about 140,000
+# cycles, which is too long for sign-off's list of bench runs
+SIM_COUNTERS_LOG := $(SIM_BENCH_BUILD)/contexts12/counters.log
+
+sim-counters: $(SIM_BENCH_BUILD)/contexts12/obj/hrw_tb
+	@echo "hrw_tb +test=counters"
+	@start=$$(date +%s); \
+	timeout 300 $< +verilator+seed+1 +test=counters +period_ns=0.943 > $(SIM_COUNTERS_LOG) 2>&1; \
+	status=$$?; \
+	echo "run: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	grep -E "^(BENCH|FIGURE cycles)" $(SIM_COUNTERS_LOG) | head -12; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(SIM_COUNTERS_LOG) | tail -1)" != "BENCH PASS" ]; then \
+	  echo "counter run failed, see $(SIM_COUNTERS_LOG)"; exit 1; \
+	fi
 
 .PHONY: FORCE
 FORCE:
