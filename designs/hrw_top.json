@@ -64,11 +64,10 @@
       "+test=config +seed=3",
       "+test=bist +seed=4",
       "+test=resets +seed=5",
-      "+test=resets_step",
+      "+test=resets_step +fakeram7_64x256_stuck",
       "+test=reuse +seed=6",
       "+test=stall +seed=7",
-      "+test=small",
-      "+test=bist_stuck +fakeram7_64x256_stuck"
+      "+test=small"
     ]
   },
   "spec": "doc/specification.rst",

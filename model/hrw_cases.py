@@ -636,16 +636,6 @@ def bist(case):
     case.check_counters()
 
 
-def bist_stuck(case):
-    """BIST of every slice with a cell of each template macro stuck at 0 (+fakeram7_64x256_stuck): each
-    slice must end done and not passed, with both template macros failing and both body macros good."""
-    case.write(BIST_START, 0xFF)
-    case.poll(BIST_STATUS, 0xFF00, 0xFF00, 20000)
-    case.read(BIST_STATUS, 0x00_FF00, 0xFF_FFFF)
-    for slice_index in range(SLICES):
-        case.read(window(slice_index, STATUS), 0xC01, 0xF03)
-
-
 def resets(case):
     rng = case.random
     short_head = plain_head(rng, 14)
@@ -703,11 +693,20 @@ def resets(case):
 
 
 def resets_step(case):
+    """Runs with +fakeram7_64x256_stuck, which leaves a cell of every template macro stuck at 0. The run
+    sends no traffic, and BIST at its end must find both template macros of every slice failing and
+    both body macros good."""
     for kind in (RESET_CORE, RESET_LITE, RESET_BOTH):
         for access in (0, 1):
             case.op(OP_STEP, kind, access)
     case.read(ID, ID_VALUE)
     time_of_day_carries(case)
+
+    case.write(BIST_START, 0xFF)
+    case.poll(BIST_STATUS, 0xFF00, 0xFF00, 20000)
+    case.read(BIST_STATUS, 0x00_FF00, 0xFF_FFFF)
+    for slice_index in range(SLICES):
+        case.read(window(slice_index, STATUS), 0xC01, 0xF03)
 
 
 def mixed(case, loaded_slices):
@@ -876,7 +875,6 @@ RUNS = {
     "mixed2": lambda case: mixed(case, [7, 5, 6]),
     "reuse": reuse,
     "stall": stall,
-    "bist_stuck": bist_stuck,
     "counters": counters,
 }
 
