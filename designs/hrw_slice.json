@@ -58,7 +58,7 @@
       "+test=config +seed=3",
       "+test=bist +seed=4",
       "+test=resets +seed=5",
-      "+test=resets_step +fakeram7_64x256_stuck",
+      "+test=resets_step +fakeram7_64x256_stuck +fakeram_256x128_stuck",
       "+test=reuse +seed=6",
       "+test=stall +seed=7",
       "+test=small"

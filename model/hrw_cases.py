@@ -693,9 +693,9 @@ def resets(case):
 
 
 def resets_step(case):
-    """Runs with +fakeram7_64x256_stuck, which leaves a cell of every template macro stuck at 0. The run
-    sends no traffic, and BIST at its end must find both template macros of every slice failing and
-    both body macros good."""
+    """Runs with +fakeram7_64x256_stuck and +fakeram_256x128_stuck, which leave a cell of every macro
+    stuck at 0. The run sends no traffic, and BIST at its end must find all four macros of every slice
+    failing."""
     for kind in (RESET_CORE, RESET_LITE, RESET_BOTH):
         for access in (0, 1):
             case.op(OP_STEP, kind, access)
@@ -706,7 +706,7 @@ def resets_step(case):
     case.poll(BIST_STATUS, 0xFF00, 0xFF00, 20000)
     case.read(BIST_STATUS, 0x00_FF00, 0xFF_FFFF)
     for slice_index in range(SLICES):
-        case.read(window(slice_index, STATUS), 0xC01, 0xF03)
+        case.read(window(slice_index, STATUS), 0xF01, 0xF03)
 
 
 def mixed(case, loaded_slices):
