@@ -265,8 +265,12 @@ class Case:
         """Sends the first beat of the pending frames and holds the rest back for cycles, in which every
         slice in slice_mask must start its copy: copy 0 is scheduled once its first body beat is queued."""
         self.op(OP_SEND, 0, len(self.beats) + 1)
-        self.op(OP_EMITTED, slice_mask, cycles, 1)
+        self.emitted(slice_mask, cycles, 1, 0x7FFF_FFFF)
         self.send()
+
+    def emitted(self, slice_mask, cycles, fewest, most):
+        """Every slice in slice_mask must emit fewest to most beats in the next cycles."""
+        self.op(OP_EMITTED, slice_mask, cycles, fewest, most)
 
     def replay(self, start, passes):
         """Sends the beats from start to the end again, passes more times, each pass once every copy of the
@@ -532,6 +536,19 @@ def latency(case):
     # a copy starts on its frame's first beat while the packet buffer holds the rest
     case.frame(0xFF, 1, 0, 1500)
     case.send_held(0xFF, 100)
+    case.wait_copies()
+
+    # A copy waits for its first body beat. Slice 1's stalled MAC leaves it no stream credit, so the
+    # next frame, which is also for slices 0 and 7, is admitted but none of its data is sent, and
+    # slices 0 and 7 emit nothing, not even their 64-byte heads. The first frame is short enough for
+    # the second to enter the ingress.
+    case.load(0, [0], tunnel_heads(rng, 1))
+    case.tready(1 << 1, 1.0)
+    case.frame(1 << 1, 1, 0, 1024)
+    case.frame(1 << 0 | 1 << 1 | 1 << 7, 1, 0, 200)
+    case.send()
+    case.emitted(1 << 0 | 1 << 7, 200, 0, 0)
+    case.tready(1 << 1, 0)
     case.wait_copies()
     case.check_counters([0, 3, 4, 7])
 

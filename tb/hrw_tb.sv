@@ -1127,16 +1127,16 @@ module hrw_tb;
   endtask
 
   // beats that each slice of the mask emits within a number of cycles
-  task automatic emitted_within(input logic [7:0] mask, input int cycles, input int fewest);
+  task automatic emitted_within(input logic [7:0] mask, input int cycles, input int fewest, input int most);
     longint beats_before [8];
     for (int s = 0; s < 8; s++) begin
       beats_before[s] = beats_out[s];
     end
     wait_cycles(cycles);
     for (int s = 0; s < 8; s++) begin
-      if (mask[s] && beats_out[s] - beats_before[s] < fewest) begin
-        fail($sformatf("slice %0d emitted %0d beats within %0d cycles, expected at least %0d", s,
-                       beats_out[s] - beats_before[s], cycles, fewest));
+      if (mask[s] && (beats_out[s] - beats_before[s] < fewest || beats_out[s] - beats_before[s] > most)) begin
+        fail($sformatf("slice %0d emitted %0d beats within %0d cycles, expected %0d to %0d", s,
+                       beats_out[s] - beats_before[s], cycles, fewest, most));
       end
     end
   endtask
@@ -1626,7 +1626,7 @@ module hrw_tb;
           timed_bist(a[7:0], int'(b), int'(c));
         end
         OP_EMITTED: begin
-          emitted_within(a[7:0], int'(b), int'(c));
+          emitted_within(a[7:0], int'(b), int'(c), int'(d));
         end
         OP_REPLAY: begin
           replay(int'(a), int'(b), int'(c));
