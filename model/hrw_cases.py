@@ -28,6 +28,8 @@ OP_VERSIONS = 0x0E
 OP_READ_AT = 0x0F
 OP_JOIN = 0x10
 OP_BIST = 0x11
+OP_EMITTED = 0x12
+OP_REPLAY = 0x13
 
 FIGURE_VIRUS = 0
 FIGURE_BROADCAST = 1
@@ -258,6 +260,35 @@ class Case:
                 self.record(slice_index, stream, unsent, frame.first_beat, kind, 0, alternative)
                 self.primary_records += 1
                 self.copies_done[slice_index] += 1
+
+    def send_held(self, slice_mask, cycles):
+        """Sends the first beat of the pending frames and holds the rest back for cycles, in which every
+        slice in slice_mask must start its copy: copy 0 is scheduled once its first body beat is queued."""
+        self.op(OP_SEND, 0, len(self.beats) + 1)
+        self.emitted(slice_mask, cycles, 1, 0x7FFF_FFFF)
+        self.send()
+
+    def emitted(self, slice_mask, cycles, fewest, most):
+        """Every slice in slice_mask must emit fewest to most beats in the next cycles."""
+        self.op(OP_EMITTED, slice_mask, cycles, fewest, most)
+
+    def replay(self, start, passes):
+        """Sends the beats from start to the end again, passes more times, each pass once every copy of the
+        one before has been seen. The copies of these beats must be the case's last records."""
+        end = len(self.beats)
+        primary = [record for record in self.records if not record[2] & KIND_ALTERNATIVE]
+        segment = [record for record in primary if start <= record[6] < end]
+        assert all(record[6] >= start for record in primary[len(primary) - len(segment):])
+        self.wait_copies()
+        self.op(OP_REPLAY, passes, start, end)
+        beat_index = self.ingress.beat_index
+        for _ in range(passes):
+            for beat in self.beats[start:end]:
+                self.ingress.push(beat)
+        self.ingress.beat_index = beat_index
+        for record in segment:
+            self.copies_done[record[0]] += passes
+        self.primary_records += passes * len(segment)
 
     def release(self, slice_mask):
         """BIST_RELEASE; the deferred frames are sent only after it, with the templates as they are now."""
@@ -501,6 +532,24 @@ def latency(case):
         case.frame(mask, 2, 0, 254 * BEAT_BYTES - 17)
     case.send()
     case.wait_copies()
+
+    # a copy starts on its frame's first beat while the packet buffer holds the rest
+    case.frame(0xFF, 1, 0, 1500)
+    case.send_held(0xFF, 100)
+    case.wait_copies()
+
+    # A copy waits for its first body beat. Slice 1's stalled MAC leaves it no stream credit, so the
+    # next frame, which is also for slices 0 and 7, is admitted but none of its data is sent, and
+    # slices 0 and 7 emit nothing, not even their 64-byte heads. The first frame is short enough for
+    # the second to enter the ingress.
+    case.load(0, [0], tunnel_heads(rng, 1))
+    case.tready(1 << 1, 1.0)
+    case.frame(1 << 1, 1, 0, 1024)
+    case.frame(1 << 0 | 1 << 1 | 1 << 7, 1, 0, 200)
+    case.send()
+    case.emitted(1 << 0 | 1 << 7, 200, 0, 0)
+    case.tready(1 << 1, 0)
+    case.wait_copies()
     case.check_counters([0, 3, 4, 7])
 
 
@@ -661,11 +710,20 @@ def resets(case):
 
 
 def resets_step(case):
+    """Runs with +fakeram7_64x256_stuck and +fakeram_256x128_stuck, which leave a cell of every macro
+    stuck at 0. The run sends no traffic, and BIST at its end must find all four macros of every slice
+    failing."""
     for kind in (RESET_CORE, RESET_LITE, RESET_BOTH):
         for access in (0, 1):
             case.op(OP_STEP, kind, access)
     case.read(ID, ID_VALUE)
     time_of_day_carries(case)
+
+    case.write(BIST_START, 0xFF)
+    case.poll(BIST_STATUS, 0xFF00, 0xFF00, 20000)
+    case.read(BIST_STATUS, 0x00_FF00, 0xFF_FFFF)
+    for slice_index in range(SLICES):
+        case.read(window(slice_index, STATUS), 0xF01, 0xF03)
 
 
 def mixed(case, loaded_slices):
@@ -808,6 +866,19 @@ def stall(case):
     case.check_counters()
 
 
+def counters(case):
+    """More than 65,536 admitted frames, so that FRAMES carries into its third byte."""
+    payload = case.random.randbytes(2 * BEAT_BYTES)
+    case.enable()
+    start = len(case.beats)
+    for number in range(1024):
+        case.frame(1 << number % SLICES, 1, 0, 60, tci=0, payload=payload)
+    case.send()
+    case.replay(start, 64)
+    case.wait_copies()
+    case.check_counters()
+
+
 RUNS = {
     "workload": workload,
     "broadcast": broadcast,
@@ -821,6 +892,7 @@ RUNS = {
     "mixed2": lambda case: mixed(case, [7, 5, 6]),
     "reuse": reuse,
     "stall": stall,
+    "counters": counters,
 }
 
 
