@@ -366,3 +366,14 @@ proc report_hold_by_unit {report_file limit_ps} {
   close $handle
   puts "hold endpoints under $limit_ps ps: [tcl::mathop::+ 0 {*}[dict values $counts]] in [dict size $counts] units (see $report_file)"
 }
+
+# Test enable
+# scan_en is a constant in both modes that sign-off times (0 in func and 1
+# in shift, by case analysis); the flow leaves it free so that shift paths
+# get hold repair. Timed at the core period, its buffer tree to the 2,842
+# split clock gates of the slice read -365 ps at their test enables, and
+# setup repair stalled on them for over ten minutes (run 18). No mode has
+# that path, so the flow does not time setup from scan_en.
+proc release_scan_enable_setup {} {
+  set_false_path -setup -from [get_ports scan_en]
+}

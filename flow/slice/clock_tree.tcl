@@ -9,6 +9,7 @@ source flow/common/scan_order.tcl
 set build $::env(SLICE_BUILD)
 set reports $build/reports
 open_stage $build/4_place.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
+release_scan_enable_setup
 set_routing_limits
 set block [ord::get_db_block]
 
@@ -54,6 +55,7 @@ close $handle
 set ::clock_tree_built 1
 set ::flow_output_hold_margin 15
 read_sdc $::env(SLICE_SDC)
+release_scan_enable_setup
 estimate_parasitics -placement
 report_clock_insertion $reports/clock_tree_insertion.txt
 report_stage clock_tree_built $reports/summary.txt

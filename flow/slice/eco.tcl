@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 # outputs repaired with 15 ps of hold beyond their budget (see the clock tree stage)
 set ::flow_output_hold_margin 15
 open_stage $build/6_2_detail_route.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
+release_scan_enable_setup
 set_routing_limits
 set block [ord::get_db_block]
 

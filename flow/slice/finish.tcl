@@ -8,6 +8,7 @@ set build $::env(SLICE_BUILD)
 set reports $build/reports
 set ::clock_tree_built 1
 open_stage $build/6_3_eco.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
+release_scan_enable_setup
 
 # fill
 # Each row takes fillers of its own threshold voltage.

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 # outputs repaired with 15 ps of hold beyond their budget (see the clock tree stage)
 set ::flow_output_hold_margin 15
 open_stage $build/5_clock_tree.odb $::env(SLICE_SDC) $::env(FLOW_THREADS)
+release_scan_enable_setup
 
 # layers
 # Signals stay within M2 to M5, below the slice's locked top layer. M2 loses more
