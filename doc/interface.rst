@@ -446,7 +446,7 @@ Requests that meet
    * - window access and steady traffic
      - the command stops further admission and goes out after the data of the frames already admitted
    * - BIST start and traffic
-     - frames for that slice wait at the ingress in order, with all frames behind them, until ``BIST_RELEASE``
+     - frames for that slice not yet admitted wait at the ingress in order, with all frames behind them, until ``BIST_RELEASE``; frames for that slice already admitted are sent and their copies scheduled before BIST starts, so the start can wait as long as a frame ahead of them in the ingress waits for another slice (for example while that slice's MAC holds ``tready`` low), with the slice shown running in ``BIST_STATUS``
    * - ``TOD_SET_HI`` and ``TOD_ADJUST`` in one cycle
      - cannot happen; AXI4-Lite writes are taken one at a time
    * - access in flight at ``rst_n``

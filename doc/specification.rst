@@ -428,38 +428,78 @@ BIST
 ----
 
 A write of 1 to bit k of ``BIST_START`` holds slice k at the ingress: frames
-whose mask has bit k wait, in order, with the frames behind them. Once every
-credit of slice k is back (6 context credits, 256 word credits and 24 stream
-credits), ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
+whose mask has bit k wait, in order, with the frames behind them. Once slice k
+is idle, ``hrw_regs`` sends the BIST command (a write to offset 0x50), and
 ``hrw_mbist`` in the slice runs March C- on all four macros (the two body
 macros over 256 words and the two template macros over 64, side by side):
 write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read
-1 write 0; read 0. The ingress gives ``hrw_regs`` a registered idle flag per
-slice, because the credit counters and their comparison took the whole cycle
-in front of the BIST state. While all of a slice's credits are back, none can
-return and no beat can take a stream credit, so only an admission can take
-one, and the flag is cleared in the cycle of that admission. The flag is
-therefore never set while a credit is out, and it is set one cycle after the
-last credit returns. The BIST command therefore leaves at most one cycle later
-than with a combinational flag, and nothing else changes. Context credits
-return as soon as a descriptor takes a context, before its copies are done,
-but a frame's stream credits return only as the merge pops its beats, after
-its copy 0 is scheduled, and the word credits of a stored frame only after its
-last trailer. Once every credit is back, no template or body access of the
-slice is therefore pending. The slice answers the BIST command as soon as the
-run starts, so the reply path is free again at once. ``hrw_regs`` then reads
-the slice's ``STATUS`` every 256 cycles, between other window accesses, until
-it shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several
-slices can run BIST at once. A waiting window access goes before a BIST
-command, and among BIST commands the lowest slice goes first. An error reply
-ends a run as done and not passed. ``BIST_START`` to a slice that is done but
-not released runs BIST again; ``BIST_RELEASE`` for a slice whose BIST still
-runs is ignored. Done and passed stay set until the next start or core reset.
-Window accesses to the slice answer SLVERR while its BIST runs and are served
-again once it is done. BIST leaves the template macros cleared and the
-descriptor table as it was, so the slice stays held at the ingress until
+1 write 0; read 0. The slice answers the BIST command as soon as the run
+starts, so the reply path is free again at once. ``hrw_regs`` then reads the
+slice's ``STATUS`` every 256 cycles, between other window accesses, until it
+shows done, about 2,600 cycles later, and sets ``BIST_STATUS``. Several slices
+can run BIST at once. A waiting window access goes before a BIST command, and
+among BIST commands the lowest slice goes first. An error reply ends a run as
+done and not passed. ``BIST_START`` to a slice that is done but not released
+runs BIST again, and ``BIST_RELEASE`` for a slice whose BIST still runs is
+ignored. Done and passed stay set until the next start or core reset. Window
+accesses to the slice answer SLVERR while its BIST runs and are served again
+once it is done. BIST leaves the template macros cleared and the descriptor
+table as it was, so the slice stays held at the ingress until
 ``BIST_RELEASE`` is written, which software does after loading the templates
 again.
+
+Slice k is idle when every one of its credits is back (6 context credits, 256
+word credits and 24 stream credits) and the ingress's data engine holds no
+admitted frame with bit k in its mask whose data beats have not all been sent.
+The credits alone are not enough, because a context credit returns as soon as
+the descriptor leaves the slice's descriptor queue, which can be long before
+the frame's data leaves the ingress. Take frame E, 1,500 bytes with one copy
+for slice 1, and frame F, 60 bytes with one copy for slice 6, admitted when
+E's first beat is sent. F's descriptor reaches slice 6 and its context credit
+comes back while F's beat waits behind E's 47 beats, or for as long as slice
+1's MAC holds ``tready`` low. F has taken no word or stream credit yet, so
+every credit of slice 6 is home. A BIST command sent then would follow F's
+beat down the spine, and F's template read would meet March C- in the
+template macros, giving F a head from a macro being cleared or BIST a false
+failure. With the frame condition, slice 6 is idle only after F's beat has
+been sent and its stream credit has come back.
+
+The data engine holds at most two frames, one admitted and waiting to send
+its first beat and one sending the rest, so a frame is pending for slice k
+while either of them has bit k in its mask. The following shows that nothing
+of slice k can touch its macros once it is idle:
+
+* Every frame of slice k has sent all its beats, and each beat took a stream
+  credit. With the stream credits back, the merge has popped every beat, so
+  no beat waits in the stream queue and copy 0 of every frame has had its
+  template read, which the scheduler issues before the merge takes the
+  frame's first beat.
+* With the word credits back, every stored frame has sent the trailer of its
+  last copy, so no copy 1 to c-1 is left to schedule and no body read or
+  write is pending.
+* With the context credits back and no frame pending, no descriptor is on
+  its way to the slice and no data beat is still to come, so no template
+  read can be issued later. The hold keeps every later frame for slice k
+  from being admitted.
+
+The ingress gives ``hrw_regs`` the flag from a register, because the credit
+counters and their comparison take the whole cycle in front of the BIST
+state. It is computed from the counters and the two frame slots of the cycle
+before. While a slice is idle, no credit can return and no beat for it can be
+sent, so only an admission can end idle, and the flag is cleared in the cycle
+of that admission as well. The flag is therefore never set while the slice
+has work. It is set one cycle after the last credit returns, since a frame's
+last beat always takes a stream credit that returns after it is sent.
+``hrw_regs`` looks at the flag from the second cycle after the start write,
+when the hold has reached the admission check.
+
+The BIST command can thus wait on another slice. A frame for slice k that
+was admitted before the hold sends its beats in order behind the frames
+ahead of it, and each of those beats needs a stream credit from every slice
+in its own mask. In the example above, slice 6 starts BIST only after E's 47
+beats have been sent, and never while slice 1's MAC holds ``tready`` low. The
+top sets no bound on this wait. ``BIST_STATUS`` shows the slice as running
+from the start write.
 
 Test
 ----

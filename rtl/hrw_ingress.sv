@@ -32,7 +32,7 @@ module hrw_ingress
   input  logic [7:0]   return_credit_word,
   input  logic [7:0]   return_credit_context,
   input  logic [7:0]   return_stream_ready,
-  output logic [7:0]   credits_idle,
+  output logic [7:0]   slice_idle,
 
   // counter events
   output logic         event_frame,
@@ -321,6 +321,7 @@ module hrw_ingress
   logic [7:0]  stream_available;
   logic [7:0]  send_mask;
   logic        send_beat;
+  logic [7:0]  frame_pending;
 
   assign {head_beats, head_user} = desc_entry[desc_read];
   assign head_mask = head_user[7:0];
@@ -357,9 +358,10 @@ module hrw_ingress
       end
     end
 
-    // Registered for timing. While every credit is home nothing can return and no beat can
-    // take a stream credit, so only an admission ends idle, and it is masked here in the same
-    // cycle. The flag is thus never set while a credit is out, and rises a cycle late.
+    // Context credits come home before the frame's data is sent, so idle also
+    // needs no admitted frame for this slice in either frame slot. With none
+    // left only an admission can take a credit, and it is masked in its own
+    // cycle, so the registered flag is never set while the slice has work.
     logic credits_full;
 
     assign credits_full = (word_credit[slice] == WORD_WIDTH'(BODY_WORDS))
@@ -368,9 +370,9 @@ module hrw_ingress
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits_idle[slice] <= 1'b0;
+        slice_idle[slice] <= 1'b0;
       end else begin
-        credits_idle[slice] <= credits_full && !(admit && head_mask[slice]);
+        slice_idle[slice] <= credits_full && !frame_pending[slice] && !(admit && head_mask[slice]);
       end
     end
   end
@@ -401,6 +403,9 @@ module hrw_ingress
   assign send_beat = send_current || send_first;
   assign send_mask = current_valid ? current_mask : queued_mask;
   assign pop = send_first || (send_current && !pad);
+
+  // slices with an admitted frame whose data is not all sent
+  assign frame_pending = (queued_valid ? queued_mask : 8'd0) | (current_valid ? current_mask : 8'd0);
 
   // commands wait for a gap, and a waiting command holds back admission
   assign send_command = command_valid && !current_valid && !queued_valid;

@@ -3,9 +3,9 @@
 // top registers or sent to a slice window as a command beat with a new tag;
 // the command ends with the six reply bytes that carry its tag. The same
 // single command path carries the BIST commands: each slice in BIST is held
-// at the ingress, gets its BIST command once its credits are back, and then
-// has its STATUS read every 256 cycles until the run is done, while window
-// accesses to the other slices go on.
+// at the ingress, gets its BIST command once the ingress reports it idle, and
+// then has its STATUS read every 256 cycles until the run is done, while
+// window accesses to the other slices go on.
 module hrw_regs
   import hrw_pkg::*;
 (
@@ -26,7 +26,7 @@ module hrw_regs
   // ingress
   output logic        control_enable,
   output logic [7:0]  bist_hold,
-  input  logic [7:0]  credits_idle,
+  input  logic [7:0]  slice_idle,
   output logic        command_valid,
   output logic [63:0] command_word,
   input  logic        command_sent,
@@ -434,7 +434,7 @@ module hrw_regs
             state <= BIST_DRAIN;
           end
           BIST_DRAIN: begin
-            if (credits_idle[slice]) begin
+            if (slice_idle[slice]) begin
               state <= BIST_SEND;
             end
           end

@@ -190,7 +190,7 @@ module hrw_top
 
   logic        control_enable;
   logic [7:0]  bist_hold;
-  logic [7:0]  credits_idle;
+  logic [7:0]  slice_idle;
   logic        command_valid;
   logic [63:0] command_word;
   logic        command_sent;
@@ -245,7 +245,7 @@ module hrw_top
     .response_data(response_data),
     .control_enable(control_enable),
     .bist_hold(bist_hold),
-    .credits_idle(credits_idle),
+    .slice_idle(slice_idle),
     .command_valid(command_valid),
     .command_word(command_word),
     .command_sent(command_sent),
@@ -298,7 +298,7 @@ module hrw_top
     .return_credit_word(return_credit_word[0]),
     .return_credit_context(return_credit_context[0]),
     .return_stream_ready(return_stream_ready[0]),
-    .credits_idle(credits_idle),
+    .slice_idle(slice_idle),
     .event_frame(event_frame),
     .event_dropped(event_dropped),
     .event_short(event_short),
