@@ -453,16 +453,18 @@ word credits and 24 stream credits) and the ingress's data engine holds no
 admitted frame with bit k in its mask whose data beats have not all been sent.
 The credits alone are not enough, because a context credit returns as soon as
 the descriptor leaves the slice's descriptor queue, which can be long before
-the frame's data leaves the ingress. Take frame E, 1,500 bytes with one copy
-for slice 1, and frame F, 60 bytes with one copy for slice 6, admitted when
-E's first beat is sent. F's descriptor reaches slice 6 and its context credit
-comes back while F's beat waits behind E's 47 beats, or for as long as slice
-1's MAC holds ``tready`` low. F has taken no word or stream credit yet, so
-every credit of slice 6 is home. A BIST command sent then would follow F's
-beat down the spine, and F's template read would meet March C- in the
-template macros, giving F a head from a macro being cleared or BIST a false
-failure. With the frame condition, slice 6 is idle only after F's beat has
-been sent and its stream credit has come back.
+the frame's data leaves the ingress. Take frame E, 960 bytes (30 beats) with
+one copy for slice 1, and frame F, 60 bytes with one copy for slice 6, while
+slice 1's MAC holds ``tready`` low. Slice 1 takes as many of E's beats as its
+stream credits allow, the rest of E waits in the data FIFO, and F is admitted
+once its first beat has entered the ingress behind them. F's descriptor
+reaches slice 6 and its context credit comes back, but F's beats wait behind
+E's until slice 1's MAC takes data again. F has taken no word or stream
+credit yet, so every credit of slice 6 is home. A BIST command issued then
+would leave the ingress right behind F's beats, and F's template read would
+meet March C- in the template macros, giving F a head from a macro being
+cleared or BIST a false failure. With the frame condition, slice 6 is idle
+only after F's beats have been sent and their stream credits have come back.
 
 The data engine holds at most two frames, one admitted and waiting to send
 its first beat and one sending the rest, so a frame is pending for slice k
@@ -496,10 +498,10 @@ when the hold has reached the admission check.
 The BIST command can thus wait on another slice. A frame for slice k that
 was admitted before the hold sends its beats in order behind the frames
 ahead of it, and each of those beats needs a stream credit from every slice
-in its own mask. In the example above, slice 6 starts BIST only after E's 47
-beats have been sent, and never while slice 1's MAC holds ``tready`` low. The
-top sets no bound on this wait. ``BIST_STATUS`` shows the slice as running
-from the start write.
+in its own mask. In the example above, slice 6 starts BIST only after the
+rest of E and then F have been sent, and not at all while slice 1's MAC holds
+``tready`` low. The top sets no bound on this wait. ``BIST_STATUS`` shows the
+slice as running from the start write.
 
 Test
 ----
