@@ -1,5 +1,7 @@
 # hrw_top timing ECO on the routed database, timed on extracted parasitics
 source flow/top/load.tcl
+source flow/common/clock.tcl
+source flow/top/clock_balance.tcl
 # The constraints are read with the tree built, so that the port delays
 # count from the registers' mean clock arrival and not from the ideal clock.
 set ::clock_tree_built 1
@@ -28,21 +30,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repair
-# The clock stays as routed. Its taps were balanced at SS in the global-route
-# stage; at FF the spine stages' taps come some 115 ps after the strip's
-# (run 13b), which the hold repair pads. With eight threads the timer crashed
-# in its arrival search (signal 11 in Search::arrivalsChanged) on the first
-# repair after a clock edit (run 13), so the repairs run on one thread and
-# the router on eight.
+# taps
+# The global route's parasitics read the wide trunk about 90 ps slow, so the
+# taps are balanced again here on the extracted wires: a late tap loses
+# delay buffers of its chain, an early one gains them.
 global_route -start_incremental -allow_congestion -congestion_iterations 5
+set rebalanced [rebalance_taps eco]
+
+# repair
+# Slew, capacitance and setup by the resizer; with eight threads the timer
+# crashed in its arrival search (signal 11 in Search::arrivalsChanged) on the
+# first repair after a clock edit (run 13), so the repairs run on one thread
+# and the router on eight. Hold by chains of delay cells made in the
+# database (see delay_hold_endpoints), since the resizer's hold repair
+# stalled in this kind of session (run 16a): endpoints under 10 ps get one
+# HB1xp67 for each 12 ps short, as far as their setup slack allows at 40 ps
+# a cell with 20 ps kept.
 set_thread_count 1
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
-set_dont_use $delay_cells
+delay_hold_endpoints 10 12 20 40 HB1xp67_ASAP7_75t_R
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 join_stage_fences
@@ -104,6 +111,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {!$own && [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] $net
+  }
+}
+foreach name $rebalanced {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set touched $name $net
   }
 }
 puts "eco: [llength $changed] cells changed"

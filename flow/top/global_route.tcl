@@ -20,43 +20,24 @@ set_global_routing_layer_adjustment M4-M6 0.15
 set_global_routing_layer_adjustment M7 0.1
 global_route -congestion_report_file $reports/global_route_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
-# clock balance on the global route
-# The taps were balanced on estimated wires at the clock stage; on the global
-# route the spine stages' registers came out up to 160 ps after the west
-# strip's (run 13). Only the delay buffers ahead of the taps change here, so
-# the rest of the route stays.
+# The global route's parasitics put the slices' clock pins about 90 ps
+# later than the clock stage's estimate (465 against 373 ps, run 18 trial),
+# since they take the trunk at the normal width, and run 17's routed trunk
+# came within 25 ps of that estimate. Taps rebalanced here, and hold
+# repaired against this clock (run 17), were off once routed, so both are
+# left to the ECO stage on the routed and extracted top.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
 set block [ord::get_db_block]
-set held_names {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend held_names [$inst getName]
-  }
-}
-set rebalanced [rebalance_taps global_route]
-# the cells from before the rebalancing that it did not take out
-set held {}
-foreach name $held_names {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend held $inst
-  }
-}
-legalize_holding $held
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion_balanced.rpt -allow_congestion
 
 # setup repair on the global route
-# The clock stage repairs on estimated wires; on the global route, with the
-# taps rebalanced, setup read -46.4 ps (run 16a). Setup is repaired here on
-# the route's parasitics. The estimator keeps the nets that the rebalancing
-# edited as pending until a placement estimate, and repair_timing stops on
-# them (EST-0104), so one is made first. The resizer's hold repair is not
-# used here: in this session and in one started from the routed database, it
-# stalled for over ten minutes in the database's instance naming (run 16a
-# trials); delay cells made in the database stand in for it below.
+# The clock stage repairs on estimated wires; on the global route setup
+# read -46.4 ps (run 16a), so it is repaired here on the route's parasitics.
+# The estimator keeps nets edited since the last estimate as pending, and
+# repair_timing stops on them (EST-0104), so a placement estimate comes
+# first. The resizer's hold repair stalled for over ten minutes in this
+# session's instance naming (run 16a trials); hold is left to the ECO stage.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before {}
@@ -68,13 +49,6 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 50 -skip_gate_cloning -max_passes 10
 global_route -start_incremental
-# Hold by chains of delay cells ahead of each endpoint under 15 ps (see
-# delay_hold_endpoints). After the tap rebalancing, hold read -51.0 ps here
-# on 2,645 endpoints, led by the input ports into u_ingress.input_data,
-# whose registers are clocked about 100 ps after the mean arrival that the
-# port budget counts from (run 17 trial). An HB1xp67 adds 12 to 15 ps at FF
-# there; 40 ps a cell is allowed for at SS.
-delay_hold_endpoints 15 12 20 40 HB1xp67_ASAP7_75t_R
 join_stage_fences
 set held {}
 foreach inst [$block getInsts] {

@@ -46,6 +46,32 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# west edge
+# The stream ports enter on M4 at the west edge, and the first M7 pair's
+# stacked vias down to the rails put M3 pads of VSS at 0.83 to 1.37 um, where
+# the router turns the port wires: 10 M3 spacings to VSS there after routing
+# (run 17). The pair's stacks within 4 um of the edge are taken out, so the
+# rows there take their supply from the next pair, 5 um on; the pair itself
+# still joins M8.
+set edge_limit [expr {round(4.0 * $dbu)}]
+set edge_vias 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox xMax] > $edge_limit} continue
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[regexp {^VIA(23|34|45|56|67)} [$via getName]]} {
+        odb::dbSBox_destroy $sbox
+        incr edge_vias
+      }
+    }
+  }
+}
+puts "west edge: $edge_vias stacked vias of the first M7 pair removed"
+
 # channel mouth
 # Runs 14 and 15 cut the M7 pairs at the central channel's west mouth, where
 # the spine turned from the strip into the channel past stage 0, because

@@ -77,8 +77,8 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 $(TOP_BUILD)/6_2_detail_route.spef: $(TOP_STAMPS)/detail_route $(TOP_BUILD)/6_2_detail_route.odb
 	$(call run_stage,$(TOP_LOGS)/extract.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_2_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
-	$(call content_stamp,$@,flow/top/eco.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/to_def.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
+	$(call content_stamp,$@,flow/top/eco.tcl flow/top/to_def.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,sh -c 'TOP_DEF_FROM=$(TOP_BUILD)/6_2_detail_route.odb TOP_DEF_TO=$(TOP_BUILD)/6_2_detail_route.def $(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/eco.tcl')
