@@ -61,6 +61,10 @@ module hrw_tb;
   localparam int UNSENT_MATCHES = 6;
   localparam int UNSENT_MINIMUM = 3;
 
+  // The BIST hold is set before the start write is answered, but admission works from a check
+  // registered a cycle earlier, so frames admitted a few cycles after the answer are still allowed.
+  localparam int BIST_HOLD_SLACK = 4;
+
   // case data
   logic [335:0] input_beats [MAX_INPUT];
   logic [255:0] expect_data [MAX_DATA];
@@ -208,6 +212,7 @@ module hrw_tb;
   int gap_probability;
   bit input_accepted [MAX_INPUT];
   longint accept_low [MAX_INPUT];
+  longint accept_cycle [MAX_INPUT];
 
   // egress checkers
   int queue_head [8];
@@ -235,6 +240,13 @@ module hrw_tb;
   logic [31:0] held_keep [8];
   logic held_last [8];
   int tready_low_probability [8];
+
+  // each slice from its BIST start to its release
+  bit bist_window [8];
+  longint bist_started_at [8];
+  longint bist_start_tod [8];
+  bit copy_in_bist [8];
+  longint copy_bist_tod [8];
 
   // throughput window
   longint measure_start;
@@ -450,6 +462,10 @@ module hrw_tb;
                      copies_seen[s], index, timestamp, last_trailer[s]));
     end
     last_trailer[s] = timestamp;
+    if (copy_in_bist[s] && timestamp > copy_bist_tod[s]) begin
+      fail($sformatf("slice %0d copy %0d (record %0d) emitted during its BIST with timestamp %0d, after the hold at %0d",
+                     s, copies_seen[s], index, timestamp, copy_bist_tod[s]));
+    end
     version = record_version(index);
     if (has_version) begin
       if (version < max_version[s]) begin
@@ -508,6 +524,13 @@ module hrw_tb;
       if ((record_kind(index) & KIND_AFTER_RELEASE) != 0 && (release_at < 0 || cycle <= release_at)) begin
         fail($sformatf("slice %0d copy %0d (record %0d) of a frame held for BIST before BIST_RELEASE", s,
                        copies_seen[s], index));
+      end
+      copy_in_bist[s] = bist_window[s];
+      copy_bist_tod[s] = bist_start_tod[s];
+      if (bist_window[s] && input_accepted[record_first_beat(index)] &&
+          accept_cycle[record_first_beat(index)] > bist_started_at[s] + BIST_HOLD_SLACK) begin
+        fail($sformatf("slice %0d copy %0d (record %0d) emitted during its BIST, its frame entered at cycle %0d after the start at %0d",
+                       s, copies_seen[s], index, accept_cycle[record_first_beat(index)], bist_started_at[s]));
       end
       busy[s] = 1'b1;
       record_index[s] = index;
@@ -590,6 +613,7 @@ module hrw_tb;
     if (accepted) begin
       input_accepted[input_pointer] = 1'b1;
       accept_low[input_pointer] = tod_low;
+      accept_cycle[input_pointer] = cycle;
       if (skipping && core_left == 0) begin
         dynamic_discards++;
       end
@@ -635,6 +659,9 @@ module hrw_tb;
           core_left = CORE_RESET_CYCLES;
           rst_n <= 1'b0;
           current_phase++;
+          for (int s = 0; s < 8; s++) begin
+            bist_window[s] = 1'b0;
+          end
           flush_at = cycle + RESET_SETTLE_CYCLES;
           dynamic_discards = 0;
           skipping = reset_resume;
@@ -761,6 +788,15 @@ module hrw_tb;
       if (write_address == ADDRESS_BIST_RELEASE && release_at < 0) begin
         release_at = cycle;
       end
+
+      // a release closes the window as soon as it is taken, even if BIST still runs and it is ignored
+      if (write_address == ADDRESS_BIST_RELEASE) begin
+        for (int s = 0; s < 8; s++) begin
+          if (write_value[s]) begin
+            bist_window[s] = 1'b0;
+          end
+        end
+      end
     end
     if (s_axil_bvalid) begin
       if (write_busy && address_sent && data_sent && write_address_at < cycle && write_data_at < cycle) begin
@@ -769,6 +805,15 @@ module hrw_tb;
         write_response = s_axil_bresp;
         write_response_at = cycle;
         tod_write_ended();
+        if (write_address == ADDRESS_BIST_START && write_response == RESPONSE_OKAY) begin
+          for (int s = 0; s < 8; s++) begin
+            if (write_value[s] && !bist_window[s]) begin
+              bist_window[s] = 1'b1;
+              bist_started_at[s] = cycle;
+              bist_start_tod[s] = tod_high + BIST_HOLD_SLACK;
+            end
+          end
+        end
         progress_cycle = int'(cycle);
       end else begin
         fail($sformatf("write response %b with no write outstanding", s_axil_bresp));
@@ -1380,6 +1425,7 @@ module hrw_tb;
     for (int i = 0; i < MAX_INPUT; i++) begin
       input_accepted[i] = 1'b0;
       accept_low[i] = 0;
+      accept_cycle[i] = 0;
     end
     for (int s = 0; s < 8; s++) begin
       queue_head[s] = -1;
@@ -1405,6 +1451,11 @@ module hrw_tb;
       held_last[s] = 1'b0;
       tready_low_probability[s] = 0;
       measure_count[s] = 0;
+      bist_window[s] = 1'b0;
+      bist_started_at[s] = 0;
+      bist_start_tod[s] = 0;
+      copy_in_bist[s] = 1'b0;
+      copy_bist_tod[s] = 0;
     end
     for (int i = record_count - 1; i >= 0; i--) begin
       next_record[i] = -1;
