@@ -651,6 +651,50 @@ def bist(case):
     case.send()
     case.wait_copies()
     case.check_counters()
+    bist_behind_stall(case)
+
+
+def bist_behind_stall(case):
+    """Slice 6 gets BIST_START while its frame F waits in the ingress behind frame E, which slice 1's
+    stalled MAC holds back. F must still leave with the head loaded before the start, and BIST must
+    wait for it."""
+    rng = case.random
+    case.load(1, [0], tunnel_heads(rng, 1))
+    case.load(6, [0], tunnel_heads(rng, 1))
+    case.enable()
+    case.tready(1 << 1, 1.0)
+    case.frame(1 << 1, 1, 0, 960)
+    case.frame(1 << 6, 1, 0, 60)
+    case.send()
+
+    # F admitted, its data still behind E
+    case.emitted(1 << 6, 300, 0, 0)
+    frames = case.ingress.counters.frames
+    case.read(FRAMES, frames)
+
+    # Every slice has passed BIST once in this run, and the start clears slice 6's done and passed.
+    others = sum(1 << slice_index for slice_index in case.bist_passed if slice_index != 6)
+    case.write(BIST_START, 1 << 6)
+    case.read(BIST_STATUS, others * 0x1_0100 | 1 << 6)
+    case.emitted(1 << 6, 4000, 0, 0)
+    case.read(BIST_STATUS, others * 0x1_0100 | 1 << 6)
+    case.read(FRAMES, frames)
+
+    # E and then F leave, and only then does the run start
+    case.tready(1 << 1, 0)
+    case.wait_copies()
+    case.poll(BIST_STATUS, 1 << 14, 1 << 14, 20000)
+    case.read(BIST_STATUS, (others | 1 << 6) * 0x1_0100)
+    case.read(window(6, STATUS), 0x3, 0xF03)
+    for template in case.templates[6]:
+        template.head = bytes(HEAD_BYTES)
+
+    case.load(6, [0], tunnel_heads(rng, 1))
+    case.release(1 << 6)
+    case.frame(1 << 6, 2, 0, 300)
+    case.send()
+    case.wait_copies()
+    case.check_counters([1, 6])
 
 
 def resets(case):
