@@ -696,6 +696,37 @@ def bist_behind_stall(case):
     case.wait_copies()
     case.check_counters([1, 6])
 
+    # The same with slice 6's MAC also stalled on an earlier frame D. Once E is released, F's beats
+    # reach slice 6 but wait in its stream queue behind D's copy, so slice 6 is still not idle and
+    # BIST must not run until its own MAC takes data. A start on the credits alone would run it here.
+    others |= 1 << 6
+    case.tready(1 << 1 | 1 << 6, 1.0)
+    case.frame(1 << 6, 1, 0, 60)
+    case.frame(1 << 1, 1, 0, 960)
+    case.frame(1 << 6, 1, 0, 60)
+    case.send()
+    case.emitted(1 << 6, 300, 0, 0)
+    frames = case.ingress.counters.frames
+    case.read(FRAMES, frames)
+    case.write(BIST_START, 1 << 6)
+    case.read(BIST_STATUS, (others & ~0x40) * 0x1_0100 | 1 << 6)
+    case.tready(1 << 1, 0)
+    case.emitted(1 << 6, 4000, 0, 0)
+    case.read(BIST_STATUS, (others & ~0x40) * 0x1_0100 | 1 << 6)
+    case.tready(1 << 6, 0)
+    case.wait_copies()
+    case.poll(BIST_STATUS, 1 << 14, 1 << 14, 20000)
+    case.read(BIST_STATUS, others * 0x1_0100)
+    case.read(window(6, STATUS), 0x3, 0xF03)
+    for template in case.templates[6]:
+        template.head = bytes(HEAD_BYTES)
+    case.load(6, [0], tunnel_heads(rng, 1))
+    case.release(1 << 6)
+    case.frame(1 << 6, 2, 0, 300)
+    case.send()
+    case.wait_copies()
+    case.check_counters([1, 6])
+
 
 def resets(case):
     rng = case.random
