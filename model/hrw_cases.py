@@ -651,18 +651,27 @@ def bist(case):
     case.send()
     case.wait_copies()
     case.check_counters()
-    bist_behind_stall(case)
+    bist_behind_stall(case, False)
+    bist_behind_stall(case, True)
 
 
-def bist_behind_stall(case):
+def bist_behind_stall(case, own_stall):
     """Slice 6 gets BIST_START while its frame F waits in the ingress behind frame E, which slice 1's
     stalled MAC holds back. F must still leave with the head loaded before the start, and BIST must
-    wait for it."""
+    wait for it.
+
+    With own_stall, slice 6's MAC is also stalled on an earlier frame D, and slice 1 takes data again
+    after the start. F's beats then reach slice 6 but wait in its stream queue behind D's copy, so
+    slice 6 is still not idle and BIST must not run until its own MAC takes data. A start on the
+    credits alone would run it here."""
     rng = case.random
     case.load(1, [0], tunnel_heads(rng, 1))
     case.load(6, [0], tunnel_heads(rng, 1))
     case.enable()
-    case.tready(1 << 1, 1.0)
+    stalled = 1 << 1 | own_stall << 6
+    case.tready(stalled, 1.0)
+    if own_stall:
+        case.frame(1 << 6, 1, 0, 60)
     case.frame(1 << 1, 1, 0, 960)
     case.frame(1 << 6, 1, 0, 60)
     case.send()
@@ -676,12 +685,14 @@ def bist_behind_stall(case):
     others = sum(1 << slice_index for slice_index in case.bist_passed if slice_index != 6)
     case.write(BIST_START, 1 << 6)
     case.read(BIST_STATUS, others * 0x1_0100 | 1 << 6)
+    if own_stall:
+        case.tready(1 << 1, 0)
     case.emitted(1 << 6, 4000, 0, 0)
     case.read(BIST_STATUS, others * 0x1_0100 | 1 << 6)
     case.read(FRAMES, frames)
 
     # E and then F leave, and only then does the run start
-    case.tready(1 << 1, 0)
+    case.tready(stalled, 0)
     case.wait_copies()
     case.poll(BIST_STATUS, 1 << 14, 1 << 14, 20000)
     case.read(BIST_STATUS, (others | 1 << 6) * 0x1_0100)
@@ -695,38 +706,6 @@ def bist_behind_stall(case):
     case.send()
     case.wait_copies()
     case.check_counters([1, 6])
-
-    # The same with slice 6's MAC also stalled on an earlier frame D. Once E is released, F's beats
-    # reach slice 6 but wait in its stream queue behind D's copy, so slice 6 is still not idle and
-    # BIST must not run until its own MAC takes data. A start on the credits alone would run it here.
-    others |= 1 << 6
-    case.tready(1 << 1 | 1 << 6, 1.0)
-    case.frame(1 << 6, 1, 0, 60)
-    case.frame(1 << 1, 1, 0, 960)
-    case.frame(1 << 6, 1, 0, 60)
-    case.send()
-    case.emitted(1 << 6, 300, 0, 0)
-    frames = case.ingress.counters.frames
-    case.read(FRAMES, frames)
-    case.write(BIST_START, 1 << 6)
-    case.read(BIST_STATUS, (others & ~0x40) * 0x1_0100 | 1 << 6)
-    case.tready(1 << 1, 0)
-    case.emitted(1 << 6, 4000, 0, 0)
-    case.read(BIST_STATUS, (others & ~0x40) * 0x1_0100 | 1 << 6)
-    case.tready(1 << 6, 0)
-    case.wait_copies()
-    case.poll(BIST_STATUS, 1 << 14, 1 << 14, 20000)
-    case.read(BIST_STATUS, others * 0x1_0100)
-    case.read(window(6, STATUS), 0x3, 0xF03)
-    for template in case.templates[6]:
-        template.head = bytes(HEAD_BYTES)
-    case.load(6, [0], tunnel_heads(rng, 1))
-    case.release(1 << 6)
-    case.frame(1 << 6, 2, 0, 300)
-    case.send()
-    case.wait_copies()
-    case.check_counters([1, 6])
-
 
 def resets(case):
     rng = case.random
