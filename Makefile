@@ -169,6 +169,7 @@ slice-clean:
 	rm -rf $(SLICE_BUILD)
 
 -include flow/top/top.mk
+include model/model.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk

@@ -215,9 +215,9 @@ them, working each case by hand from the specification's numbers.
      - covered by
    * - 30
      - serious
-     - A context credit now returns when the descriptor leaves the slice's descriptor queue. Frame F (60 bytes, slice 6) is admitted behind a 1,500-byte frame E for slice 1, whose data it waits for. F's credits are all home, so ``BIST_START`` for slice 6 passes the idle check, and the BIST command reaches slice 6 right behind F's data: F's head is read from a template macro that March C- is clearing.
+     - A context credit now returns when the descriptor leaves the slice's descriptor queue. Frame F (60 bytes, slice 6) is admitted behind a frame E for slice 1 (960 bytes, its MAC stalled), whose data it waits for. F's credits are all home, so ``BIST_START`` for slice 6 passes the idle check, and the BIST command reaches slice 6 right behind F's data: F's head is read from a template macro that March C- is clearing.
      - The idle check also waits until the ingress holds no admitted frame for the slice whose data is not all sent.
-     - a directed bench case of this order, with the head bytes and ``BIST_STATUS`` checked
+     - bench run ``bist``: both orders, the second with slice 6's MAC stalled too, where the credits-only flag started BIST early (``BIST_STATUS`` read too soon); the first order passes on either flag, since F's head is read before March C- starts
    * - 31
      - serious
      - The clock budget's targets for the channel and the H-tree (0.31 and 0.32 ps/um) are not shown by run 17, whose triple-width strip ran at 0.36 ps/um. At the strip's rate the top takes about 291 ps, and with the slice at its 320 ps the insertion is 611 ps, over 595.
