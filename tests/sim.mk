@@ -8,7 +8,7 @@ SIM_JOBS ?= 3
 SIM_PYTHON ?= python3
 SIM_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 SIM_TOP_RTL := $(shell $(SIM_PYTHON) -c "import json; print(' '.join(json.load(open('designs/hrw_top.json'))['files']))")
-SIM_MODELS ?= tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
+SIM_MODELS ?= tb/models/ICGx1_ASAP7_75t_L.sv tb/models/ICGx4_ASAP7_75t_SL.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv
 
 # typical Liberty of every flavour the flow uses, for cell functions
 SIM_LIBERTY_DIR := $(SIM_FLOW_HOME)/platforms/asap7/lib/NLDM
