@@ -19,16 +19,16 @@ set swapped [replace_scan_flops scan_en]
 puts "scan flops: $swapped"
 
 # outline
-# The core holds the cells after scan, grown by 15% for repair, buffering and
-# the clock tree (8 to 24% on ASAP7 blocks of this size), and the macros, at
-# 53% utilization and 1:2.5. The plan's 3,700 um2 of cells and 5,920 um2 of
-# macros give about 86 x 214 um of core.
+# Frozen at RTL freeze (run 15): the cells after scan then, grown by 15% for
+# repair, buffering and the clock tree, and the macros, at 53% utilization
+# and 1:2.5, gave a core of 110.916 x 277.560 um. Sized from each synthesis
+# instead, the RTL batch of run 18 grew the die to 114.48 x 282.96 um,
+# over the frozen outline's area.
 set figures [design_figures]
 set cell_area [dict get $figures cell_area]
 set macro_area [dict get $figures macro_area]
-set core_area [expr {($cell_area * 1.15 + $macro_area) / 0.53}]
-set core_width [expr {ceil(sqrt($core_area / 2.5) / 0.108) * 0.108}]
-set core_height [expr {ceil($core_width * 2.5 / 0.54) * 0.54}]
+set core_width 110.916
+set core_height 277.560
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
