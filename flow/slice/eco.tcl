@@ -53,12 +53,7 @@ foreach inst [$block getInsts] {
 puts "eco: $far_clock_pins clock pins given a buffer of their own"
 
 # repair
-# Slew with 10% to spare, as on the global route, and at most 32 loads a
-# net. With no fanout limit, one BUFx16f drove the test enables of 81
-# split clock gates and flops over 27 x 46 um, which read 409.8 ps of slew
-# once routed against 320 (63 such pins at sign-off, run 18); the estimate
-# before routing had shown 17.
-set_max_fanout 32 [current_design]
+# slew with 10% to spare, as on the global route
 repair_design -slew_margin 10 -cap_margin 10
 # Setup and hold keep 10 and 8 ps to spare, for the reroute of the changed
 # cells' nets and their neighbours: with none and 5 ps, the repair reached
