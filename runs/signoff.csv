@@ -1,35 +1,35 @@
 name,figure,value
 hrw_slice,bench_broadcast_beats_per_kcycle,1000
-hrw_slice,bench_broadcast_end_ns,4757.91
-hrw_slice,bench_broadcast_start_ns,3814.91
-hrw_slice,bench_copies2_beats_per_kcycle,973
-hrw_slice,bench_copies2_end_ns,4429.74
-hrw_slice,bench_copies2_start_ns,3486.74
-hrw_slice,bench_copies3_beats_per_kcycle,955
-hrw_slice,bench_copies3_end_ns,6018.7
-hrw_slice,bench_copies3_start_ns,5075.7
-hrw_slice,bench_copies4_beats_per_kcycle,965
-hrw_slice,bench_copies4_end_ns,7674.6
-hrw_slice,bench_copies4_start_ns,6731.6
-hrw_slice,bench_cycles,18125
+hrw_slice,bench_broadcast_end_ns,4759.79
+hrw_slice,bench_broadcast_start_ns,3816.79
+hrw_slice,bench_copies2_beats_per_kcycle,1000
+hrw_slice,bench_copies2_end_ns,4433.51
+hrw_slice,bench_copies2_start_ns,3490.51
+hrw_slice,bench_copies3_beats_per_kcycle,1000
+hrw_slice,bench_copies3_end_ns,5964
+hrw_slice,bench_copies3_start_ns,5021
+hrw_slice,bench_copies4_beats_per_kcycle,1000
+hrw_slice,bench_copies4_end_ns,7541.64
+hrw_slice,bench_copies4_start_ns,6598.64
+hrw_slice,bench_cycles,18127
 hrw_slice,bench_egress_beats_per_kcycle,1000
 hrw_slice,bench_small_frame_beats_per_kcycle,1000
-hrw_slice,bench_small_frame_end_ns,1091.52
-hrw_slice,bench_small_frame_start_ns,148.522
-hrw_slice,bench_virus_end_ns,15770.3
-hrw_slice,bench_virus_start_ns,14827.3
-hrw_slice,cell_area_um2,10398.1
-hrw_slice,core_area_um2,30785.8
-hrw_slice,die_area_um2,31629.6
+hrw_slice,bench_small_frame_end_ns,1093.41
+hrw_slice,bench_small_frame_start_ns,150.408
+hrw_slice,bench_virus_end_ns,15772.1
+hrw_slice,bench_virus_start_ns,14829.1
+hrw_slice,cell_area_um2,11194.6
+hrw_slice,core_area_um2,31539.5
+hrw_slice,die_area_um2,32393.3
 hrw_slice,excepted_endpoints,0
 hrw_slice,exceptions,4
-hrw_slice,hold_slack_ns,0.003825
+hrw_slice,hold_slack_ns,0.005625
 hrw_slice,period_ns,0.943
-hrw_slice,power_mw,33.5836
-hrw_slice,setup_slack_ns,-8.6e-05
-hrw_slice,synth_cells,48443
-hrw_slice,timed_endpoints,66302
-hrw_slice,wire_length_um,561045
+hrw_slice,power_mw,42.1208
+hrw_slice,setup_slack_ns,0.003373
+hrw_slice,synth_cells,50441
+hrw_slice,timed_endpoints,74390
+hrw_slice,wire_length_um,587985
 hrw_top,bench_broadcast_beats_per_kcycle,1000
 hrw_top,bench_broadcast_end_ns,4757.91
 hrw_top,bench_broadcast_start_ns,3814.91
