@@ -1,4 +1,4 @@
-// Behavioural clock gate of the strength that the flow gives split gates, for own simulations of netlists
+// The split gates' cell behaves as the RTL's clock gate, for own simulations of netlists
 module ICGx4_ASAP7_75t_SL (
   output logic GCLK,
   input  logic ENA,
@@ -6,14 +6,11 @@ module ICGx4_ASAP7_75t_SL (
   input  logic CLK
 );
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_L u_gate (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
 
 endmodule
