@@ -10,8 +10,12 @@ Supply comes only from bumps over the whole block. The ports and registers
 are in the Rainy-HRW interface document and the behaviour behind them in the
 Rainy-HRW specification.
 
-The block is not signed off. The views below come from the best routed
-databases (run 17), and the open items are listed at the end.
+The block is not signed off. The views below come from the routed
+databases of run 17, and the open items are listed at the end. Run 18 (see
+the run records) changed the RTL and the clock plan: its slice meets timing
+and clock skew, but its die is larger than the frozen outline, so its
+views have not been handed off, and the figures below stay run 17's except
+where run 18 is named.
 
 Hand-off views
 --------------

@@ -83,10 +83,13 @@ $(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/to_def.tcl flow/top/clock_balance.t
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,sh -c 'TOP_DEF_FROM=$(TOP_BUILD)/6_2_detail_route.odb TOP_DEF_TO=$(TOP_BUILD)/6_2_detail_route.def $(TOP_OPENROAD) flow/top/to_def.tcl && $(TOP_OPENROAD) flow/top/eco.tcl')
 
-# The finish stage reads the ECO's database: the ECO rebalances the taps and
-# repairs hold on the extracted top, which the global route no longer does.
-# TOP_FINISH_FROM=6_2_detail_route finishes the routed database as it stands.
-TOP_FINISH_FROM ?= 6_3_eco
+# The finish stage reads the routed database as it stands. The ECO
+# rebalances the taps and repairs hold on the extracted top, but read from
+# the DEF it has no global route for the nets that it leaves alone, and its
+# detailed route dropped the wires of 17,915 of them (run 18; 19,871 in its
+# trial on run 17), so it stays out of the chain until that is mended;
+# TOP_FINISH_FROM=6_3_eco finishes its database.
+TOP_FINISH_FROM ?= 6_2_detail_route
 export TOP_FINISH_FROM
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
