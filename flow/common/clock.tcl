@@ -349,10 +349,19 @@ proc report_hold_by_unit {report_file limit_ps} {
   file delete $scratch
   set counts {}
   set worst {}
+  # Each line holds the endpoint, its cell in parentheses for a pin,
+  # required and actual delay, and the slack.
   foreach line $lines {
-    if {[llength $line] < 4 || ![string is double -strict [lindex $line 3]]} continue
-    lassign $line endpoint required arrival slack
+    set numbers [lsearch -all -inline -regexp $line {^-?[0-9]+(\.[0-9]+)?$}]
+    if {[llength $numbers] < 3} continue
+    set endpoint [lindex $line 0]
+    set slack [lindex $numbers end]
     regexp {^([^./]+)} $endpoint -> unit
+    if {[string first / $endpoint] < 0} {
+      set unit ports
+    } elseif {[string first \$ $unit] >= 0} {
+      set unit "registers of the top itself"
+    }
     dict incr counts $unit
     if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
       dict set worst $unit $slack
