@@ -9,122 +9,113 @@ head in front and an 8-byte timestamp trailer behind, to one 200GbE MAC. The
 block is configured over AXI4-Lite and carries a memory BIST for its 32
 SRAMs.
 
-<img src="runs/slice_place.png" width="140" alt="hrw_slice after placement">
+<img src="runs/top_route.png" width="260" alt="hrw_top after detailed routing, with its clock trunk">
 
-*The slice after placement (run 4 in runs/): body buffer macros on the west
-and east edges below the spine band, template macros below them, merge and
-egress logic in the south.*
+*The routed top of run 18: eight slices (grey) in two rows, the west strip
+with the ingress, registers and stage 0, the spine stages in the central
+channel, registers in blue, logic in green, clock gates, clock and delay
+buffers in orange, and the clock trunk in red, up the strip, along the
+channel and as an H-tree to the four column points.*
 
-The design is **not signed off**. Both levels were built again from the
-sources in run 17. The slice's whole sign-off run ends SIGNOFF OPEN: setup
-misses by 0.09 ps on 1 endpoint and clock slew at the typical corner by
-1.1 ps on 5 pins, while its slew, IR drop, hold, gate-level runs, DRC and
-LVS pass. The top's global route has no overflow and its central channel
-runs at 78.9% of its capacity. Its whole sign-off run passes IR drop (the
-full M7 grid), the gate-level runs, equivalence and the bench, and misses
-setup by 48.6 ps (54 endpoints), hold by 47.7 ps at FF (95 endpoints) and
-51.5 ps at SS (19), slew by 2.3 ps on 1 pin and clock slew by up to 62 ps
-on 24 pins; the router left 12 markers (one supply short, which LVS
-finds). DRC passes on the windows drawn, with the clock trunk at three
-times the wire width. The whole run ended SIGNOFF FAIL only on two pending
-rows that no longer had a failure under them (IR drop and DRC), which are
-now removed; it was not repeated against the corrected rows. See runs/README.rst, run 17, and the open list below.
-
-<img src="runs/top_route.png" width="200" alt="hrw_top after detailed routing">
-
-*The top after detailed routing (run 17): eight slices in two rows under the
-M7 straps, the west strip with the ingress, registers, clock trunk and
-stage 0, and the other spine stages in the central channel at each column.*
+The design is **not signed off**. Run 18 built both levels from the RTL
+batch (the body port serving the copies' reads first, a descriptor queue
+ahead of four contexts, BIST waiting for frames still to send) with the
+clock gates split to the leaves. Every traffic mix of the requirements now
+runs at 1,000 beats per 1,000 cycles at 4, 8 and 16 contexts. The slice's
+sign-off run (18a) passed setup, hold, clock slew and skew, IR drop, DRC,
+LVS and the gate-level runs, and failed on the slew at 63 test enables of
+split gates and on its die area, which the floorplan script had sized from
+the new synthesis instead of holding the frozen outline (now fixed, not yet
+built). The top was routed on the slice's global-route views. Its new ECO
+(taps rebalanced and hold repaired on the extracted top) dropped the wires
+of untouched nets, so the top was finished from its routed database, with
+hold repaired only at the clock stage; the clock's insertion is still over
+its 595 ps. The slice's last sign-off run (18c, the same database built again) ends SIGNOFF OPEN on those two, each a pending row. The top's sign-off run on run 18 (without DRC and the function checks, which CI runs on the RTL) ends SIGNOFF FAIL: setup -23.3 ps and hold -44.9 ps at FF, 126 routing markers with one short (none left at the west edge), and the slice's LEF differing from the views it was built on; IR drop passes at 1.70%. See runs/README.rst, run
+18, and the open list below.
 
 ## Targets and results
 
-Figures come from the runs in runs/README.rst, run 17 at both levels, built
-from the sources of commit 3820439 and signed off on them with
-`signoff run ... --record`. The bench, coverage and mutant figures are
-sign-off's own from run 17 (slice). Rows marked run 15 were not measured
-again on run 17. Every figure that rests on the SRAM
+Figures come from run 18 (runs/README.rst): both levels built from the
+sources of commit b196669, the top placed and routed on the slice's
+global-route views (`TOP_SLICE_BUILD`, see the run record), and signed off
+with `signoff run ... --record`; rows marked run 17 or 15 were not measured
+again. Later commits hold the frozen slice outline, which no run has built
+yet. Every figure that rests on the SRAM
 macros (typical view only, 10% derate) is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
-| egress rate, power virus | 1,000 beats per 1,000 cycles on every slice | 1,000 | bench run `workload`, RTL and slice netlist | met |
-| egress rate, 1,500-byte broadcast | 1,000 beats per 1,000 cycles | 1,000 | bench run `broadcast` | met |
-| egress rate, 60-byte frames | one beat a cycle | 1,000 | bench run `small` | met |
-| egress rate, 2 to 4 copies of 1,500 bytes | one beat a cycle | 973, 955, 965 | bench | open (review row 21) |
-| bench, coverage, mutants | pass, 90%, bars | pass; 98.8% of lines and 98.6% of branches; pass | run 17 | met |
-| slice setup at SS, 943 ps | WNS >= 0 | -0.09 ps on 1 endpoint (`u_merge.beat_data[2]`) at sign-off; -0.1 ps at the flow's extraction | run 17 | open |
-| slice hold at FF | WNS >= 0 | +3.8 ps, egress outputs included | run 17 | met |
-| slice DRC, LVS, antenna, routing | clean | pass (DRC on 68 of 336 windows) | run 17 | met |
-| slice gate-level bench, equivalence, crossings | pass | pass (24 of 24 gate-level runs) | run 17 | met |
-| slice static IR drop | 0.4% | 0.33% VDD, 0.24% VSS | run 17 | met |
-| slice clock slew | 60 ps | 61.1 ps at TT on 5 pins (`u_copy_sched.g_context[*].entry_tci`) | run 17 | open |
-| slice slew | 320 ps | passes at sign-off (electrical) | run 17 | met |
-| slice scan chains | four, shifting | 3,986 to 3,987 flops each, shift simulation passes | own check, run 17 | met |
-| slice cells | about 24,000 planned | 48,443 after synthesis, 57,926 routed | run 17 | size corrected in the specification |
-| top's own cells | about 13,000 planned | 19,536 after synthesis, 20,439 placed, 33,810 routed (with 5,083 hold buffers at the tree and 3,042 delay cells at the global route) | run 17 | size corrected in the specification |
-| slice outline | about 1:2.5 at 53% | 113.1 x 279.7 um, 53.3% | own check, run 17 | met |
-| SLVT share | at most 28% per level | slice 8.6%, top 6.7% | own check, run 17 | met |
-| channels | at most 12 um | 11.964 and 11.976 um | own check, run 17 | met |
-| top global route | no overflow, channel under 80% | no overflow on any layer; the channel's worst column at 78.9% of its capacity by the router's count (M2 alone 80.8% there) | run 17 | met |
-| top detailed route | clean | 12 markers after 22 rounds: 11 M3 spacings to VSS (10 at the strip's west edge), 1 M3 short of VDD to a signal in the channel | run 17 | open |
-| top setup at SS | WNS >= 0 | +7.4 ps placed, +3.1 ps on the global route, -48.6 ps at sign-off (54 endpoints) | run 17 | open |
-| top hold at FF | WNS >= 0 | -13.9 ps on the global route, -47.7 ps at sign-off (95 endpoints); -51.5 ps at SS (19 endpoints), worst on the scan input of `s_axil_rdata[0]` | run 17 | open |
-| core_clk insertion, partitions included | at most 595 ps | 683.4 to 857.1 ps at SS (mean 751.1), flat timing with both levels | own check, run 17 | open |
-| lite_clk insertion | at most 714 ps | 781.5 to 786.7 ps at SS, flat timing | own check, run 17 | open |
-| skew per domain | within 100 ps | core_clk 173.7 ps at SS and 132.4 ps at FF (flat timing, both levels); lite_clk 5.2 ps | own check, run 17 | open |
-| top scan chains | four, shifting, 36 on ports | all 36 chains shift on the final netlist with every slice as its final netlist (not run again on run 17) | own check, run 15 | met on run 15 |
-| top gate-level bench | pass | 24 of 24 runs | sign-off, run 17 | met |
-| top static IR drop | 2.0% | 1.85% VDD, 1.21% VSS | sign-off, run 17 | met |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.85% (VDD) and 1.21% (VSS), both on the top's own cells | own check, run 17 | met |
-| top DRC, LVS | clean | DRC passes on 604 of 3,016 windows; LVS: VDD shorted to one signal by the router's M3 short, otherwise matched | sign-off, run 17 | open (LVS) |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the top and all eight slices as their final netlists (run 15); with the slice's final netlist alone on run 17 | own check, runs 15 and 17 | met (top not run again on run 17) |
-| four-state run, no unknown control output | pass | pass on RTL (533 cycles, 0 unknown) | own check, run 17 | met |
+| clocks and modes | core_clk 943 ps, lite_clk 1,886 ps, scan 10 ns; func and shift | constraints per mode, every endpoint constrained | sign-off, run 18 | met |
+| egress rate, every mix | 1,000 beats per 1,000 cycles: power virus, broadcast, 60-byte frames, 2, 3 and 4 copies | 1,000 for each mix at CONTEXTS 4, 8 and 16 | `make ci-rates`, and sign-off's bench at 4 | met |
+| first beat within 9 cycles of scheduling | at most 9 | the bench's assertion holds in every run; the worst count is not reported | bench | met |
+| residue loop in one cycle | one cycle | the loop is one register stage in the RTL and meets setup in the slice | sign-off, run 18a | met |
+| bench, coverage, mutants | pass, 90%, bars | pass; slice 100% of lines and branches; mutants 90% (control 95%) | sign-off, run 18a | met |
+| slice setup at SS | WNS >= 0 | +3.4 ps | sign-off, run 18a | met |
+| slice hold at FF | WNS >= 0 | +5.6 ps | sign-off, run 18a | met |
+| slice clock slew and skew | 60 ps, 100 ps | pass, skew 58.2 ps | sign-off, run 18a | met |
+| slice slew | 320 ps | 409.8 ps on 63 test enables of split clock gates | sign-off, run 18a | open |
+| slice DRC, LVS, routing | clean | pass | sign-off, run 18a | met |
+| slice gate-level bench, equivalence, crossings | pass | pass (24 of 24 gate-level runs) | sign-off, run 18a | met |
+| slice static IR drop | 0.4% | 0.25% | sign-off, run 18a | met |
+| slice outline | 31,630 um2 (113.076 x 279.720 um), 1:2.5 | 32,393 um2 (114.48 x 282.96 um), 54.8% | sign-off, run 18a | open (script fixed) |
+| slice cells | about 24,000 planned, corrected in the specification | 50,445 after synthesis, 60,801 routed | run 18 | see the Size section |
+| top's own cells | about 13,000 planned, corrected | 19,579 after synthesis | run 18 | see the Size section |
+| SLVT share | at most 28% per level | slice 15.3% | flow report, run 18 | met |
+| 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 18 | met |
+| floorplan and channels | two rows of four, channels at most 12 um | not measured on run 18 (11.964 and 11.976 um on run 17) | own check, run 18 | met on run 17 |
+| layers | slices M1 to M6, top to M7, M8 and M9 supply | as stated | sign-off routing and grid, run 18 | met |
+| top global route | no overflow, channel under 80% | no overflow; the channel's worst column at 52.4% of its tracks | run 18 | met |
+| top detailed route | clean | 126 markers after 30 rounds (117 end-of-line keep-outs on M4 at x 146.4 um) | run 18 | open |
+| I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
+| top setup at SS | WNS >= 0 | -51.1 ps placed, +8.6 ps at the tree, +5.8 ps on the global route, -23.3 ps at sign-off (28 endpoints, `control_enable` to `spine_desc[260]`) | run 18 | open |
+| top hold at FF | WNS >= 0 | -44.9 ps at FF (197 endpoints), -28.1 ps at TT (19), -1.9 ps at SS (1), worst on `m5_axis_tready` into `u_slice_5`; no hold repair after the tree | run 18 | open |
+| core_clk insertion, partitions included | at most 595 ps | 665.8 to 743.8 ps at SS (mean 701.7), flat timing with both levels | own check, run 18 | open |
+| lite_clk insertion | at most 714 ps | 671.6 to 680.3 ps at SS, flat timing | own check, run 18 | met |
+| skew per domain | within 100 ps | core_clk 78.0 ps at SS and 122.5 ps at FF (run 17: 173.7 and 132.4); lite_clk 8.7 ps | own check, run 18 | open (FF) |
+| top static IR drop at 1.25 x the virus power | 2.0% | 1.70% VDD, 1.30% VSS (from sign-off's voltage maps) | sign-off, run 18 | met |
+| IR drop summed over both levels | 2.4% at every instance | worst 1.85% (run 17) | own check, run 17 | met on run 17 |
+| top LVS | clean | 1 short (net5561 to `spine_desc[158]`), a router marker | sign-off, run 18 | open |
+| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | slice: 4 chains of 4,155 and 4,156 flops shift on the final netlist; top not run on run 18 (all 36 shifted on run 15) | own check | met for the slice |
+| BIST on all 32 SRAMs, final netlist | pass | the slice's final netlist passes the `bist` run; with the top and eight slices final: run 15 | own check | open (top not run on run 18) |
+| four-state run, no unknown control output | pass | pass on the RTL | own check, run 18 | met |
 
 ## What is closed and what is open
 
-Closed: every unit at full size, the bench with its twelve runs, coverage
-and the mutant bars, both levels from the sources to GDS, each with a whole
-sign-off run on record (run 17). The slice passes slew, IR drop, hold, DRC,
-LVS, routing, gate-level runs, equivalence, crossings and power, and the own
-checks that run on it (scan shift, gate-level BIST, outline, SLVT share,
-four-state run on the RTL). At the top, the global route has no overflow
-and the central channel stays under 80% of its capacity (the review's
-channel row), static IR drop passes with the full M7 grid, the final
-netlist matches the RTL, and every gate-level run passes.
+Closed: every unit at full size; the rate of every traffic mix at 4, 8 and
+16 contexts (review row 21 and the contexts row); the bench with its twelve
+runs, coverage and the mutant bars; the slice's timing, clock slew and
+skew, IR drop, DRC, LVS and gate-level runs on run 18a; the top's global
+route with no overflow and the channel at 52% of its tracks; the hand-off
+views (`make handoff`, tried on run 17).
 
 Open, in the order of the work ahead:
 
-- The top's timing: setup -48.6 ps (54 endpoints, `u_ingress.word_credit`
-  to `u_regs.g_bist` state), hold -47.7 ps at FF (95 endpoints) and -51.5
-  ps at SS (19), led by the scan input of `s_axil_rdata[0]`. Hold is
-  repaired at the tree (5,083 buffers) and on the global route (3,042 delay
-  cells in chains, to -13.9 ps there), but routing moves the clock
-  arrivals that those repairs were sized on; the flow's extraction of the
-  routed top reads -58.3 ps between the spine stages 1 and 2. The ECO
-  stage, which would repair the routed top, did not converge in routing on
-  run 14 and is left out of the chain. The many hold buffers point at the
-  clock's skew within core_clk as the cause (flat timing rows).
-- The top's clock slew: 122.4 ps at TT on 24 pins of
-  `u_ingress.data_entry`; the cause is not traced yet. Slew: 322.3 ps on 1
-  pin.
-- 12 router markers: 10 M3 spacings to VSS at the west strip's edge, 1 in
-  the central channel, and 1 M3 short of VDD to a signal there, which LVS
-  finds.
-- The top's sign-off run is on record as SIGNOFF FAIL on its two stale
-  pending rows; against the corrected rows it would be OPEN, but that run
-  was not made.
-- The slice: setup -0.09 ps on 1 endpoint and clock slew of 61.1 ps on 5
-  pins at TT. Its whole sign-off run is on record and is OPEN on these,
-  so the top's level check stays open.
-- The global route's channel use is under 80% on the whole column, but M2
-  alone reaches 80.8% at the first column (x 76.6 um).
-- Two to four copies of 1,500-byte frames to one slice run at 955 to 973
-  beats per 1,000 cycles (design review row 21). This is the one known miss
-  that needs an RTL change; under the freeze below it may be made with that
-  bench figure as its reason.
-- Mutant survivors that sign-off notes under its bar (for example
-  `input_valid` stuck at 1 in hrw_slice and `u_merge.last_beat` stuck at 0
-  in hrw_merge) have no better test yet.
+- The slice's outline: run 18's die is 32,393 um2 against the frozen
+  31,630, since the floorplan script sized it from the synthesis. The
+  script now holds the frozen outline; the slice and the top must be built
+  again with it. The top's 117 end-of-line markers at x 146.4 um after
+  detailed routing came from the wider slice moving a column's spine pins
+  beside an M7 pair's stacked vias.
+- The slice's slew at the test enables of split clock gates: 409.8 ps on 63
+  pins, where one buffer drives 81 loads over 27 x 46 um. A fanout limit of
+  32 in the ECO made it worse elsewhere (run 18b) and was dropped.
+- The clock insertion: core_clk reaches 665.8 to 743.8 ps at SS in flat timing against 595 (run 17: 683.4 to 857.1). The slice's share is met (190 to 287
+  ps); the top's trunk took 392 ps to the far column against a target of
+  255, because the channel run came out on M4 at the normal width and a
+  buffer every 100 um adds about 25 ps of its own. Attempt 1 of 3 is on
+  record; the next puts the trunk on M6 and M7 only and spaces its buffers
+  for the wide wire.
+- The top's ECO: read from the DEF it holds no global route for the nets
+  that it leaves alone, and its detailed route dropped 17,915 of their
+  wires. Until it is mended the chain finishes the routed top, whose hold
+  is unrepaired since the global route (-44.9 ps at FF on 197 endpoints at sign-off), and detailed
+  routing left 126 markers, 117 of them where the wider slice moved a
+  column's pins beside an M7 pair's vias.
+- The top's scan shift and gate-level BIST with every netlist final were
+  not run on run 18 (last passed on run 15).
+- Mutant survivors: five are argued to be equivalent in function, not
+  proved; the FRAMES counter's carry is caught only by the `counters` run
+  outside sign-off.
 
 ## RTL freeze
 
@@ -141,6 +132,14 @@ a failing test. Measured at run 15:
 The slice outline is the one that 53% utilization at about 1:2.5 gives for
 the routed cell area and the macros, and it is fixed from here on.
 
+After the freeze one RTL batch was made, each change with its reason in its
+commit and in the specification: the body port serving the copies' reads
+first (review row 21), a descriptor queue ahead of the contexts with
+`CONTEXTS` at 4 (the rates at 4 to 16 contexts), the registered idle flag
+of the ingress (the top's worst setup path of run 17), and BIST waiting for
+frames still to send (review row 30). The slice grew to 50,445 cells after
+synthesis, and run 18's routed cells and macros (17,116 um2) would fill 55.6% of the frozen core.
+
 ## Building and testing
 
 The tools are those installed on the machine: Yosys with read_slang,
@@ -155,21 +154,21 @@ The test command, which `.ci/run` calls, is
 It runs the bench, coverage and mutants at the top, the bench at the slice
 level, the slice flow through global placement with its checks, the early
 sign-off runs of both levels, and the floorplan and scan check
-(`scripts/check_floorplan.tcl`).
+(`scripts/check_floorplan.tcl`). It also runs two checks of the RTL
+testbench that sign-off's bench does not. `make ci-rates` builds the
+testbench with Verilator at 4, 8 and 16 contexts and runs the power virus,
+the broadcast, the small-frame and the 2- to 4-copy runs on each build; it
+prints the beats per 1,000 cycles of the slowest slice for each count and
+run, and fails unless every figure is at least 1,000 (a missing figure, a
+failed or timed-out run or an unparsed line fails it too). `make
+ci-counters` runs the bench run `counters`, which admits 66,560 frames so
+that `FRAMES` carries into its third byte; at about 135,000 cycles it is
+too long for sign-off's list of bench runs.
 
-On a fresh clone of commit c7af793, with an empty HOME, `.ci/run` passed in
-13 minutes. A run on commit c9d51fd with an emptied environment failed
-because FLOW_HOME was not passed to the stage scripts; the make files now
-export it, and `.ci/run` then passed on a fresh clone of commit 8fc7ecd with
-only PATH set and an empty HOME, in 13.5 minutes. On a fresh clone of commit
-4780390, run the same way, it passed in 17.4 minutes (1,041 s), on one of
-commit 463ff5a in 14.9 minutes, on one of commit 0b242ed, whose RTL and
-flow built run 15, in 17.8 minutes (1,066 s), and on one of commit d9ac18f,
-which holds run 15's records, in 17.7 minutes (1,063 s). On a fresh clone of
-commit 2236bd4, whose top flow (before the global route's hold repair) and
-slice flow (before the ECO margins) are those of run 17, it passed in 17.1
-minutes (1,023 s). On a fresh clone of commit 7a52404, which holds run 17's
-flow and records, it passed in 13.3 minutes (795 s).
+On a fresh clone of commit ac1307a, which holds run 18's flow, with only
+PATH set and an empty HOME, `.ci/run` passed in 17.6 minutes (1,055 s).
+Earlier: commit 7a52404 (run 17) in 13.3 minutes, 2236bd4 in 17.1, 0b242ed
+(run 15) in 17.8.
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
 on each and then the project's own checks (`tests/sim.mk` for the
@@ -182,10 +181,24 @@ Stage targets: `make slice-synth` through `slice-place`, `slice-clock-tree`,
 `slice-gds` and `slice-abstract`; `make top-synth` through `top-place`,
 `top-groute` (a trial route of the placed top), `top-clock-tree`,
 `top-global-route`, `top-detail-route`, `top-eco`, `top-final` and
-`top-gds` (`top-final` takes the routed database; `top-eco` is left out of
-that chain while its detailed route does not converge, and
-`TOP_FINISH_FROM=6_3_eco` puts it back); and `make model` (regenerates tests/cases from the reference
-model). Build outputs go to build/.
+`top-gds` (`top-final` takes the ECO's database;
+`TOP_FINISH_FROM=6_2_detail_route` takes the routed one); and `make model`
+(regenerates tests/cases from the reference model). Build outputs go to
+build/.
+
+## Hand-off
+
+`make handoff`, after `make signoff`, builds the views for chip integration
+into build/handoff: the top's GDS with its slices and the slice's own, LEF,
+Liberty at SS, TT and FF, netlists with and without supply pins, SPEF per
+corner, SDC per mode and corner, the power-virus activity, IR tables and
+pictures per rail, the timing reports of both levels and of flat timing,
+the bump map, and MANIFEST.csv with each file's size and sha256. It reads
+the final databases and sign-off's outputs, rebuilds nothing, and stops
+when any of them is missing or when sign-off ran on other databases. On run
+17's databases it took 141 s; it has not been run on run 18.
+doc/integration.rst describes the views, and runs/handoff/ keeps run 17's
+IR pictures. The views come from a design that is not signed off.
 
 ## Documents
 
