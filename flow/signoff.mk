@@ -1,17 +1,21 @@
 # Every level from the sources to GDS, the sign-off command at each level,
 # then the project's own checks. Each step runs, and the target fails if any
-# of them failed.
+# of them failed. The slice's sign-off runs beside the top's build, and the
+# own simulations beside the top's sign-off; flat timing runs alone, since
+# its two sessions and the top's sign-off together do not fit in memory.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BUILD ?= build/signoff
 
-.PHONY: signoff signoff-slice signoff-top own-checks
+.PHONY: signoff signoff-slice signoff-top signoff-top-build own-checks own-sims own-targets
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-slice signoff-top-build || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top own-sims || status=1; \
+	$(MAKE) --no-print-directory own-targets || status=1; \
 	exit $$status
+
+signoff-top-build: $(TOP_BUILD)/6_final.gds
 
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_ABSTRACT)
 	$(SIGNOFF) run signoff/hrw_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/hrw_slice
@@ -25,11 +29,21 @@ signoff-top: $(TOP_BUILD)/6_final.gds
 
 own-checks:
 	@status=0; \
+	$(MAKE) --no-print-directory own-sims || status=1; \
+	$(MAKE) --no-print-directory own-targets || status=1; \
+	exit $$status
+
+own-sims:
+	@status=0; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-xcheck || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-scan || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-scan-top || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-gates || status=1; \
 	$(MAKE) --no-print-directory -f tests/sim.mk sim-bist-top || status=1; \
+	exit $$status
+
+own-targets:
+	@status=0; \
 	$(MAKE) --no-print-directory -f scripts/targets/targets.mk targets-slice targets-top || status=1; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/targets/targets.mk flat-timing || status=1; \
 	exit $$status

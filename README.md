@@ -180,7 +180,10 @@ Earlier: commit ac1307a (run 18) in 17.6 minutes, 7a52404 (run 17) in 13.3 minut
 on each and then the project's own checks (`tests/sim.mk` for the
 four-state run, the scan shift simulation and gate-level BIST;
 `scripts/targets/targets.mk` for the targets that `signoff` does not measure
-and flat timing). It takes hours and runs outside CI.
+and flat timing). The slice's sign-off runs beside the top's build and the
+own simulations beside the top's sign-off; flat timing runs alone, since its
+two timing sessions and the top's sign-off do not fit in memory together. It
+takes hours and runs outside CI.
 
 Stage targets: `make slice-synth` through `slice-place`, `slice-clock-tree`,
 `slice-global-route`, `slice-detail-route`, `slice-eco` (the first ECO round; `slice-final` takes a second round on its extracted database), `slice-final`,
