@@ -95,3 +95,20 @@ flat-timing-fault:
 	-$(MAKE) -f scripts/targets/targets.mk $(FAULT_BUILD)/short_flat/flat_func_SS.txt TARGETS_BUILD=$(FAULT_BUILD)/short_flat \
 	  SLICE_PARASITICS=$(FAULT_BUILD)/short_spef
 	$(call expect_failure,flat_timing,$(PYTHON) scripts/targets/flat_timing.py $(FAULT_BUILD)/short_flat --modes func --corners SS)
+
+# The clock trunk's routed layers and arrivals, segment by segment (figures,
+# not checks), from the top's final DEF and its extracted parasitics.
+TRUNK_DEF ?= build/hrw_top/6_final.def
+TRUNK_SPEF ?= build/hrw_top/6_final.spef
+TOP_SLICE_BUILD ?= build/hrw_slice
+.PHONY: trunk-report
+trunk-report:
+	@mkdir -p $(TARGETS_BUILD)
+	$(PYTHON) scripts/targets/trunk_layers.py $(TRUNK_DEF) > $(TARGETS_BUILD)/trunk_layers.txt
+	TRUNK_DB=$(TOP_ODB) TRUNK_SPEF=$(TRUNK_SPEF) TOP_BUILD=$(dir $(TOP_ODB)) TOP_SDC=constraints/hrw_top.sdc \
+	  TOP_SLICE_LEF=$(TOP_SLICE_BUILD)/hrw_slice.lef TOP_SLICE_LIB_SS=$(TOP_SLICE_BUILD)/hrw_slice_slow.lib \
+	  TOP_SLICE_LIB_FF=$(TOP_SLICE_BUILD)/hrw_slice_fast.lib \
+	  $(TARGETS_OPENROAD) scripts/targets/trunk_arrivals.tcl > $(TARGETS_BUILD)/trunk_arrivals.log 2>&1 || \
+	  { tail -5 $(TARGETS_BUILD)/trunk_arrivals.log; exit 1; }
+	grep '^trunk ' $(TARGETS_BUILD)/trunk_arrivals.log > $(TARGETS_BUILD)/trunk_arrivals.txt
+	cat $(TARGETS_BUILD)/trunk_layers.txt $(TARGETS_BUILD)/trunk_arrivals.txt
