@@ -244,6 +244,44 @@ proc split_long_leaves {limit_um} {
   puts "long leaves: $split split at over $limit_um um"
 }
 
+# Sinks on branch nets
+# The builder now and then hangs a sink on a branch net, one that also
+# drives tree buffers, whose slew is set for buffer inputs: on run 19's
+# slice a register on a level-3 net of 14 leaf buffers saw 62.1 ps of clock
+# slew at TT against 60 (70.8 ps at SS). The sinks of each such net (register
+# and clock-gate clock pins) move to a buffer of their own, which also puts
+# them one buffer down the tree, as their siblings behind the leaf buffers
+# are. Returns the number of buffers added.
+proc buffer_branch_sinks {master} {
+  set block [ord::get_db_block]
+  set added 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set tree 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $cell]} {
+        # the builder's dummy loads drive nothing
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} {
+          incr tree
+        }
+      } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} $cell] && [$iterm getMTerm] ne "NULL" &&
+                [[$iterm getMTerm] getName] in {CLK}} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$tree || ![llength $sinks]} continue
+    delay_ahead $sinks branch_sink_buffer_[incr added] $master
+    incr moved [llength $sinks]
+  }
+  puts "sinks on branch nets: $moved moved to $added buffers"
+  return $added
+}
+
 # Clock gates at the leaves
 # A gate of the RTL clocks up to 674 registers, so the builder hung a tree of
 # two or three levels below each gate, and the ungated registers, with none,

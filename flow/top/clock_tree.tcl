@@ -55,11 +55,8 @@ proc place_buffer {net x y name {master BUFx16f_ASAP7_75t_SL}} {
 
 # Buffers at most trunk_step_um apart on a straight run; returns the net at
 # its end. At 140 um the routed trunk took 31 ps for each 93 um of the wide
-# strip run and 56 ps for each 122 um of the channel at normal width (run
-# 17); at 100 um, run 18's trunk spent 30 ps a stage up the wide strip, most
-# of it in the buffer. On the wide M6 and M7 (about 4 ohm/um against 12 at
-# the normal width) a 150 um stage adds about 10 ps of wire over a 100 um
-# one and saves a buffer of about 20 ps on each long run.
+# strip run (run 17); on run 19 the strip's first 150 um stage, on wide M7
+# from pin to pin, took 52 ps with its buffer.
 set trunk_step_um 150.0
 proc run_to {net from to name} {
   global dbu trunk_cell trunk_nets trunk_step_um
@@ -77,11 +74,25 @@ proc run_to {net from to name} {
 }
 
 # trunk
-# From the clock input up the west strip to the central channel, then an
-# H-tree along the channel to one buffer at each column, which drives the
-# clock pins of the column's north and south slice. The builder is not used
-# here: it cannot characterise a net whose sinks are the slices' clock pins
-# alone (CTS-0065).
+# From the clock input up the west strip, then along the central channel as
+# an H-tree: one buffer at the channel's centre and one at the middle of each
+# half, which drives the clock pins of the half's four slices. The builder is
+# not used here: it cannot characterise a net whose sinks are the slices'
+# clock pins alone (CTS-0065).
+# The channel's buffers stand in the vertical channels between the columns,
+# trunk_offset_um off the central channel's centre line. In run 19 they
+# stood on the centre line, among the spine stages' cells and the spine's
+# wires on M2 to M5, and each of their nets took 20 to 57 um of M2, M4 and M5
+# at the normal width near its pins (M2 about 46 ohm/um against about 4 on
+# the wide M6 and M7): the channel's 150 um stages took 94 and 100 ps, the
+# half's 103, against 52 ps for the strip's. Off the centre line the
+# vertical channels hold no cells and no signal wires beyond the spine
+# stages' wires to the slices' west-edge pins, 28 um either side of it, so
+# a buffer's pins climb straight to M7, which runs to the channel, and M6
+# runs along the clock lane at its centre line, which has no rails and no
+# supply via stacks (flow/top/floorplan.tcl). The climb costs 2 x 36 um of wide wire a stage, against the
+# 20 to 57 um of normal-width wire that it replaces.
+set trunk_offset_um 36.0
 set columns {}
 set pin_y_sum 0
 foreach entry $slice_clocks {
@@ -95,25 +106,54 @@ if {[llength $column_x] != 4} {
   error "expected the slices' clock pins in four columns, found [llength $column_x]"
 }
 set channel_y [expr {$pin_y_sum / [llength $slice_clocks]}]
+# the centre of each vertical channel between two columns
+set gap_x {}
+foreach left [lrange $column_x 0 2] right [lrange $column_x 1 3] {
+  set east_edge [tcl::mathfunc::max {*}[lmap inst [dict get $columns $left] {[$inst getBBox] xMax}]]
+  set west_edge [tcl::mathfunc::min {*}[lmap inst [dict get $columns $right] {[$inst getBBox] xMin}]]
+  if {$west_edge - $east_edge < 5 * $dbu} {
+    error "vertical channel between the columns at $left and $right is [expr {($west_edge - $east_edge) / double($dbu)}] um wide"
+  }
+  lappend gap_x [expr {($east_edge + $west_edge) / 2}]
+}
+set trunk_width [[$db findMaster $trunk_cell] getWidth]
+set south_y [expr {$channel_y - round($trunk_offset_um * $dbu)}]
+set north_y [expr {$channel_y + round($trunk_offset_um * $dbu)}]
+proc gap_buffer {net gap y name} {
+  global gap_x trunk_width trunk_cell trunk_nets
+  set out [place_buffer $net [expr {[lindex $gap_x $gap] - $trunk_width / 2}] $y $name $trunk_cell]
+  lappend trunk_nets $out
+  return $out
+}
 lassign [[[$block findBTerm clk] getBBox] ll] port_x port_y
 set strip_x [expr {round(10.0 * $dbu)}]
 set trunk_nets {}
 set net [place_buffer $clock_port_net $port_x [expr {$port_y + 2 * $dbu}] clock_root $trunk_cell]
 lappend trunk_nets $net
-set strip_net [run_to $net [list $port_x $port_y] [list $strip_x $channel_y] clock_strip]
-set centre [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
-set net [run_to $strip_net [list $strip_x $channel_y] [list $centre $channel_y] clock_channel]
-set column_nets {}
-foreach half {0 1} {
-  set pair [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]]
-  set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
-  set half_net [run_to $net [list $centre $channel_y] [list $middle $channel_y] clock_half_$half]
-  foreach x $pair {
+# The strip run ends as far below the centre line as the channel's buffers,
+# clear of the first spine stage, which stands in the strip 28 um either
+# side of that line.
+set net [run_to $net [list $port_x $port_y] [list $strip_x $south_y] clock_strip]
+set channel_net [gap_buffer $net 0 $south_y clock_channel_1]
+# The centre has one buffer for each half, side by side, so that each drives
+# one branch: on the placement estimate a single centre buffer reached the
+# two halves 67 and 40 ps after its output.
+foreach half {0 1} gap {0 2} {
+  set centre_net [gap_buffer $channel_net 1 $south_y clock_channel_[expr {$half + 2}]]
+  set half_net [gap_buffer $centre_net $gap $north_y clock_half_${half}_1]
+  # Each slice's clock pin has a buffer of its own beside it: the pin loads
+  # 25.4 fF (the slice's slow view), and a half's buffer that drove its four
+  # pins reached them 150 to 200 ps after its output on the placement
+  # estimate. The pin buffers stand in the channel's rows at the pins.
+  foreach x [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set column [lsearch $column_x $x]
-    set column_net [run_to $half_net [list $middle $channel_y] [list $x $channel_y] clock_column_$column]
-    dict set column_nets $column $column_net
-    foreach inst [dict get $columns $x] {
-      [$inst findITerm clk] connect $column_net
+    foreach inst [lsort [dict get $columns $x]] index {1 2} {
+      set pin [$inst findITerm clk]
+      set box [$pin getBBox]
+      set pin_net [place_buffer $half_net [expr {([$box xMin] + [$box xMax]) / 2 - $trunk_width / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] clock_column_${column}_$index $trunk_cell]
+      lappend trunk_nets $pin_net
+      $pin connect $pin_net
     }
   }
 }
@@ -136,7 +176,11 @@ foreach net $trunk_nets {
 # gates and one for their ungated registers. A gate and its tree put about
 # 150 ps ahead of the ungated registers, so each tap is delayed on its own
 # below, instead of every leaf of the ungated tree.
-proc tap {feed sinks name} {
+# No trunk net carries a tap's wire: in run 19 the strip's last net drove
+# the channel run and three taps over 300 um (66 ps). Each tap has a feed
+# buffer of its own beside the driver of the trunk net that it hangs from,
+# so the trunk net sees one more pin and no more wire.
+proc tap {trunk sinks name} {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -144,13 +188,15 @@ proc tap {feed sinks name} {
     incr sum_x $x
     incr sum_y $y
   }
+  lassign [[[instance_driving $trunk] getInst] getLocation] driver_x driver_y
+  set feed [place_buffer $trunk $driver_x $driver_y ${name}_feed]
   set net [place_buffer $feed [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $name]
   foreach iterm $sinks {
     $iterm connect $net
   }
   return $net
 }
-proc split_taps {feed sinks name} {
+proc split_taps {trunk sinks name} {
   set gates {}
   set flops {}
   foreach iterm $sinks {
@@ -163,20 +209,42 @@ proc split_taps {feed sinks name} {
   set nets {}
   foreach kind {gates flops} members [list $gates $flops] {
     if {[llength $members]} {
-      lappend nets [tap $feed $members ${name}_$kind]
+      lappend nets [tap $trunk $members ${name}_$kind]
     }
   }
   return $nets
 }
+# The trunk net whose driver stands nearest to a group of sinks.
+proc nearest_trunk {sinks candidates} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set best ""
+  set best_distance ""
+  foreach net $candidates {
+    lassign [[[instance_driving $net] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 # The west strip is about 570 um tall, and with one tap for its gates its
 # tree spread 356 to 467 ps (run 18 trial), so its sinks are cut into bands
-# of at most 100 um, each with a tap of its own on the trunk buffer nearest
-# in height.
-set strip_feeds {}
+# of at most 100 um, each with a tap of its own on the strip's trunk buffer
+# nearest to it.
+set strip_trunk {}
 foreach net $trunk_nets {
   if {[regexp {^clock_(root|strip_\d+)_net$} [$net getName]]} {
-    set driver [[instance_driving $net] getInst]
-    lappend strip_feeds [list $net [lindex [$driver getLocation] 1]]
+    lappend strip_trunk $net
   }
 }
 set strip_ys [lmap iterm $strip_sinks {lindex [[$iterm getInst] getLocation] 1}]
@@ -188,15 +256,23 @@ foreach iterm $strip_sinks y $strip_ys {
 }
 set tap_nets {}
 dict for {band sinks} $bands {
-  set centre [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]] / [llength $sinks]}]
-  set feed [lindex [lsort -integer -index 1 [lmap entry $strip_feeds {
-    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $centre)}]
-  }]] 0 0]
-  lappend tap_nets [tap $feed $sinks clock_tap_strip_$band]
+  lappend tap_nets [tap [nearest_trunk $sinks $strip_trunk] $sinks clock_tap_strip_$band]
 }
 puts "west strip: [dict size $bands] bands of clock sinks"
+# Each spine stage hangs from the trunk buffer nearest to it.
 foreach stage [lsort [dict keys $stage_sinks]] {
-  lappend tap_nets {*}[split_taps [dict get $column_nets $stage] [dict get $stage_sinks $stage] clock_tap_stage_$stage]
+  set sinks [dict get $stage_sinks $stage]
+  lappend tap_nets {*}[split_taps [nearest_trunk $sinks $trunk_nets] $sinks clock_tap_stage_$stage]
+}
+# The trunk's buffers keep the places given above: the detailed placement
+# moves them to the nearest legal site, and from then on they are fixed.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|strip_\d+|channel_\d+|half_\d_\d+|column_\d_\d+)$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "trunk buffer %-16s at %.1f, %.1f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # trees
@@ -370,8 +446,8 @@ proc group_root {group pins} {
 
 set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == hrw_slice"] -filter "name == clk"]
 set slice_roots [dict create]
-foreach column [dict keys $column_nets] {
-  dict set slice_roots $column [lmap inst [dict get $columns [lindex $column_x $column]] {$inst findITerm clk}]
+foreach inst [concat {*}[dict values $columns]] {
+  dict set slice_roots [$inst getName] [list [$inst findITerm clk]]
 }
 # A delay buffer adds 15 to 20 ps here, so counts are taken at 20 ps and
 # the loop closes what is left. The target is set once, from the first
