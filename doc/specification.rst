@@ -655,79 +655,116 @@ Clock budgets
 ``core_clk`` insertion is at most 595 ps from the ``clk`` port, partitions
 included, and the spread over all ``core_clk`` registers of both levels is
 at most 100 ps. ``core_clk`` enters at the top's southwest corner. The trunk
-climbs the west strip to the central channel, runs along the channel to its
-centre and splits there as an H-tree to one buffer at each column point,
-which drives the clock pins of the column's north and south slice. The whole
-trunk is routed at three times the normal width on M6 and M7. Inside a slice
-one balanced tree runs from ``clk`` to the clock gates and the ungated
-registers, and each gate drives its registers directly: the gates of the RTL
-are split into copies of at most 12 registers within 20 um, each beside its
-registers, so that no tree hangs below a gate.
+climbs the west strip, runs east to the centre of the central channel and
+splits there as an H-tree to the middle of each half, whose buffer feeds one
+buffer beside each of its four slices' clock pins. The trunk is routed at
+three times the normal width on M6 and M7. Inside a slice one balanced tree
+runs from ``clk`` to the clock gates and the ungated registers, and each gate
+drives its registers directly: the gates of the RTL are split into copies of
+at most 12 registers within 20 um, each beside its registers, so that no
+tree hangs below a gate.
 
-The budget is derived from the delays that run 17 measured at SS on its
-routed and extracted databases, segment by segment, for the farthest column.
+The trunk's buffers in the channel stand in the vertical channels between the
+columns, 36 um off the central channel's centre line, where no cells and no
+signal wires crowd their pins, and their nets run on M7 up and down the
+vertical channels and on M6 along the channel or over the slices, whose M6
+holds only their supply straps. On the central channel's own rows each rail
+has a via stack to every M7 strap that it crosses, every 2 to 3 um, and a wide
+M6 wire cannot pass between them: run 19's trunk, with its buffers on the
+channel's centre line, dropped to M4 and M5 at almost every strap and took
+94 to 103 ps a stage. A tap of the top's registers never hangs on a trunk
+net: each has a feed buffer of its own beside the trunk buffer that it hangs
+from.
+
+The budget is derived segment by segment from the delays that the routed
+and extracted tops measured at SS (``make -f scripts/targets/targets.mk
+trunk-report``), for the farthest slice pin. Run 19 is the second attempt
+(buffers on the centre line), run 20 the third.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
      - length
-     - run 17 at SS
+     - run 19 at SS
+     - run 20 at SS
      - target at SS
    * - clock port and root buffer
      - 2 um
-     - 20 ps
-     - 20 ps
-   * - up the west strip to the channel
-     - 290 um
-     - 105 ps (3 buffers, triple width)
-     - 90 ps
-   * - along the channel to its centre
-     - 258 um
-     - 128 ps (3 buffers, normal width)
-     - 80 ps
-   * - centre to the column points
-     - 188 um
-     - 120 ps (2 buffers, normal width)
+     - 25 ps
+     - 26 ps
+     - 25 ps
+   * - up the west strip (two buffers)
+     - 254 to 290 um
+     - 114 ps
+     - 98 ps
+     - 95 ps
+   * - along the channel to its centre (two buffers)
+     - 254 um
+     - 197 ps
+     - 89 ps
+     - 85 ps
+   * - centre to the middle of a half (one buffer)
+     - 125 to 197 um
+     - 95 ps
+     - 71 ps (with a wire buffer that the tree builder's repair put on the net)
+     - 50 ps
+   * - middle of a half to the pin buffer (one buffer)
+     - 63 to 160 um
+     - 61 ps
+     - 63 ps
      - 60 ps
-   * - column point to the slice pins
-     - 6 um
-     - 5 ps
+   * - pin buffer to the slice pin
+     - 1 to 12 um
+     - 10 ps
+     - 2 ps
      - 5 ps
    * - top, ``clk`` port to the slice pins
      -
-     - 378 ps
-     - 255 ps
+     - 470 to 502 ps
+     - 333 to 348 ps (extracted detailed route)
+     - 320 ps
    * - slice, ``clk`` pin to its registers
      -
-     - 241 to 410 ps (useful skew of up to 6 buffers on four gates)
-     - 250 to 320 ps
+     - 241 to 319 ps
+     - 241 to 319 ps (run 19's slice)
+     - 241 to 275 ps
    * - ``core_clk``, port to every register
      -
-     - 683 to 857 ps (flat timing)
-     - 505 to 575 ps
+     - 678 to 790 ps (flat timing)
+     - see the runs' record
+     - 561 to 595 ps
    * - ``lite_clk``, port to every register
      -
-     - 782 to 787 ps (flat timing)
-     - 505 to 575 ps
+     - 729 to 734 ps (flat timing)
+     - see the runs' record
+     - 561 to 595 ps
 
-The wide trunk takes about a third of the normal wire's resistance, which is
-where the channel and centre segments lose most of their time today, with
-one buffer every 100 um. The slice's share assumes no useful skew. The eight
-slice pins arrive within 20 ps of each other, since the H-tree is symmetric.
+Run 19's segments are from its routed and extracted top at the flow's
+extraction; its column point drove two slice pins. A segment's figure runs
+from the output of the buffer before it to the output of its last buffer.
+Each trunk buffer at SS takes 25 to 35 ps, so the seven buffers from the port
+to a slice pin take about 210 ps and the wires the rest. The top's share
+cannot come much under 320 ps with this many buffers, so the 595 ps limit
+leaves the slice 275 ps from its pin to its latest register, against the 319
+ps of run 19's slice, whose registers spread over 78 ps. The slice's share is
+therefore open: its tree must come about 45 ps shorter at its far registers,
+or the top's trunk lose a buffer. The eight slice pins arrive within 15 ps of
+each other.
 
 A slice's registers arrive at its clock pin plus the slice's own insertion,
 which its timing view gives as the clock tree path. The top's registers hang
-on taps of the trunk: one for each 100 um band of the west strip, fed from
-the strip's nearest trunk buffer, and two beside each spine stage, one for
-its clock gates and one for its ungated registers. Delay buffers go ahead of
-each tap, and ahead of a group that still lies over 30 ps under the target,
-until every group's mean is at the slices' register mean at the slow corner.
-``lite_clk`` comes from the divider's clock gate in the west strip and is
-balanced the same way, so its registers arrive with the ``core_clk`` mean.
-The global route's parasitics take the trunk at the normal width and read it
-about 90 ps slow, so the taps are measured again on the extracted wires after
-routing, in the timing ECO, before hold is repaired there.
+on taps: one for each 100 um band of the west strip, fed from the strip's
+nearest trunk buffer, and two beside each spine stage, one for its clock
+gates and one for its ungated registers, fed from the trunk buffer nearest
+to the stage. Delay buffers go ahead of each tap, and ahead of a group that
+still lies over 30 ps under the target, until every group's mean is at the
+slices' register mean at the slow corner. ``lite_clk`` comes from the
+divider's clock gate in the west strip and is balanced the same way, so its
+registers arrive with the ``core_clk`` mean. The global route's parasitics
+take the trunk at the normal width and read it slow, so the taps are measured
+again on the extracted wires after routing, in the timing ECO, before hold is
+repaired there.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

@@ -31,34 +31,34 @@ hrw_slice,synth_cells,50441
 hrw_slice,timed_endpoints,74314
 hrw_slice,wire_length_um,586244
 hrw_top,bench_broadcast_beats_per_kcycle,1000
-hrw_top,bench_broadcast_end_ns,4757.91
-hrw_top,bench_broadcast_start_ns,3814.91
-hrw_top,bench_copies2_beats_per_kcycle,973
-hrw_top,bench_copies2_end_ns,4429.74
-hrw_top,bench_copies2_start_ns,3486.74
-hrw_top,bench_copies3_beats_per_kcycle,955
-hrw_top,bench_copies3_end_ns,6018.7
-hrw_top,bench_copies3_start_ns,5075.7
-hrw_top,bench_copies4_beats_per_kcycle,965
-hrw_top,bench_copies4_end_ns,7674.6
-hrw_top,bench_copies4_start_ns,6731.6
-hrw_top,bench_cycles,18125
+hrw_top,bench_broadcast_end_ns,4759.79
+hrw_top,bench_broadcast_start_ns,3816.79
+hrw_top,bench_copies2_beats_per_kcycle,1000
+hrw_top,bench_copies2_end_ns,4433.51
+hrw_top,bench_copies2_start_ns,3490.51
+hrw_top,bench_copies3_beats_per_kcycle,1000
+hrw_top,bench_copies3_end_ns,5964
+hrw_top,bench_copies3_start_ns,5021
+hrw_top,bench_copies4_beats_per_kcycle,1000
+hrw_top,bench_copies4_end_ns,7541.64
+hrw_top,bench_copies4_start_ns,6598.64
+hrw_top,bench_cycles,18127
 hrw_top,bench_egress_beats_per_kcycle,1000
 hrw_top,bench_small_frame_beats_per_kcycle,1000
-hrw_top,bench_small_frame_end_ns,1091.52
-hrw_top,bench_small_frame_start_ns,148.522
-hrw_top,bench_virus_end_ns,15770.3
-hrw_top,bench_virus_start_ns,14827.3
-hrw_top,cell_area_um2,4992.34
+hrw_top,bench_small_frame_end_ns,1093.41
+hrw_top,bench_small_frame_start_ns,150.408
+hrw_top,bench_virus_end_ns,15772.1
+hrw_top,bench_virus_start_ns,14829.1
+hrw_top,cell_area_um2,4885.86
 hrw_top,core_area_um2,295465
 hrw_top,die_area_um2,295741
 hrw_top,excepted_endpoints,10
 hrw_top,exceptions,6
-hrw_top,hold_slack_ns,-0.046209
+hrw_top,hold_slack_ns,-0.000341
 hrw_top,max_delays_ns,0.943
 hrw_top,period_ns,0.943
-hrw_top,power_mw,365.011
-hrw_top,setup_slack_ns,-0.041924
+hrw_top,power_mw,364.59
+hrw_top,setup_slack_ns,-0.021206
 hrw_top,synth_cells,19571
-hrw_top,timed_endpoints,38420
-hrw_top,wire_length_um,430743
+hrw_top,timed_endpoints,38388
+hrw_top,wire_length_um,431574

@@ -11,41 +11,46 @@ SRAMs.
 
 <img src="runs/top_route.png" width="260" alt="hrw_top after detailed routing, with its clock trunk">
 
-*The routed top of run 19: eight slices (grey) in two rows, the west strip
+*The routed top of run 20: eight slices (grey) in two rows, the west strip
 with the ingress, registers and stage 0, the spine stages in the central
 channel, registers in blue, logic in green, clock gates, clock and delay
-buffers in orange, and the clock trunk in red, up the strip, along the
-channel and as an H-tree to the four column points.*
+buffers in orange, and the clock trunk in red, each buffer joined to its
+loads: up the strip, east to the centre, and as an H-tree to the middle of
+each half and the eight slice pins, its buffers in the vertical channels.*
 
-The design is **not signed off**. Run 19 built both levels with the frozen
-slice outline (113.076 x 279.720 um, 31,630 um2), the split clock gates'
-test enables buffered per cluster, the top's ECO back in the chain (it now
-reads the routed database with its guides and fails if any net loses its
-wires), and the top's clock trunk held to M6 and M7. The slice's sign-off
-run ends SIGNOFF FAIL: setup is -14.7 ps at SS on 29 endpoints (a pending
-row) and one register's clock slew is 62.1 ps at TT against 60 (now a
-pending row); its die area, slew, hold, IR drop, DRC, LVS, bench, coverage,
-mutants and gate-level runs pass. The top's full sign-off run was stopped
-by the machine's out-of-memory killer while flat timing ran beside it,
-after its function checks, timing and macros had reported; a second run
-without DRC and the function checks ends SIGNOFF FAIL on its goals check,
-which had no bench figures to read in a run without the bench (the first
-run's bench passed), and OPEN on setup (-41.9 ps), hold (-45.6 ps at FF),
-10 routing markers, 2 LVS shorts and the level check; its macros, clocks,
-electrical and IR drop (1.63%) pass; the top's DRC was not judged (a DRC-only run was stopped unfinished). The clock's insertion is further over
-its 595 ps than in run 18 (flat timing: 678.4 to 789.7 ps at SS): the
-trunk on M6 and M7 still took M2 to M5 at the normal width near its pins,
-so the slices' clock pins came at 470 to 500 ps. Scan shift on all 36
-chains and gate-level BIST with every netlist final pass. See
-runs/README.rst, run 19, and the open list below.
+The design is **not signed off**. Run 20 is the third attempt at the clock
+budget, on the top alone, placed and routed on run 19's final slice views:
+the trunk's buffers stand in the vertical channels off the crowded central
+channel, each slice pin has a buffer of its own, and each tap of the top's
+registers a feed buffer of its own. Routed, its trunk runs on M6 and M7
+almost alone and reaches the slices' clock pins at 334 to 348 ps at SS
+(run 19: 470 to 502). In flat timing ``core_clk`` now reaches its registers
+at 540.8 to 633.4 ps at SS, skew 92.5 ps at SS and 85.7 ps at FF (within
+the 100 ps), ``lite_clk`` at 598.8 to 602.8 ps (within its 714 ps); the
+insertion is still 38 ps over its 595 ps, which the slice's own tree (241
+to 319 ps) would have to give back. The top's setup is -21.2 ps at SS (28
+endpoints) and its hold -0.3 ps at FF (one endpoint), against -41.9 and
+-45.6 ps on run 19. The top's sign-off run ends SIGNOFF FAIL on two
+checks: static IR drop of 2.12% on VDD against 2.0%, where six strong clock
+buffers of the new trunk stand within 2 um of each other at the west strip,
+and 2 DRC markers (M5 spacing of VDD to an egress pin's wire at the north
+edge); it is OPEN on setup, hold, 5 routing markers, 1 LVS short and the
+level check. The slice is run 19's: its sign-off ends SIGNOFF FAIL on
+setup (-14.7 ps) and one register's clock slew (62.1 ps at TT against 60).
+The flow now holds the next fixes (feed buffers of a quarter the size, the
+trunk cleared of the tree builder's repair buffers, the slice's sinks on
+branch nets buffered), which run 20 did not use. A clean rebuild of commit
+e06124a (run 19's flow) from a fresh clone is under way as the release run.
+See runs/README.rst, run 20, and the open list below.
 
 ## Targets and results
 
-Figures come from run 19 (runs/README.rst): both levels built from the
-sources of commits 23bdb8f to 3f03dda, the top placed and routed on the
-slice's first-ECO-round views (the same LEF as the final slice's), and
-signed off with `signoff run ... --record`; rows marked run 18, 17 or 15
-were not measured again. Every figure that rests on the SRAM macros
+Figures come from runs 19 and 20 (runs/README.rst). The slice's are run
+19's, built from the sources of commits 23bdb8f to 3f03dda; the top's are
+run 20's, built from commit a0c682a on run 19's final slice views; both
+signed off with `signoff run ... --record`. Rows marked run 19, 18, 17 or
+15 were not measured again on run 20; the gate-level runs of the top's
+final netlist (scan shift, BIST) were not repeated on run 20. Every figure that rests on the SRAM macros
 (typical view only, 10% derate) is an estimate.
 
 | target | specification | measured | source | state |
@@ -65,21 +70,22 @@ were not measured again. Every figure that rests on the SRAM macros
 | slice outline | 31,630 um2 (113.076 x 279.720 um), 1:2.5 | 31,630 um2 (113.076 x 279.720 um), 55.8% of the core | sign-off, run 19 | met |
 | slice cells | about 24,000 planned, corrected in the specification | 50,441 after synthesis, 60,470 routed | run 19 | see the Size section |
 | top's own cells | about 13,000 planned, corrected | 19,579 after synthesis | run 19 | see the Size section |
-| SLVT share | at most 28% per level | slice 14.3%, top 8.7% | own check (targets-slice, targets-top), run 19 | met |
+| SLVT share | at most 28% per level | slice 14.3% (run 19), top 9.2% (run 20) | own check (targets-slice, targets-top) | met |
 | 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 19 | met |
-| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 19 | met |
+| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 20 | met |
 | layers | slices M1 to M6, top to M7, M8 and M9 supply | as stated | sign-off routing and grid, run 19 | met |
-| top global route | no overflow, channel under 80% | no overflow; the channel's worst column at 50.5% of its tracks (M6 up to 63.1%, which the trunk now shares) | run 19 | met |
-| top detailed route | clean | 3 markers after 30 rounds, 10 after the ECO's 20 (6 M3 spacings to the rails at x 6 to 11 um, 3 M3 shorts at x 141 to 143 um, 1 spacing of the trunk's M6) | run 19 | open |
+| top global route | no overflow, channel under 80% | no overflow; the channel's worst column at 47.7% of its tracks (M6 up to 59.9%); the wide rule given up on one H-tree net | run 20 | met |
+| top detailed route | clean | 7 markers after 30 rounds and after the ECO's 20; 5 at sign-off (2 M3 spacings to VSS at x 6 and 11 um, an M5 spacing and end of line of VDD to `m0_axis_tdata[200]` at the north edge, 1 M3 short at x 143 um) | sign-off, run 20 | open |
+| top DRC | clean | 2 markers of M5.S.2 at (107.96, 578.91 um), the router's M5 spacing at the north edge (the deck ran on 604 of 3,016 windows) | sign-off, run 20 | open |
 | I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
-| top setup at SS | WNS >= 0 | +10.6 ps at the tree, +5.0 ps on the global route, -77.1 ps extracted before the ECO, -45.8 ps after it, -41.9 ps at sign-off (31 endpoints, `u_ingress.stream_credit` to `slice_idle[7]`) | run 19 | open |
-| top hold at FF | WNS >= 0 | -147.8 ps extracted before the ECO, -38.6 ps after it; -45.6 ps at FF (60 endpoints) and -17.9 ps at TT (9) at sign-off, worst on `m4_axis_tready` into `u_slice_4` | run 19 | open |
-| core_clk insertion, partitions included | at most 595 ps | 678.4 to 789.7 ps at SS (mean 732.1), flat timing with both levels (run 18: 665.8 to 743.8) | own check, run 19 | open |
-| lite_clk insertion | at most 714 ps | 729.2 to 734.0 ps at SS, flat timing (run 18: 671.6 to 680.3) | own check, run 19 | open |
-| skew per domain | within 100 ps | core_clk 111.3 ps at SS and 142.9 ps at FF (run 18: 78.0 and 122.5); lite_clk 4.8 ps | own check, run 19 | open |
-| top static IR drop at 1.25 x the virus power | 2.0% | 1.63% VDD, 1.29% VSS (from sign-off's voltage maps) | sign-off, run 19 | met |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.63% VDD and 1.29% VSS, both at the top's own cells | own check (targets-top), run 19 | met |
-| top LVS | clean | 2 shorts (VDD and VSS to spine nets on M3 at x 141 to 143 um), router markers | sign-off, run 19 | open |
+| top setup at SS | WNS >= 0 | +8.8 ps at the tree, -2.6 ps on the global route, -74.6 ps extracted before the ECO, -21.2 ps after it and at sign-off (28 endpoints, `command_valid` to `spine_desc[249]`); flat timing -21.2 ps (run 19: -41.9) | sign-off, run 20 | open |
+| top hold at FF | WNS >= 0 | -19.7 ps extracted before the ECO; -0.3 ps at sign-off and in flat timing (one endpoint, `u_ingress.timestamp_high[37]` to `spine_desc[261]`) (run 19: -45.6) | sign-off, run 20 | open |
+| core_clk insertion, partitions included | at most 595 ps | 540.8 to 633.4 ps at SS (mean 587.1), flat timing with both levels (run 19: 678.4 to 789.7) | own check, run 20 | open |
+| lite_clk insertion | at most 714 ps | 598.8 to 602.8 ps at SS, flat timing (run 19: 729.2 to 734.0) | own check, run 20 | met |
+| skew per domain | within 100 ps | core_clk 92.5 ps at SS and 85.7 ps at FF (run 19: 111.3 and 142.9); lite_clk 4.1 ps | own check, run 20 | met |
+| top static IR drop at 1.25 x the virus power | 2.0% | 2.12% VDD at a clock leaf buffer in the west strip (1.7, 253.3 um), 1.49% VSS (run 19: 1.63% and 1.29%) | sign-off, run 20 | open |
+| IR drop summed over both levels | 2.4% at every instance | worst 2.12% VDD and 1.49% VSS, both at the top's own cells | own check (targets-top), run 20 | met |
+| top LVS | clean | 1 short (VDD to `spine_data[717]` on M3 at x 143 um, beside the first column's channel mouth), a router marker | sign-off, run 20 | open |
 | scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | slice: 4 chains of 4,155 and 4,156 flops; top: all 36 chains at the ports (1,677 to 4,156 flops) shift on the final netlists | own check, run 19 | met |
 | BIST on all 32 SRAMs, final netlist | pass | passes with the slice's final netlist and with the top and its eight slices final | own check, run 19 | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 19 | met |
@@ -91,37 +97,45 @@ Closed: every unit at full size; the rate of every traffic mix at 4, 8 and
 at the slice, its outline (the frozen 31,630 um2), slew (the split gates'
 test enables), hold, IR drop, DRC, LVS and gate-level runs at sign-off (run
 19); at the top, its macros check on the final slice views, its global
-route with no overflow, and the ECO back in the chain without losing any
-net's wires; scan shift on all 36 chains and gate-level BIST with every
-netlist final.
+route with no overflow, the ECO in the chain without losing any net's
+wires, the clock skew of both domains and the ``lite_clk`` insertion (run
+20); scan shift on all 36 chains and gate-level BIST with every netlist
+final (run 19's top).
 
 Open, in the order of the work ahead:
 
-- The clock insertion: core_clk reaches 678.4 to 789.7 ps at SS in flat
-  timing against 595, skew 111.3 ps at SS and 142.9 at FF, and lite_clk
-  734.0 ps against 714. Attempt 2 of 3 (the trunk's nets on M6 and M7
-  alone, buffers 150 um apart) is worse than attempt 1 (run 18): the trunk
-  still climbs through 20 to 57 um of M2, M4 and M5 at the normal width
-  near its buffers' pins, one strip buffer drives the channel run and three
-  taps, and the slices' clock pins came at 470 to 500 ps against 255.
-  Attempt 3 starts from those routed segments.
-- The top's setup (-41.9 ps) and hold (-45.6 ps at FF on the MACs' tready
-  inputs into the slices): the ECO repairs to +5.7 ps on its own timing and
-  loses about 50 ps once its changed nets are routed, and the late slices'
-  registers set the hold targets.
+- The ``core_clk`` insertion: 540.8 to 633.4 ps at SS in flat timing
+  against 595 (run 20, the third attempt; runs 18 and 19: up to 743.8 and
+  789.7). The top's trunk reaches the slice pins at 334 to 348 ps; two
+  repair buffers that the tree builder put on the centre's nets cost about
+  25 ps of it, and the flow now takes them out. The rest is the slice's
+  tree, 241 to 319 ps from its pin, against the 275 ps that the budget
+  leaves it (specification, Clock budgets). Three attempts are on record
+  (runs 18, 19, 20), each with its segments and cause.
+- The top's static IR drop: 2.12% on VDD against 2.0% (run 20), at the west
+  strip, where the new trunk's last strip buffer and five feed buffers, all
+  BUFx16f, stand within 2 um of each other beside the edge where the first
+  strap pair has no stacks. The flow now makes the feeds BUFx4f; not yet
+  built.
+- The top's setup (-21.2 ps at SS, 28 endpoints in the first spine stage)
+  and hold (-0.3 ps at FF, one endpoint): the ECO repairs to +5.1 ps on its
+  own timing and loses about 26 ps once its changed nets are routed.
 - The slice's setup (-14.7 ps on 29 endpoints): the enables of a stream
   queue entry's split gates come through a chain of eight BUFx2 wire
   buffers that the resizer built, and each ECO round's repair is undone
   once its nets are rerouted (two rounds and a trial third on record); one
-  register's clock slew is 62.1 ps at TT against 60.
-- The top's routing: 10 markers after the ECO (M3 spacings to the rails in
-  the west strip, M3 shorts at the first column's channel mouth, one
-  spacing of the trunk's wide M6), which LVS sees as shorts.
+  register's clock slew is 62.1 ps at TT against 60, on a register that the
+  tree builder hung on a branch net (the flow now gives such sinks a buffer
+  of their own; not yet built).
+- The top's routing and DRC: 5 markers after the ECO (2 M3 spacings to VSS
+  in the west strip, an M5 spacing of VDD to an egress wire at the north
+  edge, which DRC finds too, and 1 M3 short at the first column's channel
+  mouth, which LVS sees).
 - Mutant survivors: five are argued to be equivalent in function, not
   proved; the FRAMES counter's carry is caught only by the `counters` run
   outside sign-off.
-- Release 1.0 is not named: no run from a fresh clone with `make signoff`
-  and `make handoff` has been made on a build whose figures hold.
+- Release 1.0 is not named: the first run from a fresh clone with `make
+  signoff` and `make handoff` (commit e06124a, run 19's flow) is under way.
 
 ## RTL freeze
 
