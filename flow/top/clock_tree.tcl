@@ -88,10 +88,14 @@ proc run_to {net from to name} {
 # half's 103, against 52 ps for the strip's. Off the centre line the
 # vertical channels hold no cells and no signal wires beyond the spine
 # stages' wires to the slices' west-edge pins, 28 um either side of it, so
-# a buffer's pins climb straight to M7, which runs to the channel, and M6
-# runs along the clock lane at its centre line, which has no rails and no
-# supply via stacks (flow/top/floorplan.tcl). The climb costs 2 x 36 um of wide wire a stage, against the
-# 20 to 57 um of normal-width wire that it replaces.
+# a buffer's pins climb straight to M7. Routed (run 20), every trunk net
+# lay on M6 and M7 but for a few um at its pins: M7 up and down the
+# vertical channels, and M6 over the slices, whose M6 holds only their
+# supply straps, clear of the central channel's rails, which have a via
+# stack to every M7 strap that they cross, every 2 to 3 um, too close for
+# the wide M6 to pass. The slices' pins came at 334 to 348 ps at SS (run 19:
+# 470 to 502). A clock lane along the channel's centre line without rows or
+# rail (run 20) was not used by any trunk net and is gone again.
 set trunk_offset_um 36.0
 set columns {}
 set pin_y_sum 0
@@ -179,7 +183,10 @@ foreach net $trunk_nets {
 # No trunk net carries a tap's wire: in run 19 the strip's last net drove
 # the channel run and three taps over 300 um (66 ps). Each tap has a feed
 # buffer of its own beside the driver of the trunk net that it hangs from,
-# so the trunk net sees one more pin and no more wire.
+# so the trunk net sees one more pin and no more wire. A feed drives one tap
+# buffer, over at most about 110 um: as BUFx16f, six of them and the strip's
+# last trunk buffer stood within 2 um of each other and put the static drop
+# at 2.12% against 2.0% there (run 20), so they are BUFx4f.
 proc tap {trunk sinks name} {
   set sum_x 0
   set sum_y 0
@@ -189,7 +196,7 @@ proc tap {trunk sinks name} {
     incr sum_y $y
   }
   lassign [[[instance_driving $trunk] getInst] getLocation] driver_x driver_y
-  set feed [place_buffer $trunk $driver_x $driver_y ${name}_feed]
+  set feed [place_buffer $trunk $driver_x $driver_y ${name}_feed BUFx4f_ASAP7_75t_SL]
   set net [place_buffer $feed [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $name]
   foreach iterm $sinks {
     $iterm connect $net
@@ -290,11 +297,53 @@ foreach inst [$block getInsts] {
 # strip (20 flops over 3 x 127 um), and their far flops saw up to 120 ps of
 # clock slew at TT after routing (run 13b). Clusters are held to 20 um and
 # ten sinks.
+# The builder's repair of clock nets puts wire buffers on long trunk nets
+# too: on run 20 one sat on each of the centre's nets, which then took 71 ps
+# against 46 for the channel's first stage. Held from it, the repair stops
+# (RSZ-3006), so those buffers are taken out again once the trees are
+# built, and the trunk must then carry only the cells it was built with.
 set tree_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none -no_insertion_delay
+set removed 0
+foreach net $trunk_nets {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^clock_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      foreach load [$out getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+      set changed 1
+      break
+    }
+  }
+}
+puts "trunk: $removed repair buffers taken out"
+set foreign {}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]
+    if {![regexp {^clock_} $name] && [[[$iterm getInst] getMaster] getName] ne "hrw_slice"} {
+      lappend foreign "$name on [$net getName]"
+    }
+  }
+}
+if {[llength $foreign]} {
+  error "the trunk carries cells that it was not built with: [join $foreign {, }]"
+}
 detailed_placement
 
 # long leaves

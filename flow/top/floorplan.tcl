@@ -133,54 +133,8 @@ foreach row [$block getRows] {
   }
 }
 
-# clock lane
-# The clock trunk runs along the central channel on M6 at three times the
-# width (flow/top/clock_tree.tcl). With a rail at every row edge and a via
-# stack from each rail to each M7 strap it crosses (every 2 to 3 um along the
-# channel), run 19's trunk found no continuous M6 track at its width and
-# spacing (0.096 and 0.072 um): its channel nets dropped to M5 and M4 at the
-# normal width at almost every strap, and took 20 to 34 um of M4 and 20 to
-# 25 um of M5 in pieces of about 1 um, and 94 to 103 ps a stage. The rail at
-# the row edge nearest the channel's centre line is therefore left out, with
-# its stacks (flow/top/pdn.tcl), and the two rows that share it take a hard
-# placement blockage, and no taps. Between the rails on either side the lane
-# has 0.49 um of M6 clear of the stacks' pads, for the trunk's 0.24 um of
-# width and spacing. The rail's height is kept in the database for the grid
-# stage.
-set lane_centre [expr {round(($central_low + $central_high) / 2 * $dbu)}]
-set lane_rail ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] < round($central_low * $dbu) || [$box yMin] > round($central_high * $dbu)} continue
-  foreach edge [list [$box yMin] [$box yMax]] {
-    if {$lane_rail eq "" || abs($edge - $lane_centre) < abs($lane_rail - $lane_centre)} {
-      set lane_rail $edge
-    }
-  }
-}
-if {$lane_rail eq ""} {
-  error "no rows in the central channel for the clock lane"
-}
-set row_height_dbu [expr {round($row_height * $dbu)}]
-set lane_low [expr {$lane_rail - $row_height_dbu}]
-set lane_high [expr {$lane_rail + $row_height_dbu}]
-odb::dbBlockage_create $block 0 $lane_low [expr {round($die_width * $dbu)}] $lane_high
-odb::dbIntProperty_create $block clock_lane_rail $lane_rail
-puts [format "clock lane: rows %.3f to %.3f um blocked, rail at %.3f um left out" \
-  [expr {$lane_low / double($dbu)}] [expr {$lane_high / double($dbu)}] [expr {$lane_rail / double($dbu)}]]
-
 # taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0.5 -halo_width_y 0.54
-set lane_taps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_cell} continue
-  set box [$inst getBBox]
-  if {[$box yMin] >= $lane_low && [$box yMax] <= $lane_high} {
-    odb::dbInst_destroy $inst
-    incr lane_taps
-  }
-}
-puts "clock lane: $lane_taps taps and end caps taken out"
 
 # Egress and slice scan ports stand at the x of the slice pin that they
 # connect to, on the edge beside the slice, so each runs straight across the
@@ -268,17 +222,8 @@ foreach stage {0 1 2 3} {
   }
   set region [odb::dbRegion_create $block spine_stage_$stage]
   $region setRegionType EXCLUSIVE
-  # The fence leaves out the clock lane, which has no rows: the legalizer
-  # put 69 of the stages' cells there, off the rows, when the fences spanned it.
-  set box_low [expr {int($low * $dbu)}]
-  set box_high [expr {int($top * $dbu)}]
-  set spans [list [list $box_low $box_high]]
-  if {$box_low < $lane_low && $box_high > $lane_high} {
-    set spans [list [list $box_low $lane_low] [list $lane_high $box_high]]
-  }
-  foreach span $spans {
-    odb::dbBox_create $region [expr {int($west * $dbu)}] [lindex $span 0] [expr {int($east * $dbu)}] [lindex $span 1]
-  }
+  odb::dbBox_create $region [expr {int($west * $dbu)}] [expr {int($low * $dbu)}] \
+    [expr {int($east * $dbu)}] [expr {int($top * $dbu)}]
   set group [odb::dbGroup_create $region spine_stage_$stage]
   set members 0
   foreach inst [$block getInsts] {

@@ -72,50 +72,6 @@ foreach net {VDD VSS} {
 }
 puts "west edge: $edge_vias stacked vias of the first M7 pair removed"
 
-# clock lane
-# The rail at the clock lane's centre goes, with its via stacks and their
-# pads, so that the trunk's wide M6 runs along the lane unbroken (see the
-# floorplan). The rows beside it are blocked for placement.
-set lane_property [odb::dbIntProperty_find $block clock_lane_rail]
-if {$lane_property eq "NULL"} {
-  error "the floorplan gives no clock lane rail"
-}
-set lane_rail [$lane_property getValue]
-set lane_reach [expr {round(0.06 * $dbu)}]
-set lane_shapes 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set found 0
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox yMin] >= $lane_rail - $lane_reach && [$sbox yMax] <= $lane_rail + $lane_reach} {
-          odb::dbSBox_destroy $sbox
-          incr found
-        }
-      }
-    }
-  }
-  incr lane_shapes $found
-  if {!$found} break
-}
-# the rail's pins at the die's edges go with it
-foreach net {VDD VSS} {
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box yMin] >= $lane_rail - $lane_reach && [$box yMax] <= $lane_rail + $lane_reach} {
-          odb::dbBox_destroy $box
-          incr lane_shapes
-        }
-      }
-    }
-  }
-}
-if {!$lane_shapes} {
-  error "no rail found at the clock lane, [expr {$lane_rail / double($dbu)}] um"
-}
-puts "clock lane: $lane_shapes rail, via and pad shapes removed at [expr {$lane_rail / double($dbu)}] um"
-
 # channel mouth
 # Runs 14 and 15 cut the M7 pairs at the central channel's west mouth, where
 # the spine turned from the strip into the channel past stage 0, because
