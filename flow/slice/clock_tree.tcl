@@ -41,6 +41,7 @@ hang_macro_clock_pins $sram_clocks clk
 # ps of clock slew at TT against 60 (run 15), and 40 leaves spanned over
 # 40 um of half-perimeter, up to 88 um.
 split_long_leaves 40
+buffer_branch_sinks $tree_buffer
 detailed_placement
 
 # scan chains along the clock leaves
