@@ -189,6 +189,20 @@ proc delay_ahead {iterms name master} {
   return $buffer
 }
 
+# Takes a buffer out: its loads move to its input net. Returns that net.
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
+
 # A leaf of the tree builder whose sinks span more than limit_um of
 # half-perimeter is split in two along its longer side, the second half on a
 # buffer of the same kind beside it, fed from the same net. The builder's

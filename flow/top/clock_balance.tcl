@@ -61,20 +61,6 @@ proc tap_delay_chain {tap} {
   return $chain
 }
 
-# Takes a buffer out: its loads move to its input net. Returns that net.
-proc remove_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  return $input
-}
-
 # Each tap whose registers arrive more than 15 ps off the slices' register
 # mean (their clock pins plus the slow view's tree) loses buffers of its
 # delay chain, up to the one whose input arrival comes nearest the gap, or

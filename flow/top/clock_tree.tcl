@@ -187,7 +187,8 @@ foreach net $trunk_nets {
 # buffer, over at most about 110 um: as BUFx16f, six of them and the strip's
 # last trunk buffer stood within 2 um of each other and put the static drop
 # at 2.12% against 2.0% there (run 20), so they are BUFx4f.
-proc tap {trunk sinks name} {
+# The mean place of a group of sinks' cells.
+proc sinks_centre {sinks} {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -195,9 +196,12 @@ proc tap {trunk sinks name} {
     incr sum_x $x
     incr sum_y $y
   }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+proc tap {trunk sinks name} {
   lassign [[[instance_driving $trunk] getInst] getLocation] driver_x driver_y
   set feed [place_buffer $trunk $driver_x $driver_y ${name}_feed BUFx4f_ASAP7_75t_SL]
-  set net [place_buffer $feed [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $name]
+  set net [place_buffer $feed {*}[sinks_centre $sinks] $name]
   foreach iterm $sinks {
     $iterm connect $net
   }
@@ -223,15 +227,7 @@ proc split_taps {trunk sinks name} {
 }
 # The trunk net whose driver stands nearest to a group of sinks.
 proc nearest_trunk {sinks candidates} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
+  lassign [sinks_centre $sinks] x y
   set best ""
   set best_distance ""
   foreach net $candidates {
@@ -316,14 +312,7 @@ foreach net $trunk_nets {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {^clock_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set out [[$inst findITerm Y] getNet]
-      foreach load [$out getITerms] {
-        if {[$load getInst] eq $inst} continue
-        $load disconnect
-        $load connect $net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
+      remove_buffer $inst
       incr removed
       set changed 1
       break
