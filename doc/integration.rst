@@ -15,11 +15,12 @@ databases of run 17, and the open items are listed at the end. Run 18 (see
 the run records) changed the RTL and the clock plan: its slice meets timing
 and clock skew, but its die is larger than the frozen outline, so its
 views have not been handed off, and the figures below stay run 17's except
-where run 18 is named. Run 19 built both levels with the frozen slice
-outline; ``make handoff`` has not been run on it, and its clock insertion
-(678.4 to 789.7 ps at SS in flat timing, ``lite_clk`` 729.2 to 734.0 ps)
-is worse than run 18's. Its scan shift through all 36 chains and its BIST
-with the top and eight slices final pass.
+where a later run is named. Run 19 built both levels with the frozen slice
+outline; its scan shift through all 36 chains and its BIST with the top and
+eight slices final pass. Run 20 rebuilt the top on run 19's slice with a new
+clock trunk; the clock figures below are its flat timing's. ``make
+handoff`` has not been run on runs 19 or 20; the release run from a fresh
+clone of run 19's flow builds the views anew.
 
 Hand-off views
 --------------
@@ -108,12 +109,15 @@ Clock
 
 ``clk`` is the only clock input. It enters at the southwest corner, beside
 the neighbour that sources it, and a trunk at three times the wire width
-climbs the west strip to the central channel. There it splits along the
-channel to the four columns, and each column point feeds its two slices'
-clock pins and the spine stage beside it.
+climbs the west strip and runs east to the centre of the central channel.
+There it splits as an H-tree to the middle of each half, and each half's
+buffer feeds one buffer beside each of its four slices' clock pins. The
+trunk's buffers in the channel stand in the vertical channels between the
+columns; the spine stages and the west strip's registers hang on taps of
+their own, each balanced to the slices' register mean.
 
 The figures below are from the project's flat timing of both levels on run
-17 (``scripts/targets``), at SS unless the row says otherwise. Insertion is
+20 (``scripts/targets``), at SS unless the row says otherwise. Insertion is
 counted from the rising edge at ``clk`` to every register and SRAM clock pin,
 the slices included.
 
@@ -122,24 +126,25 @@ the slices included.
 
    * - figure
      - limit
-     - run 17
+     - run 20
    * - ``core_clk`` insertion
      - at most 595 ps
-     - 683.4 to 857.1 ps, mean 751.1 ps
+     - 540.8 to 633.4 ps, mean 587.1 ps
    * - ``core_clk`` skew
      - at most 100 ps
-     - 173.7 ps (132.4 ps at FF)
+     - 92.5 ps (85.7 ps at FF)
    * - ``lite_clk`` insertion
      - at most 714 ps
-     - 781.5 to 786.7 ps, mean 783.7 ps
+     - 598.8 to 602.8 ps, mean 600.5 ps
    * - ``lite_clk`` skew
      - at most 100 ps
-     - 5.2 ps
+     - 4.1 ps
 
-Both insertion limits and the ``core_clk`` skew are missed. The port budgets
-count from the mean arrival, so until a later run meets these limits the
-neighbours' clocks must be balanced to this block's mean insertion and not
-to the limits.
+The ``core_clk`` insertion limit is missed by 38 ps at the latest registers,
+inside the slices; its skew and both ``lite_clk`` limits are met. The port
+budgets count from the mean arrival, so until a later run meets the
+insertion limit the neighbours' clocks must be balanced to this block's mean
+insertion (587 ps at SS) and not to the limit.
 
 The AXI4-Lite phase
 ~~~~~~~~~~~~~~~~~~~
