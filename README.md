@@ -192,9 +192,11 @@ ci-counters` runs the bench run `counters`, which admits 66,560 frames so
 that `FRAMES` carries into its third byte; at about 135,000 cycles it is
 too long for sign-off's list of bench runs.
 
-On a fresh clone of commit da38f3e, which holds run 19's flow, with only
-PATH set and an empty HOME, `.ci/run` passed in 16.4 minutes (984 s).
-Earlier: commit ac1307a (run 18) in 17.6 minutes, 7a52404 (run 17) in 13.3 minutes, 2236bd4 in 17.1, 0b242ed
+On a fresh clone of commit 7f54f51, which holds the flow after run 20,
+with only PATH set and an empty HOME, `.ci/run` passed in 22.9 minutes
+(1,376 s), run at the lowest priority beside the release run and a top
+build. Earlier: commit da38f3e (run 19) in 16.4 minutes, ac1307a (run 18)
+in 17.6 minutes, 7a52404 (run 17) in 13.3 minutes, 2236bd4 in 17.1, 0b242ed
 (run 15) in 17.8.
 
 `make signoff` builds every level from the sources to GDS, runs `signoff`
