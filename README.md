@@ -115,7 +115,8 @@ Open, in the order of the work ahead:
   25 ps of it, and the flow now takes them out (trial 20b, routed only:
   317 to 322 ps on one half, 385 to 389 ps on the other, whose centre net
   ran along the channel; the halves' buffers now stand on the centre's
-  side, not yet run). The rest is the slice's
+  side: trial 20c, through the global route, puts the pins at 293 ps on
+  the placement estimate against 327 for run 20). The rest is the slice's
   tree, 241 to 319 ps from its pin, against the 275 ps that the budget
   leaves it (specification, Clock budgets). Three attempts are on record
   (runs 18, 19, 20), each with its segments and cause.
