@@ -44,7 +44,8 @@ buffered), which run 20 did not use; a trial with the first two (20b,
 routed only) put half the slice pins at 317 to 322 ps and the other half at
 385 to 389 ps, behind a centre net that ran along the channel, which the
 third fix keeps out of it. A clean rebuild of commit
-e06124a (run 19's flow) from a fresh clone is under way as the release run.
+e06124a (run 19's flow) from a fresh clone ran `make signoff` and `make
+handoff` end to end (release run 1 in runs/README.rst).
 See runs/README.rst, run 20, and the open list below.
 
 ## Targets and results
@@ -142,8 +143,11 @@ Open, in the order of the work ahead:
 - Mutant survivors: five are argued to be equivalent in function, not
   proved; the FRAMES counter's carry is caught only by the `counters` run
   outside sign-off.
-- Release 1.0 is not named: the first run from a fresh clone with `make
-  signoff` and `make handoff` (commit e06124a, run 19's flow) is under way.
+- Release 1.0 is not named. The first run from a fresh clone (commit
+  e06124a, run 19's flow) ran `make signoff` in 5 h 48 min and `make
+  handoff` (144 files) in 146 s; it reproduced the slice's figures exactly,
+  but its top differs from run 19's, which was built on first-round slice
+  views (runs/README.rst, release run 1).
 
 ## RTL freeze
 
