@@ -122,6 +122,7 @@ foreach left [lrange $column_x 0 2] right [lrange $column_x 1 3] {
 }
 set trunk_width [[$db findMaster $trunk_cell] getWidth]
 set south_y [expr {$channel_y - round($trunk_offset_um * $dbu)}]
+set north_y [expr {$channel_y + round($trunk_offset_um * $dbu)}]
 proc gap_buffer {net gap y name} {
   global gap_x trunk_width trunk_cell trunk_nets
   set out [place_buffer $net [expr {[lindex $gap_x $gap] - $trunk_width / 2}] $y $name $trunk_cell]
@@ -143,14 +144,14 @@ set channel_net [gap_buffer $net 0 $south_y clock_channel_1]
 # two halves 67 and 40 ps after its output.
 foreach half {0 1} gap {0 2} {
   set centre_net [gap_buffer $channel_net 1 $south_y clock_channel_[expr {$half + 2}]]
-  # The half's buffer stands on the centre's side of the channel, so that
-  # the centre's nets run over the south slices' M6 and never along the
-  # central channel: with the halves' buffers north of it, one centre net
-  # crossed the channel and ran along it through the rails' via stacks
-  # (trial of run 20's flow without the repair buffers: 27 um of M2, 24 um
-  # of M4 and 11 um of M5, and 80 ps to its half's buffer against 27 ps for
-  # the other).
-  set half_net [gap_buffer $centre_net $gap $south_y clock_half_${half}_1]
+  # The half's buffer stands north of the channel, across it from the
+  # centre (run 20). With the halves on the centre's side (trial 20c), the
+  # half nets crossed into the channel to the north pins and ran along it
+  # through the rails' via stacks (M4 and M5 in pieces), and the pins came
+  # at 392 to 414 ps against 334 to 348; in trial 20b one centre net did the
+  # same. Which trunk nets the router takes along the channel is not held
+  # by this flow.
+  set half_net [gap_buffer $centre_net $gap $north_y clock_half_${half}_1]
   # Each slice's clock pin has a buffer of its own beside it: the pin loads
   # 25.4 fF (the slice's slow view), and a half's buffer that drove its four
   # pins reached them 150 to 200 ps after its output on the placement

@@ -38,12 +38,11 @@ edge); it is OPEN on setup, hold, 5 routing markers, 1 LVS short and the
 level check. The slice is run 19's: its sign-off ends SIGNOFF FAIL on
 setup (-14.7 ps) and one register's clock slew (62.1 ps at TT against 60).
 The flow now holds the next fixes (feed buffers of a quarter the size, the
-trunk cleared of the tree builder's repair buffers, the halves' buffers on
-the centre's side of the channel, the slice's sinks on branch nets
-buffered), which run 20 did not use; a trial with the first two (20b,
-routed only) put half the slice pins at 317 to 322 ps and the other half at
-385 to 389 ps, behind a centre net that ran along the channel, which the
-third fix keeps out of it. A clean rebuild of commit
+trunk cleared of the tree builder's repair buffers, the slice's sinks on
+branch nets buffered), which run 20 did not use. Two routed trials of them (20b and
+20c) came out later than run 20 (up to 389 and 414 ps at the slice pins),
+each with some trunk net run along the central channel through its rails'
+via stacks; keeping the trunk off the channel's rows is the next fix. A clean rebuild of commit
 e06124a (run 19's flow) from a fresh clone ran `make signoff` and `make
 handoff` end to end (release run 1 in runs/README.rst).
 See runs/README.rst, run 20, and the open list below.
@@ -115,9 +114,10 @@ Open, in the order of the work ahead:
   repair buffers that the tree builder put on the centre's nets cost about
   25 ps of it, and the flow now takes them out (trial 20b, routed only:
   317 to 322 ps on one half, 385 to 389 ps on the other, whose centre net
-  ran along the channel; the halves' buffers now stand on the centre's
-  side: trial 20c, through the global route, puts the pins at 293 ps on
-  the placement estimate against 327 for run 20). The rest is the slice's
+  ran along the channel; trial 20c, with the halves' buffers on the
+  centre's side, 392 to 414 ps, its half nets run along the channel). Which
+  trunk nets the router runs along the channel changes from run to run, and
+  the flow does not yet hold them off it. The rest is the slice's
   tree, 241 to 319 ps from its pin, against the 275 ps that the budget
   leaves it (specification, Clock budgets). Three attempts are on record
   (runs 18, 19, 20), each with its segments and cause.
