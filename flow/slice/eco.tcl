@@ -57,11 +57,14 @@ puts "eco: $far_clock_pins clock pins given a buffer of their own"
 # repair
 # slew with 10% to spare, as on the global route
 repair_design -slew_margin 10 -cap_margin 10
-# Setup and hold keep 10 and 8 ps to spare, for the reroute of the changed
+# Setup and hold keep 30 and 8 ps to spare, for the reroute of the changed
 # cells' nets and their neighbours: with none and 5 ps, the repair reached
 # +0.06 and the routed slice read -2.4 ps setup and -0.4 ps hold (run 17),
-# as +0.04 became -14.7 ps in run 15.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# as +0.04 became -14.7 ps in run 15; with 10 ps of setup each of run 19's
+# two rounds reached about +10 ps and read -18.0 and -14.7 ps once routed
+# and extracted, on the chain of BUFx2 slew buffers from input_valid's logic
+# to a stream queue entry's split gate enables, whose nets are all rerouted.
+repair_timing -setup -setup_margin 30 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 # The resizer does not buffer the nets of the egress output ports: at the

@@ -57,7 +57,9 @@ set rebalanced [rebalance_taps eco]
 set_thread_count 1
 hold_trunk 1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+# Setup keeps 30 ps to spare for the reroute of the changed nets: with 5 ps
+# the repair reached +5.1 ps and the routed top read -21.2 ps (run 20).
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning
 hold_trunk 0
 delay_hold_endpoints 10 12 20 40 HB1xp67_ASAP7_75t_R
 report_worst_slack -max -digits 1

@@ -75,6 +75,17 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 # (EST-0005 after it); the detailed-route stage repairs them.
 check_antennas -report_file $reports/global_route_antennas.txt
 global_connect
+# The trunk's nets that the route laid along the central channel are guided
+# over the slices instead (see flow/top/channel.tcl): in trial 20b the
+# global route laid the centre's net to the west half along the channel's
+# centre line on M6, where the rails' via stacks to every M7 strap, every 2
+# to 3 um, leave the wide M6 no room; the detailed router then ran it on M2,
+# M4 and M5 (27, 24 and 11 um), and that half's slice pins came 65 ps after
+# the other's. Taking M6 in the channel from the global route for every
+# net instead put the channel's signals on the other layers and left 1,695
+# overflows (trial 21a).
+guide_trunk_off_channel 5.0
+check_trunk_off_channel 5.0
 write_guides $build/6_1_global_route.guide
 
 # reports
