@@ -667,8 +667,10 @@ tree hangs below a gate.
 The trunk's buffers in the channel stand in the vertical channels between the
 columns, 36 um off the central channel's centre line, where no cells and no
 signal wires crowd their pins, and their nets run on M7 up and down the
-vertical channels and on M6 along the channel or over the slices, whose M6
-holds only their supply straps. On the central channel's own rows each rail
+vertical channels and on M6 over the slices, whose M6 holds only their
+supply straps: the global-route stage gives any trunk net that the route
+lays along the central channel guides of its own over the slices, and
+stops if a trunk guide still runs along the channel. On the central channel's own rows each rail
 has a via stack to every M7 strap that it crosses, every 2 to 3 um, and a wide
 M6 wire cannot pass between them: run 19's trunk, with its buffers on the
 channel's centre line, dropped to M4 and M5 at almost every strap and took
@@ -679,7 +681,8 @@ from.
 The budget is derived segment by segment from the delays that the routed
 and extracted tops measured at SS (``make -f scripts/targets/targets.mk
 trunk-report``), for the farthest slice pin. Run 19 is the second attempt
-(buffers on the centre line), run 20 the third.
+(buffers on the centre line), run 20 the third, run 21 the third with the
+trunk guided off the channel.
 
 .. list-table::
    :header-rows: 1
@@ -688,60 +691,75 @@ trunk-report``), for the farthest slice pin. Run 19 is the second attempt
      - length
      - run 19 at SS
      - run 20 at SS
+     - run 21 at SS
      - target at SS
    * - clock port and root buffer
      - 2 um
      - 25 ps
+     - 26 ps
      - 26 ps
      - 25 ps
    * - up the west strip (two buffers)
      - 254 to 290 um
      - 114 ps
      - 98 ps
+     - 94 ps
      - 95 ps
    * - along the channel to its centre (two buffers)
      - 254 um
      - 197 ps
      - 89 ps
+     - 83 ps
      - 85 ps
    * - centre to the middle of a half (one buffer)
      - 125 to 197 um
      - 95 ps
      - 71 ps (with a wire buffer that the tree builder's repair put on the net)
+     - 62 ps
      - 50 ps
    * - middle of a half to the pin buffer (one buffer)
      - 63 to 160 um
      - 61 ps
      - 63 ps
+     - 55 ps
      - 60 ps
    * - pin buffer to the slice pin
      - 1 to 12 um
      - 10 ps
+     - 2 ps
      - 2 ps
      - 5 ps
    * - top, ``clk`` port to the slice pins
      -
      - 470 to 502 ps
      - 333 to 348 ps (extracted detailed route)
+     - 313.5 to 321.7 ps (extracted detailed route, before the ECO)
      - 320 ps
    * - slice, ``clk`` pin to its registers
      -
      - 241 to 319 ps
      - 241 to 319 ps (run 19's slice)
+     - 248 to 317 ps (the slice's final timing)
      - 241 to 275 ps
    * - ``core_clk``, port to every register
      -
      - 678 to 790 ps (flat timing)
+     - 541 to 633 ps (flat timing)
      - see the runs' record
      - 561 to 595 ps
    * - ``lite_clk``, port to every register
      -
      - 729 to 734 ps (flat timing)
+     - 599 to 603 ps (flat timing)
      - see the runs' record
      - 561 to 595 ps
 
 Run 19's segments are from its routed and extracted top at the flow's
-extraction; its column point drove two slice pins. A segment's figure runs
+extraction; its column point drove two slice pins. In run 21 the trunk's
+nets that the global route lays along the central channel are guided over
+the slices instead (M6 along the driver's row, M7 along each sink's
+column), since the channel's rails leave the wide M6 no room there; the
+eight slice pins then came within 8.2 ps of each other. A segment's figure runs
 from the output of the buffer before it to the output of its last buffer.
 Each trunk buffer at SS takes 25 to 35 ps, so the seven buffers from the port
 to a slice pin take about 210 ps and the wires the rest. The top's share
