@@ -10,17 +10,11 @@ Supply comes only from bumps over the whole block. The ports and registers
 are in the Rainy-HRW interface document and the behaviour behind them in the
 Rainy-HRW specification.
 
-The block is not signed off. The views below come from the routed
-databases of run 17, and the open items are listed at the end. Run 18 (see
-the run records) changed the RTL and the clock plan: its slice meets timing
-and clock skew, but its die is larger than the frozen outline, so its
-views have not been handed off, and the figures below stay run 17's except
-where a later run is named. Run 19 built both levels with the frozen slice
-outline; its scan shift through all 36 chains and its BIST with the top and
-eight slices final pass. Run 20 rebuilt the top on run 19's slice with a new
-clock trunk; the clock figures below are its flat timing's. ``make
-handoff`` has not been run on runs 19 or 20; the release run from a fresh
-clone of run 19's flow builds the views anew.
+The block is not signed off. Run 21 built both levels from one commit
+(3ebc262) with ``make signoff``; the clock figures and the open items below
+are its own. ``make handoff`` was last run on run 17's databases and on the
+release run of run 19's flow; it has not been run on run 21, so a hand-off
+of these views needs it run again after ``make signoff``.
 
 Hand-off views
 --------------
@@ -117,7 +111,7 @@ columns; the spine stages and the west strip's registers hang on taps of
 their own, each balanced to the slices' register mean.
 
 The figures below are from the project's flat timing of both levels on run
-20 (``scripts/targets``), at SS unless the row says otherwise. Insertion is
+21 (``scripts/targets``), at SS unless the row says otherwise. Insertion is
 counted from the rising edge at ``clk`` to every register and SRAM clock pin,
 the slices included.
 
@@ -126,25 +120,27 @@ the slices included.
 
    * - figure
      - limit
-     - run 20
+     - run 21
    * - ``core_clk`` insertion
      - at most 595 ps
-     - 540.8 to 633.4 ps, mean 587.1 ps
+     - 527.7 to 602.5 ps, mean 560.6 ps
    * - ``core_clk`` skew
      - at most 100 ps
-     - 92.5 ps (85.7 ps at FF)
+     - 74.8 ps (81.8 ps at FF)
    * - ``lite_clk`` insertion
      - at most 714 ps
-     - 598.8 to 602.8 ps, mean 600.5 ps
+     - 580.1 to 583.9 ps, mean 581.6 ps
    * - ``lite_clk`` skew
      - at most 100 ps
-     - 4.1 ps
+     - 3.8 ps
 
-The ``core_clk`` insertion limit is missed by 38 ps at the latest registers,
-inside the slices; its skew and both ``lite_clk`` limits are met. The port
-budgets count from the mean arrival, so until a later run meets the
-insertion limit the neighbours' clocks must be balanced to this block's mean
-insertion (587 ps at SS) and not to the limit.
+The ``core_clk`` insertion limit is missed by 7.5 ps at the latest registers,
+inside the slices; its skew and both ``lite_clk`` limits are met. The trunk
+reaches the eight slice clock pins at 313.5 to 321.7 ps (the top's routed
+and extracted database before its ECO). The port budgets count from the
+mean arrival, so until a later run meets the insertion limit the
+neighbours' clocks must be balanced to this block's mean insertion (561 ps
+at SS) and not to the limit.
 
 The AXI4-Lite phase
 ~~~~~~~~~~~~~~~~~~~
@@ -350,9 +346,9 @@ Each slice tests its four SRAMs with March C- on command over AXI4-Lite:
    cleared.
 #. Write bit k of ``BIST_RELEASE`` (0x0024).
 
-Several slices can run at once. On an idle block, done is seen 2,604 to 2,624
+Several slices can run at once. On an idle block, done is seen 2,700 to 2,720
 cycles after the start for one slice and 2,820 to 2,840 cycles for five at
-once (2.5 to 2.7 us at 943 ps), measured with the final netlists of run 15
+once (2.5 to 2.7 us at 943 ps), measured with the final netlists of run 21
 (``make -f tests/sim.mk sim-bist-top``). Under traffic the run starts only
 when the slice's frames in flight have left. Window accesses to a slice in
 BIST answer SLVERR until it is done.
@@ -360,42 +356,38 @@ BIST answer SLVERR until it is done.
 Known limits and open items
 ---------------------------
 
-These items are open on run 17, the run that the hand-off views come from:
+These items are open on run 21, the latest build of both levels from one
+commit (3ebc262), as its sign-off runs and flat timing found them; the
+project's pending list gives each with its cause:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run 17
+     - run 21
    * - top setup at SS
-     - -48.6 ps on 54 endpoints (``u_ingress.word_credit`` to ``u_regs.g_bist`` state)
-   * - top hold
-     - -47.7 ps at FF (95 endpoints), -51.5 ps at SS (19), -47.9 ps at TT (23), worst on the scan input of ``s_axil_rdata[0]``
+     - -22.4 ps on 1 endpoint (``u_ingress.word_credit[0][0]`` to ``word_credit[0][8]``)
    * - top slew
-     - 322.3 ps against 320 ps on 1 pin at SS
-   * - top clock slew
-     - 122.4 ps at TT against 60 ps on 24 pins of ``u_ingress.data_entry``
+     - 350.1 ps against 320 ps on 1 pin (``_26696_/C``, a 73 um net in the west strip)
    * - top detailed route
-     - 12 markers: 11 M3 spacings to VSS (10 at the west strip's edge) and 1 M3 short of VDD to a signal in the central channel
+     - 8 markers on M3 beside the supply's via stacks: 5 spacings to VSS, 3 shorts
    * - top LVS
-     - VDD shorted to one signal net (``_10155_``) by that M3 short
+     - 2 shorts from those markers (VDD to ``take_north[1]`` and ``u_spine_stage_1/_366_``, VSS to ``spine_data[621]``)
    * - slice setup at SS
-     - -0.09 ps on 1 endpoint (``u_merge.beat_data[2]``)
-   * - slice clock slew
-     - 61.1 ps at TT against 60 ps on 5 pins
+     - -4.8 ps on 6 endpoints (``u_body_writer.tracker_taken[0]`` to ``g_buffer[0]`` entry data)
    * - levels
      - the slice's sign-off ends OPEN, so the top's level check cannot pass
-   * - clock insertion and skew
-     - over their limits, as in the clock table
+   * - clock insertion
+     - ``core_clk`` up to 602.5 ps against 595 ps, as in the clock table
    * - flat timing
-     - fails as sign-off does: setup -48.6 ps at SS, hold -51.5 ps (SS) and -47.7 ps (FF)
+     - fails on that setup and that insertion; hold (+3.5 ps at FF), skew and ``lite_clk`` pass
+
+Passed on run 21: hold at every corner, static IR drop (top 1.73% on VDD and
+1.24% on VSS, slice 0.27%), the top's DRC on its sampled windows, the
+slice's DRC and LVS, the clock checks of both levels, scan shift through
+all 36 chains and BIST with the top and its eight slices final.
 
 Other limits of the hand-off:
 
-- The scan shift through all 36 chains and BIST with the top's final
-  netlist were last run on run 15, where they passed.
-- Two to four copies of 1,500-byte frames to one slice run at 955 to 973
-  beats per 1,000 cycles instead of one a cycle.
-- The top's sign-off run of run 17 ended SIGNOFF FAIL on two pending rows
-  that no longer had a failure under them (IR drop and DRC). The rows were
-  removed, and the run was not repeated against the corrected rows.
+- ``make handoff`` has not been run on runs 18 to 21; the views in
+  ``build/handoff`` come from the latest databases only after it runs again.

@@ -745,13 +745,13 @@ trunk guided off the channel.
      -
      - 678 to 790 ps (flat timing)
      - 541 to 633 ps (flat timing)
-     - see the runs' record
+     - 528 to 603 ps (flat timing)
      - 561 to 595 ps
    * - ``lite_clk``, port to every register
      -
      - 729 to 734 ps (flat timing)
      - 599 to 603 ps (flat timing)
-     - see the runs' record
+     - 580 to 584 ps (flat timing)
      - 561 to 595 ps
 
 Run 19's segments are from its routed and extracted top at the flow's
