@@ -12,9 +12,8 @@ Rainy-HRW specification.
 
 The block is not signed off. Run 21 built both levels from one commit
 (3ebc262) with ``make signoff``; the clock figures and the open items below
-are its own. ``make handoff`` was last run on run 17's databases and on the
-release run of run 19's flow; it has not been run on run 21, so a hand-off
-of these views needs it run again after ``make signoff``.
+are its own, and ``make handoff`` built the views from its databases (149 s,
+144 files).
 
 Hand-off views
 --------------
@@ -389,5 +388,5 @@ all 36 chains and BIST with the top and its eight slices final.
 
 Other limits of the hand-off:
 
-- ``make handoff`` has not been run on runs 18 to 21; the views in
-  ``build/handoff`` come from the latest databases only after it runs again.
+- The hand-off views of run 21 were not read back from ``build/handoff``
+  alone, as run 17's were.

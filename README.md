@@ -215,9 +215,9 @@ pictures per rail, the timing reports of both levels and of flat timing,
 the bump map, and MANIFEST.csv with each file's size and sha256. It reads
 the final databases and sign-off's outputs, rebuilds nothing, and stops
 when any of them is missing or when sign-off ran on other databases. On run
-17's databases it took 141 s, and 146 s in release run 1; it has not been
-run on run 21.
-doc/integration.rst describes the views, and runs/handoff/ keeps run 17's
+17's databases it took 141 s, 146 s in release run 1, and 149 s on run 21's
+(144 files, 1,256 MB).
+doc/integration.rst describes the views, and runs/handoff/ keeps run 21's
 IR pictures. The views come from a design that is not signed off.
 
 ## Documents
