@@ -6,23 +6,39 @@
 # kept the shapes that the first round had left (run 21's databases, trial
 # 23a), so each round's repair, timed on the old wires, met new ones. The
 # nets that an ECO leaves alone are therefore made special for the router's
-# run, their wires shown to it as special wires (shapes it may not move),
-# and given back their own wires afterwards; the router then routes the
-# changed nets alone (three nets in 49 s on the slice, trial 23a).
+# run, so that it does not route them, their wires shown to it as routing
+# obstructions, and given back their own wires afterwards; the router then
+# routes the changed nets alone (three nets in 49 s on the slice, trial
+# 23a).
+#
+# Obstructions, not the held nets' own special wires: the router's check
+# does not count corner spacing at a special wire's corners, and the slice's
+# useful-skew stage left 30 corner-spacing markers against held wires (run
+# 24). On run 24's routed slice, with the markers' first nets unheld and the
+# rest held, the router's check found 7 of the 30 with special wires and 28
+# with obstructions (trials 25a and 25b). Obstructions are not merged
+# by net, so the router also sees corners inside a held net's own overlapping
+# boxes (about 100 more in the same window) and keeps clear of them too.
 
 # Copies a net's wire shapes (from wire_shapes) and patches (from
-# wire_patches) into special wires of the net. Returns the count of shapes.
-proc hold_wire_shapes {net shapes patches} {
-  set swire [odb::dbSWire_create $net ROUTED]
+# wire_patches) into routing obstructions, a via as one box a layer. Returns
+# the count of obstructions.
+proc hold_wire_shapes {block shapes patches} {
   set count 0
   foreach shape [concat $shapes $patches] {
     lassign $shape via layer x1 y1 x2 y2
     if {$via ne ""} {
-      odb::dbSBox_create $swire $via $x1 $y1 NONE
+      lassign $shape via layer origin_x origin_y
+      foreach box [$via getBoxes] {
+        odb::dbObstruction_create $block [$box getTechLayer] \
+          [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+          [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]
+        incr count
+      }
     } else {
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      incr count
     }
-    incr count
   }
   return $count
 }
@@ -140,7 +156,8 @@ proc wire_over_boxes {shapes bins} {
 
 # Holds every routed signal net that is not named in changed (a dict keyed
 # by net name), its patches read from a DEF written to patch_def; returns the
-# held nets with their own wires and global-route guides. The router stops on a special net's guides (DRT-0218), so they are
+# held nets with their own wires and global-route guides. The router stops
+# on a special net's guides (DRT-0218), so they are
 # taken off for its run. A net whose wire on the lowest three layers comes
 # within 0.1 um of one of clear_boxes (the changed cells' outlines) is not
 # held: its wire is taken off and routed again within its guides, since a
@@ -148,6 +165,11 @@ proc wire_over_boxes {shapes bins} {
 # output, trial 23b).
 proc hold_routed_nets {changed clear_boxes patch_def} {
   set patches [wire_patches $patch_def]
+  set block [ord::get_db_block]
+  set ::eco_obstructions_before {}
+  foreach obstruction [$block getObstructions] {
+    dict set ::eco_obstructions_before [$obstruction getId] 1
+  }
   set held {}
   set shapes 0
   set cleared 0
@@ -167,7 +189,7 @@ proc hold_routed_nets {changed clear_boxes patch_def} {
     if {[dict exists $patches [$net getName]]} {
       set net_patches [dict get $patches [$net getName]]
     }
-    incr shapes [hold_wire_shapes $net $wire_shapes $net_patches]
+    incr shapes [hold_wire_shapes $block $wire_shapes $net_patches]
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
@@ -179,19 +201,26 @@ proc hold_routed_nets {changed clear_boxes patch_def} {
     lappend held [list $net $wire $guides [zlib crc32 $wire_shapes]]
   }
   puts "eco: $cleared nets over the changed cells routed again"
-  puts "eco: [llength $held] nets held as special wires ($shapes shapes)"
+  puts "eco: [llength $held] nets held as $shapes obstructions"
   return $held
 }
 
 # Gives the held nets their own wires and guides back and ends their
 # special state; fails if a held wire's shapes changed.
 proc release_held_nets {held} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {![dict exists $::eco_obstructions_before [$obstruction getId]]} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  set left [llength [$block getObstructions]]
+  if {$left != [dict size $::eco_obstructions_before]} {
+    error "$left obstructions after the ECO route, [dict size $::eco_obstructions_before] before it"
+  }
   set changed {}
   foreach entry $held {
     lassign $entry net wire guides signature
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
     $net clearSpecial
     $wire attach $net
     if {[zlib crc32 [wire_shapes [$net getWire]]] != $signature} {

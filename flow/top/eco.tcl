@@ -2,7 +2,6 @@
 source flow/top/load.tcl
 source flow/common/clock.tcl
 source flow/common/eco_checks.tcl
-source flow/common/eco_route.tcl
 source flow/top/clock_balance.tcl
 # The constraints are read with the tree built, so that the port delays
 # count from the registers' mean clock arrival and not from the ideal clock.
@@ -39,23 +38,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Each net's terminals, so that a net whose pins the repair changed without
-# changing its cells (a removed buffer's loads, swapped pins) is routed
-# again too.
-proc net_terminals {} {
-  set terminals {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set names [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    dict set terminals [$net getName] [lsort $names]
-  }
-  return $terminals
-}
-set terminals_before [net_terminals]
-
 # taps
 # The global route's parasitics read the wide trunk about 90 ps slow, so the
 # taps are balanced again here on the extracted wires: a late tap loses
@@ -85,77 +67,81 @@ report_worst_slack -min -digits 1
 join_stage_fences
 # Only new and resized cells move in legalization; the rest keep their place
 # and their routed pins.
-set locked {}
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend held $inst
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
+# Resized and swapped cells need access points of their own (DRT-1231).
 set_thread_count $flow_threads
+pin_access
 
-# The nets of new, resized and moved cells are routed again, and the tap
-# nets that the balance changed; every other net keeps its wires (see
-# flow/common/eco_route.tcl), but for those whose low wires come within
-# 0.1 um of a changed cell. Until run 22 the nets of the cells that abut a
-# changed cell were routed again as well, for the pin access that the new
-# cells take (DRT-1231); the router now computes every access point anew.
-# Run 22's first round repaired setup to +10.0 ps and read -26.1 ps once
-# routed, since the router had routed most nets anew.
-set changed_boxes {}
-set touched {}
+# The nets of new, resized and moved cells are routed again, and so are
+# those of the cells that abut them, whose pin access the new cells may have
+# taken (DRT-1231 otherwise). With every neighbour within 1 um, 1,072 changed
+# cells gave 16,473 nets, half the design, which four rounds of routing left
+# with 259 markers and open nets (run 14).
+# A neighbour's clock net keeps its wires: rerouted, the clock leaves moved
+# the skew that the hold repair had just padded (hold -88.2 ps, repaired to
+# -21.5, read -46.8 ps after the route in run 14).
+set changed {}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed [$inst getBBox]
+    dict set changed_names $name 1
+  }
+}
+set reach 0
+set touched {}
+foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set near 0
+  foreach other $changed {
+    if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax] &&
+        [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  set own [dict exists $changed_names [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {!$own && [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
   }
 }
 foreach name $rebalanced {
   set net [$block findNet $name]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     dict set touched $name $net
   }
 }
-set repinned 0
-dict for {name terminals} [net_terminals] {
-  if {[dict exists $touched $name] || ([dict exists $terminals_before $name] &&
-      [dict get $terminals_before $name] eq $terminals)} continue
-  dict set touched $name [$block findNet $name]
-  incr repinned
-}
-puts "eco: $repinned nets with other pins on unchanged cells"
-
-puts "eco: [llength $changed_boxes] cells changed"
+puts "eco: [llength $changed] cells changed"
 dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
-clear_access_points
-set held [hold_routed_nets $touched $changed_boxes $build/6_3_patches.def]
 
 # route
 # bounded at 20 rounds: at 12, a trial on run 18's routed top (3,612 nets
 # rerouted) went from 4,212 markers to 259, still falling by a few a round
 detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_drc.rpt
-release_held_nets $held
 # Every net that had wires before the ECO has them after it, or the stage
 # fails; open nets are written down for sign-off's routing check to judge.
 check_wires_kept $wired_before

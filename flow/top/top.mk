@@ -77,8 +77,8 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 $(TOP_BUILD)/6_2_detail_route.spef: $(TOP_STAMPS)/detail_route $(TOP_BUILD)/6_2_detail_route.odb
 	$(call run_stage,$(TOP_LOGS)/extract.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_2_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
-	$(call content_stamp,$@,flow/top/eco.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
+	$(call content_stamp,$@,flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_OPENROAD) flow/top/eco.tcl)
@@ -90,8 +90,8 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 $(TOP_BUILD)/6_3_eco.spef: $(TOP_STAMPS)/eco $(TOP_BUILD)/6_3_eco.odb
 	$(call run_stage,$(TOP_LOGS)/extract_eco.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_3_eco.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco2: flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef FORCE
-	$(call content_stamp,$@,flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco2: flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef FORCE
+	$(call content_stamp,$@,flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef,$(TOP_THREADS))
 
 # The round runs the same script (through flow/top/eco2.tcl, which leaves the
 # resizer's buffer removal out) in a folder of its own, where the first
