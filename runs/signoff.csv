@@ -23,13 +23,13 @@ hrw_slice,core_area_um2,30785.8
 hrw_slice,die_area_um2,31629.6
 hrw_slice,excepted_endpoints,0
 hrw_slice,exceptions,4
-hrw_slice,hold_slack_ns,0.006992
+hrw_slice,hold_slack_ns,0.007226
 hrw_slice,period_ns,0.943
-hrw_slice,power_mw,41.6474
-hrw_slice,setup_slack_ns,-0.014685
+hrw_slice,power_mw,41.7264
+hrw_slice,setup_slack_ns,0.001068
 hrw_slice,synth_cells,50441
 hrw_slice,timed_endpoints,74314
-hrw_slice,wire_length_um,586244
+hrw_slice,wire_length_um,585821
 hrw_top,bench_broadcast_beats_per_kcycle,1000
 hrw_top,bench_broadcast_end_ns,4759.79
 hrw_top,bench_broadcast_start_ns,3816.79
