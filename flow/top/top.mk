@@ -103,12 +103,26 @@ $(TOP_BUILD)/6_3b_eco.odb: $(TOP_STAMPS)/eco2
 	$(call run_stage,$(TOP_LOGS)/eco2.log,7200,env TOP_BUILD=$(TOP_BUILD)/eco2 $(TOP_OPENROAD) flow/top/eco2.tcl)
 	@mv $(TOP_BUILD)/eco2/6_3_eco.odb $@
 
+# A final ECO on the second round's routed and extracted database: the hold
+# misses and router markers that the round's route left, mended with every
+# other net held (flow/top/eco_fix.tcl).
+$(TOP_BUILD)/6_3b_eco.spef: $(TOP_STAMPS)/eco2 $(TOP_BUILD)/6_3b_eco.odb
+	$(call run_stage,$(TOP_LOGS)/extract_eco2.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_3b_eco.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
+
+TOP_ECO_FIX_MARKERS := $(TOP_BUILD)/eco2/reports/eco_drc.rpt
+$(TOP_STAMPS)/eco_fix: flow/top/eco_fix.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef FORCE
+	$(call content_stamp,$@,flow/top/eco_fix.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef $(TOP_ECO_FIX_MARKERS),$(TOP_THREADS))
+
+$(TOP_BUILD)/6_3c_fix.odb: $(TOP_STAMPS)/eco_fix
+	$(call run_stage,$(TOP_LOGS)/eco_fix.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_ECO_FIX_MARKERS) $(TOP_OPENROAD) flow/top/eco_fix.tcl)
+
 # The finish stage takes the ECO's database. The ECO reads the routed
 # database with its guides; read from the DEF, it had no global route for
 # the nets that it left alone, and its detailed route dropped the wires of
 # 17,915 of them (run 18), so it now fails on any net that loses its wires.
-# TOP_FINISH_FROM=6_2_detail_route finishes the routed database without it.
-TOP_FINISH_FROM ?= 6_3b_eco
+# TOP_FINISH_FROM=6_2_detail_route finishes the routed database without it,
+# 6_3b_eco without the final ECO.
+TOP_FINISH_FROM ?= 6_3c_fix
 export TOP_FINISH_FROM
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
@@ -122,7 +136,7 @@ $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.odb FORCE
 $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
 	$(call run_stage,$(TOP_LOGS)/gds.log,$(TOP_TIME_LIMIT),$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def=$(TOP_BUILD)/6_final.def -rd gds=$@ -rd lefs=$(TOP_SLICE_LEF) -rd layouts=$(TOP_SLICE_GDS))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-clock-tree top-global-route top-detail-route top-eco top-eco2 top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-place top-groute top-clock-tree top-global-route top-detail-route top-eco top-eco2 top-eco-fix top-final top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -133,6 +147,7 @@ top-global-route: $(TOP_BUILD)/6_1_global_route.odb
 top-detail-route: $(TOP_BUILD)/6_2_detail_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
 top-eco2: $(TOP_BUILD)/6_3b_eco.odb
+top-eco-fix: $(TOP_BUILD)/6_3c_fix.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
