@@ -787,11 +787,12 @@ repaired there.
 Inside the slice, the registers that capture the last late paths after its
 two ECO rounds are clocked later on purpose: the useful-skew stage puts a
 BUFx2 after each clock gate whose registers all launch with 100 ps or more
-to spare, which delays them by about 14 ps at SS (in run 24, 23 entry-data
-registers of the body writer's buffers behind six gates, each still
-launching with 411 ps or more to spare). Their scan inputs under 15 ps of
-hold get a delay cell. The gates' registers sit near the middle of the
-slice's spread, so its insertion and skew stay as above (runs, run 24).
+to spare, which delays them by about 14 ps at SS (in runs 24 and 25, 23
+entry-data registers of the body writer's buffers behind six gates, each
+still launching with 411 ps or more to spare). Their scan inputs under 15
+ps of hold get a delay cell. The gates' registers sit near the middle of
+the slice's spread, so its insertion and skew stay as above (runs, runs 24
+and 25).
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
