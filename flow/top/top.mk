@@ -116,13 +116,21 @@ $(TOP_STAMPS)/eco_fix: flow/top/eco_fix.tcl flow/common/eco_checks.tcl flow/comm
 $(TOP_BUILD)/6_3c_fix.odb: $(TOP_STAMPS)/eco_fix
 	$(call run_stage,$(TOP_LOGS)/eco_fix.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_ECO_FIX_MARKERS) $(TOP_OPENROAD) flow/top/eco_fix.tcl)
 
+# Its second pass routes the markers that the first pass's router left
+# against held nets with those nets unheld (flow/top/eco_fix2.tcl).
+$(TOP_STAMPS)/eco_fix2: flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3c_fix.odb FORCE
+	$(call content_stamp,$@,flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3c_fix.odb $(TOP_BUILD)/reports/eco_fix_drc.rpt,$(TOP_THREADS))
+
+$(TOP_BUILD)/6_3d_fix.odb: $(TOP_STAMPS)/eco_fix2
+	$(call run_stage,$(TOP_LOGS)/eco_fix2.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix_drc.rpt $(TOP_OPENROAD) flow/top/eco_fix2.tcl)
+
 # The finish stage takes the ECO's database. The ECO reads the routed
 # database with its guides; read from the DEF, it had no global route for
 # the nets that it left alone, and its detailed route dropped the wires of
 # 17,915 of them (run 18), so it now fails on any net that loses its wires.
 # TOP_FINISH_FROM=6_2_detail_route finishes the routed database without it,
-# 6_3b_eco without the final ECO.
-TOP_FINISH_FROM ?= 6_3c_fix
+# 6_3b_eco without the final ECO, 6_3c_fix without its second pass.
+TOP_FINISH_FROM ?= 6_3d_fix
 export TOP_FINISH_FROM
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl $(TOP_LOAD) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb,$(TOP_THREADS) $(TOP_FINISH_FROM))
@@ -147,7 +155,7 @@ top-global-route: $(TOP_BUILD)/6_1_global_route.odb
 top-detail-route: $(TOP_BUILD)/6_2_detail_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
 top-eco2: $(TOP_BUILD)/6_3b_eco.odb
-top-eco-fix: $(TOP_BUILD)/6_3c_fix.odb
+top-eco-fix: $(TOP_BUILD)/6_3d_fix.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 

@@ -115,8 +115,11 @@ Open, in the order of the work ahead:
   sign-off sees, and time the lite crossing's hold in the final stage.
 - The top's routing (run 25b): one place of 5 markers in the west strip
   (x 7.5 um, y 188.9 um) that the final stage's router counted against a
-  held net and could not clear with that net held. Next: route such a
-  marker's held net again with it, in a second pass of the stage.
+  held net and could not clear with that net held. The flow at this commit
+  adds a second pass of the stage (flow/top/eco_fix2.tcl), which routes
+  the nets at such markers with the markers' own; on run 25b's database
+  it routed 6 marker nets and the 17 nets at them to 0 router markers
+  (run 25c). Run 25c's sign-off is not part of this commit's figures.
 - The top's DRC of run 25b: see the table.
 - Flat timing (run 25, before the final stage): hold -7.8 ps at SS and
   -6.7 ps at FF; not run on run 25b.
