@@ -11,31 +11,32 @@ SRAMs.
 
 <img src="runs/top_route.png" width="260" alt="hrw_top after detailed routing and the ECO, with its clock trunk">
 
-*The finished top of run 25b: eight slices (grey) in two rows, the west strip
+*The finished top of run 25c: eight slices (grey) in two rows, the west strip
 with the ingress, registers and stage 0, the spine stages in the central
 channel, registers in blue, logic in green, clock gates, clock and delay
 buffers in orange, and the clock trunk in red, each buffer joined to its
 loads: up the strip, east to the centre, and as an H-tree to the middle of
 each half and the eight slice pins, its buffers in the vertical channels.*
 
-The slice is **signed off**; the top is **not**. Run 25 (commits 653f135
-and bb35950) found why the held ECO route left corner-spacing markers: the
+The slice is **signed off**; the top is **not**. Run 25 (commits 653f135,
+bb35950 and 91a42cf) found why the held ECO route left corner-spacing markers: the
 router's check does not count corner spacing at the corners of the special
 wires that showed it the held nets (trials 25a and 25b). Shown the held
 wires as routing obstructions instead, the slice's useful-skew stage routed
 clean, and the slice's sign-off ends SIGNOFF PASS (setup +1.1 ps at SS,
 hold +7.2 ps at FF, IR 0.27%, routing and DRC clean). The top was rebuilt
 on the slice's new views with run 22's ECO rounds (every touched net routed
-anew) and a new final ECO stage (flow/top/eco_fix.tcl) that mends, with
-every other net held, the hold misses and router markers that the second
-round leaves. Its sign-off (run 25b) meets setup (+9.6 ps) and passes
-every check but slack: hold misses by -1.9 ps (func) and -2.6 ps (shift)
-at FF on 3 endpoints, two egress-ready inputs from their ports and one
-register crossing between core_clk and lite_clk. The flow reads those port
+anew) and a new final ECO stage in two passes (flow/top/eco_fix.tcl and
+eco_fix2.tcl) that mends, with every other net held, the hold misses and
+router markers that the second round leaves. Its sign-off (run 25c) ends
+SIGNOFF OPEN on slack alone: setup is met (+9.6 ps), routing, DRC, LVS,
+IR and the level check pass, and hold misses by -2.3 ps (func) and -2.6
+ps (shift) at FF on 3 endpoints, two egress-ready inputs from their ports
+and one register crossing between core_clk and lite_clk. The flow reads those port
 paths about 7 ps better on hold and 11 ps worse on setup than sign-off,
 because it picks the ports' reference register over both corners at once.
 Flat timing and the `core_clk` insertion (the slice's own tree) stay open.
-See runs/README.rst, runs 21 to 25, and the open list below.
+See runs/README.rst, runs 21 to 25c, and the open list below.
 
 ## Targets and results
 
@@ -45,9 +46,9 @@ earlier stages unchanged from run 24), its sign-off run twice (the second
 after commit e8b57d3 removed its emptied pending rows), and the top built
 from its floorplan on run 25's slice views (`make top-gds`, commit
 653f135), signed off, then taken through the final ECO stage of commit
-bb35950 (`make top-gds` again: run 25b) and signed off again; flat timing
-on run 25's top (before the final stage), the slice's own checks,
-targets-top and the top's own simulations on run 25b. Rows marked with an
+bb35950 (`make top-gds` again: run 25b) and its second pass of commit
+91a42cf (run 25c), each signed off; flat timing, targets-top and the
+top's own simulations on run 25c, the slice's own checks on run 25. Rows marked with an
 earlier run were not measured again. Every figure that rests on the SRAM
 macros (typical view only, 10% derate) is an estimate.
 
@@ -67,26 +68,26 @@ macros (typical view only, 10% derate) is an estimate.
 | slice static IR drop | 0.4% | 0.27% | sign-off, run 25 | met |
 | slice outline | 31,630 um2 (113.076 x 279.720 um), 1:2.5 | 31,630 um2 (113.076 x 279.720 um), 55.8% of the core | sign-off, run 25 | met |
 | slice cells | about 24,000 planned, corrected in the specification | 50,441 after synthesis, 60,508 routed | run 25 | see the Size section |
-| top's own cells | about 13,000 planned, corrected | 19,571 after synthesis, 29,735 routed (run 25: 29,699, before the final stage's 36 delay cells) | run 25b | see the Size section |
-| SLVT share | at most 28% per level | slice 15.2%, top 9.3% | own check (targets-slice run 25, targets-top run 25b) | met |
-| 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 25b | met |
-| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 25b | met |
+| top's own cells | about 13,000 planned, corrected | 19,571 after synthesis, 29,735 routed (run 25: 29,699, before the final stage's 36 delay cells) | run 25c | see the Size section |
+| SLVT share | at most 28% per level | slice 15.2%, top 9.3% | own check (targets-slice run 25, targets-top run 25c) | met |
+| 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 25c | met |
+| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 25c | met |
 | layers | slices M1 to M6, top to M7, M8 and M9 supply | as stated | sign-off routing and grid, run 19 | met |
 | top global route | no overflow, channel under 80% | no overflow (the channel's worst column at 75.7% of its tracks in run 24, not read again) | run 25 | met |
-| top detailed route | clean | 5 markers at one place in the west strip (x 7.5 um, y 188.9 um: a spacing, an end-of-line spacing, 3 end-of-line keep-outs on M2), against a net that the final stage held; run 25, before the stage: the second round's own 2 markers (a spacing to u_slice_0's edge, a short to VSS at a via stack) | sign-off routing, run 25b | open |
-| top DRC | clean | pass in the deck's 604 sampled windows of 3,016 | sign-off, run 25b | met |
+| top detailed route | clean | pass, 0 markers (run 25b: 5 markers at one place in the west strip against a net that the stage's first pass held; run 25: the second round's own 2 markers, a spacing to u_slice_0's edge and a short to VSS at a via stack) | sign-off routing, run 25c | met |
+| top DRC | clean | pass in the deck's 604 sampled windows of 3,016 | sign-off, run 25c | met |
 | I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
-| top setup at SS | WNS >= 0 | +9.6 ps (runs 25 and 25b); -11.2 ps extracted before the ECO, -2.8 on the first round's own timing, +4.5 after its route, -0.8 on the second round's own | sign-off, run 25b | met |
-| top hold at FF | WNS >= 0 | -1.9 ps (func) and -2.6 ps (shift) on 3 endpoints: the egress-ready inputs of `u_slice_4` and `u_slice_0` and `response_valid` (run 25, before the final stage: -14.1 and -15.2 ps, 5 endpoints) | sign-off, run 25b | open |
-| top slew and capacitance | 320 ps | no pin over | sign-off, run 25b | met |
+| top setup at SS | WNS >= 0 | +9.6 ps (runs 25 to 25c); -11.2 ps extracted before the ECO, -2.8 on the first round's own timing, +4.5 after its route, -0.8 on the second round's own | sign-off, run 25c | met |
+| top hold at FF | WNS >= 0 | -2.3 ps (func) and -2.6 ps (shift) on 3 endpoints: the egress-ready inputs of `u_slice_4` and `u_slice_0` and `response_valid` (run 25b: -1.9 and -2.6; run 25, before the final stage: -14.1 and -15.2 ps, 5 endpoints) | sign-off, run 25c | open |
+| top slew and capacitance | 320 ps | no pin over | sign-off, run 25c | met |
 | core_clk insertion, partitions included | at most 595 ps | 556.2 to 631.9 ps at SS (mean 589.9), flat timing with both levels (run 24: 535.6 to 610.9; best on record 527.7 to 602.5, run 21) | own check, run 25 | open |
 | lite_clk insertion | at most 714 ps | 603.6 to 609.3 ps at SS, flat timing (run 24: 575.0 to 580.2) | own check, run 25 | met |
 | skew per domain | within 100 ps | core_clk 75.7 ps at SS and 91.2 ps at FF (run 24: 75.3 and 89.0); lite_clk 5.6 ps | own check, run 25 | met |
-| top static IR drop at 1.25 x the virus power | 2.0% | 1.95% on the worse rail at 365.6 mW (run 24: 1.91%) | sign-off, run 25b | met |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.951% VDD at `clock_delay_119` and 1.776% VSS at `clkbuf_leaf_49_clock_tap_strip_1_net`, both top cells | own check (targets-top), run 25b | met |
-| top LVS | clean | pass (run 25, before the final stage: 1 short to VSS) | sign-off, run 25b | met |
-| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | slice: 4 chains of 4,155 and 4,156 flops; top: all 36 chains at the ports shift on the final netlists | own check, runs 25 and 25b | met |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the slice's final netlist and with the top and its eight slices final | own check, runs 25 and 25b | met |
+| top static IR drop at 1.25 x the virus power | 2.0% | 1.95% on the worse rail at 365.6 mW (run 24: 1.91%) | sign-off, run 25c | met |
+| IR drop summed over both levels | 2.4% at every instance | worst 1.951% VDD at `clock_delay_119` and 1.776% VSS at `clkbuf_leaf_49_clock_tap_strip_1_net`, both top cells | own check (targets-top), run 25c | met |
+| top LVS | clean | pass (run 25, before the final stage: 1 short to VSS) | sign-off, run 25c | met |
+| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | slice: 4 chains of 4,155 and 4,156 flops; top: all 36 chains at the ports shift on the final netlists | own check, runs 25 and 25c | met |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the slice's final netlist and with the top and its eight slices final | own check, runs 25 and 25c | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 21 | met |
 
 ## What is closed and what is open
@@ -95,14 +96,14 @@ Closed: every unit at full size; the rate of every traffic mix at 4, 8 and
 16 contexts; the bench with its twelve runs, coverage and the mutant bars;
 the slice (run 25): SIGNOFF PASS, with its outline (the frozen 31,630 um2),
 and scan shift and gate-level BIST on its final netlist; at the top (run
-25b), setup, slew and capacitance, static IR drop, LVS, the clock checks,
-the level check on the slice's pass, its macros check and its global route
-with no overflow, scan shift on all 36 chains and gate-level BIST with
-every netlist final; the four-state run (run 21).
+25c), every sign-off check but slack (setup, slew and capacitance, static
+IR drop, routing, DRC, LVS, the clock checks, the level check on the
+slice's pass, macros and grid), scan shift on all 36 chains and gate-level
+BIST with every netlist final; the four-state run (run 21).
 
 Open, in the order of the work ahead:
 
-- The top's hold at FF (run 25b): -1.9 ps (func) and -2.6 ps (shift) on
+- The top's hold at FF (run 25c): -2.3 ps (func) and -2.6 ps (shift) on
   the egress-ready inputs of `u_slice_4` and `u_slice_0` from their ports
   and on `response_valid` (a core_clk to lite_clk crossing, whose hold the
   flow leaves to sign-off). The flow reads the egress-ready paths' hold
@@ -113,16 +114,9 @@ Open, in the order of the work ahead:
   reference chosen per corner (the fast corner's for the minimum delays,
   the slow corner's for the maximum), so that its repair sees what
   sign-off sees, and time the lite crossing's hold in the final stage.
-- The top's routing (run 25b): one place of 5 markers in the west strip
-  (x 7.5 um, y 188.9 um) that the final stage's router counted against a
-  held net and could not clear with that net held. The flow at this commit
-  adds a second pass of the stage (flow/top/eco_fix2.tcl), which routes
-  the nets at such markers with the markers' own; on run 25b's database
-  it routed 6 marker nets and the 17 nets at them to 0 router markers
-  (run 25c). Run 25c's sign-off is not part of this commit's figures.
-- The top's DRC of run 25b: see the table.
-- Flat timing (run 25, before the final stage): hold -7.8 ps at SS and
-  -6.7 ps at FF; not run on run 25b.
+- Flat timing (run 25c): hold -1.2 ps at SS and -0.3 ps at FF in func
+  (-1.6 and -0.3 ps in shift); run 25, before the final stage: -7.8 and
+  -6.7 ps.
 - The `core_clk` insertion: 556.2 to 631.9 ps at SS in flat timing against
   595 (run 25; run 24: 610.9; best on record run 21's 602.5 ps; runs 18 to
   20: up to 743.8, 789.7 and 633.4). The top's trunk reaches the slice
@@ -149,7 +143,7 @@ Open, in the order of the work ahead:
   stage hold the other nets.
 - The DRC of both levels is judged on the deck's sampled windows, not the
   whole die.
-- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 25
+- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 25c
   have not had a fresh-clone run of `make signoff`. See Release below.
 
 ## RTL freeze
@@ -245,7 +239,7 @@ when any of them is missing or when sign-off ran on other databases. On run
 files, 1,255 MB).
 doc/integration.rst describes the views, and runs/handoff/ keeps run 22's
 top and run 21's slice IR pictures. `make handoff` was not run on runs 24
-to 25b.
+to 25c.
 The views come from a design that is not signed off.
 
 ## Release
@@ -264,8 +258,8 @@ supply's via stacks, the level check, and the `core_clk` insertion (602.5
 ps against 595 in flat timing). Run 22, after the release, closed the top's
 setup, slew, routing and LVS on run 21's slice views, run 24 the
 slice's setup, and run 25 the slice's sign-off (SIGNOFF PASS) and, with
-run 25b, the top's LVS and DRC on the new slice views; none of runs 22 to
-25b has had a fresh-clone run of `make signoff`.
+runs 25b and 25c, the top's LVS, DRC and routing on the new slice views;
+none of runs 22 to 25c has had a fresh-clone run of `make signoff`.
 
 ## Documents
 
