@@ -149,10 +149,15 @@ foreach line [split $text "\n"] {
   }
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
   set marker_nets {}
-  foreach source $sources {
-    if {![string match net:* $source]} continue
-    set name [string map {\\ ""} [string range $source 4 end]]
+  # The sources are split as text, not as a Tcl list, which would drop the
+  # escapes that the database keeps in a bus bit's name.
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {\\ ""} $name]
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       error "marker net $name is not in the database"
     }
@@ -167,34 +172,46 @@ if {$markers > 0 && [dict size $marker_named] == 0} {
   error "markers name no signal net to route again"
 }
 
-# The nearest place in the instance's row, on its sites, where it overlaps
-# no other cell and stays clear of x keep_x1 to keep_x2 (database units).
+# The nearest place in the instance's row, or failing that in the rows up
+# to three away, on their sites, where it overlaps no other cell and stays
+# clear of x keep_x1 to keep_x2 (database units). Returns x, y and the
+# row's orientation. In run 28 a repair buffer at such a short stood in a
+# spine stage's full row in a vertical channel.
 proc free_spot {block inst keep_x1 keep_x2} {
   set cell [$inst getBBox]
   set width [$cell getDX]
+  set height [$cell getDY]
   lassign [$inst getLocation] x0 y0
-  set row ""
-  foreach candidate [$block getRows] {
-    set origin [$candidate getOrigin]
-    if {[lindex $origin 1] == $y0} {
-      set row $candidate
-      break
+  set candidates {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= $x0 || [$row_box xMin] > $x0 + $width} continue
+    set distance [expr {abs([lindex [$row getOrigin] 1] - $y0)}]
+    if {$distance <= 3 * $height} {
+      lappend candidates [list $distance $row]
     }
   }
-  if {$row eq ""} {
+  if {![llength $candidates]} {
     error "[$inst getName] lies on no row"
   }
-  set site [[$row getSite] getWidth]
-  set row_box [$row getBBox]
-  set occupied {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst} continue
-    set box [$other getBBox]
-    if {[$box yMax] <= [$cell yMin] || [$box yMin] >= [$cell yMax]} continue
-    lappend occupied [list [$box xMin] [$box xMax]]
-  }
-  for {set step 1} {$step <= 400} {incr step} {
-    foreach x [list [expr {$x0 - $step * $site}] [expr {$x0 + $step * $site}]] {
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set y [lindex [$row getOrigin] 1]
+    set site [[$row getSite] getWidth]
+    set row_box [$row getBBox]
+    set occupied {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set box [$other getBBox]
+      if {[$box yMax] <= $y || [$box yMin] >= $y + $height} continue
+      lappend occupied [list [$box xMin] [$box xMax]]
+    }
+    set steps [list 0]
+    for {set step 1} {$step <= 400} {incr step} {
+      lappend steps -$step $step
+    }
+    foreach step $steps {
+      set x [expr {$x0 + $step * $site}]
       if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
       if {$x < $keep_x2 && $x + $width > $keep_x1} continue
       set free 1
@@ -205,11 +222,11 @@ proc free_spot {block inst keep_x1 keep_x2} {
         }
       }
       if {$free} {
-        return $x
+        return [list $x $y [$row getOrient]]
       }
     }
   }
-  error "no free place for [$inst getName] within 400 sites"
+  error "no free place for [$inst getName] within 400 sites in its row or the three rows either side"
 }
 
 # cells at shorts against a supply, moved off them
@@ -242,8 +259,9 @@ dict for {name entry} $moved {
       set keep_x2 $x2
     }
   }
-  set x [free_spot $block $inst [expr {$keep_x1 - $reach}] [expr {$keep_x2 + $reach}]]
-  $inst setLocation $x [lindex $location 1]
+  lassign [free_spot $block $inst [expr {$keep_x1 - $reach}] [expr {$keep_x2 + $reach}]] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
   puts "eco fix: $name moved from $location to [$inst getLocation]"
   set box [$inst getBBox]
   lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

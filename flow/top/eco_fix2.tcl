@@ -31,10 +31,14 @@ set named {}
 foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
     {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
   lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
-  foreach source $sources {
-    if {![string match net:* $source]} continue
-    set name [string map {\\ ""} [string range $source 4 end]]
+  # split as text: a Tcl list would drop the escapes of a bus bit's name
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {\\ ""} $name]
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       error "marker net $name is not in the database"
     }
