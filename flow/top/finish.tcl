@@ -32,10 +32,36 @@ write_verilog -remove_cells [list *FILLER* $tap_cell] $build/6_final.v
 # extracted timing of the top's own wires, with the slices through their views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/6_final.spef.raw
+# The design read from the DEF is flat, and its names hold a slash
+# (u_spine_stage_0/_033_), which the SPEF writer leaves bare under the
+# divider /: the reader then took each such name for a path, and the 4,822
+# nets and over 1,000 instances of the spine stages went unread (STA-1650,
+# STA-1648), so that this report read hold -38.6 ps where the database's own
+# extraction read +7.4 ps (run 28). As in sign-off's SPEF, the divider is
+# then |, and the reader takes each name whole; with the slash escaped
+# instead, the names still went unread.
+set raw [open $build/6_final.spef.raw]
+set spef [open $build/6_final.spef w]
+set header 1
+while {[gets $raw line] >= 0} {
+  if {$header && [string match {\*DIVIDER *} $line]} {
+    set line "*DIVIDER |"
+    set header 0
+  }
+  puts $spef $line
+}
+close $raw
+close $spef
+if {$header} {
+  error "no divider in the SPEF header"
+}
+file delete $build/6_final.spef.raw
+sta::set_path_divider |
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/6_final.spef
 }
+sta::set_path_divider /
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

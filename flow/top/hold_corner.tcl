@@ -7,13 +7,32 @@
 # every register data pin and slice input is listed with its hold and setup
 # slack; the core_clk to lite_clk crossings are timed too.
 source flow/top/load.tcl
+source flow/common/open_gates.tcl
 
 set corner $::env(HOLD_CORNER)
 set corners [dict create $corner [dict get $corners $corner]]
 set ::clock_tree_built 1
-load_stage $::env(HOLD_DB)
-set_propagated_clock [all_clocks]
+# The parasitics are read ahead of the constraints, whose port budgets take
+# the register nearest the mean clock arrival when they are read, so that
+# the register is chosen on the extracted tree.
+#
+# The sequential libraries are read from run-time copies whose clock gate
+# passes its edges when shift holds it open (see flow/common/open_gates.tcl):
+# with the kit's own, the registers behind lite_clk's gate were unclocked in
+# shift, and their hold went untimed here: run 28's AXI4-Lite inputs read
+# no hold at all in shift, and -46.5 ps at FF with the copies, as sign-off
+# read them.
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
+foreach file [cell_liberty_files $corner] {
+  read_liberty -corner $corner [open_gate_liberty $file $build/hold_liberty/$corner]
+}
+read_liberty -corner $corner $::env(TOP_SLICE_LIB_[string toupper $corner])
+read_db $::env(HOLD_DB)
+read_wire_settings
 read_spef -corner $corner $::env(HOLD_SPEF)
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
 set slice_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == hrw_slice" *] -filter "direction == input"]

@@ -61,19 +61,7 @@ foreach file [list $top_spef $slice_spef] {
 # the divider /.
 if {$divider($top_spef) eq "|"} {
   set escaped [file rootname $report_file]_top.spef
-  exec awk {
-    /^\*NAME_MAP/ { names = 1 }
-    /^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)/ { names = 0 }
-    /^\*DIVIDER/ { print "*DIVIDER /"; next }
-    names && /^\*[0-9]+ / {
-      split_at = index($0, " ")
-      name = substr($0, split_at + 1)
-      gsub(/\//, "\\/", name)
-      print substr($0, 1, split_at) name
-      next
-    }
-    { print }
-  } $top_spef > $escaped
+  exec awk -f scripts/escape_spef_names.awk $top_spef > $escaped
   set divider($escaped) /
   set top_spef $escaped
 }
