@@ -25,7 +25,7 @@ set ::clock_tree_built 1
 source $platform_dir/liberty_suppressions.tcl
 define_corners $corner
 foreach file [cell_liberty_files $corner] {
-  read_liberty -corner $corner [open_gate_liberty $file $build/hold_liberty/$corner]
+  read_liberty -corner $corner [open_gate_liberty $file [file rootname $::env(HOLD_OUT)]_liberty]
 }
 read_liberty -corner $corner $::env(TOP_SLICE_LIB_[string toupper $corner])
 read_db $::env(HOLD_DB)

@@ -8,5 +8,13 @@
 # from the database and read into a new one rebuilds the table.
 source flow/top/load.tcl
 read_physical_views
+source flow/common/vt_swaps.tcl
 read_db $::env(TOP_DEF_FROM)
-write_def $::env(TOP_DEF_TO)
+# with the threshold-voltage stage's swaps, when it ran
+if {[info exists ::env(TOP_VT_SWAPS)] && $::env(TOP_VT_SWAPS) ne ""} {
+  write_def $::env(TOP_DEF_TO).unswapped
+  apply_vt_swaps $::env(TOP_VT_SWAPS) $::env(TOP_DEF_TO).unswapped $::env(TOP_DEF_TO)
+  file delete $::env(TOP_DEF_TO).unswapped
+} else {
+  write_def $::env(TOP_DEF_TO)
+}
