@@ -1,8 +1,7 @@
 # hrw_top final ECO, second pass, on the first pass's database
 # (flow/top/eco_fix.tcl): the markers that the first pass's router left
 # against held nets, which it saw as obstructions, are routed again with
-# those nets unheld, every other net still held, and the slices' edges
-# kept out (flow/top/keep_outs.tcl).
+# those nets unheld, every other net still held.
 #
 # Run 25b's first pass ended with 15 markers, each against an obstruction;
 # sign-off found one of their places real (an M2 spacing and end-of-line
@@ -12,14 +11,9 @@
 source flow/top/load.tcl
 source flow/common/eco_checks.tcl
 source flow/common/eco_route.tcl
-source flow/top/keep_outs.tcl
 
-# The pass runs twice: on the first pass's database (6_3c_fix to 6_3d_fix)
-# and on the third pass's (6_3e_fix to 6_3f_fix, the last routing stage).
 set markers_file $::env(TOP_ECO_FIX_MARKERS)
-set from $::env(TOP_ECO_FIX_FROM)
-set to $::env(TOP_ECO_FIX_TO)
-read_db $build/$from.odb
+read_db $build/6_3c_fix.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set units [$block getDbUnitsPerMicron]
@@ -56,9 +50,8 @@ foreach {all sources x1 y1 x2 y2} [regexp -all -inline \
 if {[llength $boxes] != $markers} {
   error "[llength $boxes] of $markers markers read from $markers_file"
 }
-# the held nets at them: low wires within 0.5 um of a marker (0.05 um in
-# run 28's first run of the pass, whose markers stayed)
-set bins [file_boxes $boxes [expr {$units / 2}] [expr {5 * $units}]]
+# the held nets at them: low wires within 0.05 um of a marker
+set bins [file_boxes $boxes [expr {$units / 20}] [expr {5 * $units}]]
 set near 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $named [$net getName]] || [$net getWire] eq "NULL"} continue
@@ -77,17 +70,14 @@ if {[dict size $named] > 0} {
     }
   }
   clear_access_points
-  set held [hold_routed_nets $named {} $build/${to}_patches.def]
-  foreach keep_out [slice_keep_outs] {
-    odb::dbObstruction_create $block {*}$keep_out
-  }
-  detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/${to}_drc.rpt
+  set held [hold_routed_nets $named {} $build/6_3d_patches.def]
+  detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_fix2_drc.rpt
   release_held_nets $held
   check_wires_kept $wired_before
   if {![design_is_routed]} {
     error "unrouted nets remain after the final ECO's second pass"
   }
-  check_antennas -report_file $reports/${to}_antennas.txt
+  check_antennas -report_file $reports/eco_fix2_antennas.txt
   global_connect
 }
-write_db $build/$to.odb
+write_db $build/6_3d_fix.odb

@@ -20,16 +20,11 @@
 # clearance left at the ends of a slice's supply straps, and against the
 # slices' and the held nets' obstructions. Each marker's box, widened by
 # 0.1 um, becomes a routing obstruction on its metal layer for this route
-# alone, unless it would meet a pin of one of the marker's own nets, and so
-# do the slices' edges (flow/top/keep_outs.tcl); the
-# marker nets and the nets at them are then routed again. On run 28 the
-# marker keep-outs alone moved the markers a few microns along the same
-# edges (65 after the pass), and a fourth pass (flow/top/eco_fix2.tcl)
-# added the slices' edges.
+# alone, unless it would meet a pin of one of the marker's own nets; the
+# marker nets and the nets at them are then routed again.
 source flow/top/load.tcl
 source flow/common/eco_checks.tcl
 source flow/common/eco_route.tcl
-source flow/top/keep_outs.tcl
 
 set markers_file $::env(TOP_ECO_FIX_MARKERS)
 set ::clock_tree_built 1
@@ -274,7 +269,7 @@ if {[dict size $named] == 0} {
   set held [hold_routed_nets $named $changed_boxes $build/6_3e_patches.def]
   # The keep-outs are made after the held nets' obstructions, so that
   # release_held_nets takes them off with those.
-  foreach keep_out [concat $keep_outs [slice_keep_outs]] {
+  foreach keep_out $keep_outs {
     odb::dbObstruction_create $block {*}$keep_out
   }
   detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_fix3_drc.rpt

@@ -145,11 +145,11 @@ $(TOP_BUILD)/6_3c_fix.odb: $(TOP_STAMPS)/eco_fix
 
 # Its second pass routes the markers that the first pass's router left
 # against held nets with those nets unheld (flow/top/eco_fix2.tcl).
-$(TOP_STAMPS)/eco_fix2: flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3c_fix.odb FORCE
-	$(call content_stamp,$@,flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3c_fix.odb $(TOP_BUILD)/reports/eco_fix_drc.rpt,$(TOP_THREADS))
+$(TOP_STAMPS)/eco_fix2: flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3c_fix.odb FORCE
+	$(call content_stamp,$@,flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3c_fix.odb $(TOP_BUILD)/reports/eco_fix_drc.rpt,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3d_fix.odb: $(TOP_STAMPS)/eco_fix2
-	$(call run_stage,$(TOP_LOGS)/eco_fix2.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix_drc.rpt TOP_ECO_FIX_FROM=6_3c_fix TOP_ECO_FIX_TO=6_3d_fix $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix2.tcl)
+	$(call run_stage,$(TOP_LOGS)/eco_fix2.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix_drc.rpt $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix2.tcl)
 
 # The second pass's database, extracted, and its hold and setup at each mode
 # and corner alone, for the third pass
@@ -170,32 +170,24 @@ $(TOP_BUILD)/reports/fix_%.txt: $(TOP_STAMPS)/fix_%
 
 # Its third pass takes hold delay cells off short setup paths and routes the
 # second pass's markers again around keep-outs (flow/top/eco_fix3.tcl).
-$(TOP_STAMPS)/eco_fix3: flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_FIX_REPORTS) FORCE
+$(TOP_STAMPS)/eco_fix3: flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_FIX_REPORTS) FORCE
 	$(same_slice_lef)
-	$(call content_stamp,$@,flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_BUILD)/reports/6_3d_fix_drc.rpt $(TOP_FIX_REPORTS),$(TOP_THREADS))
+	$(call content_stamp,$@,flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_BUILD)/reports/eco_fix2_drc.rpt $(TOP_FIX_REPORTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3e_fix.odb: $(TOP_STAMPS)/eco_fix3
-	$(call run_stage,$(TOP_LOGS)/eco_fix3.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/6_3d_fix_drc.rpt $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix3.tcl)
+	$(call run_stage,$(TOP_LOGS)/eco_fix3.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix2_drc.rpt $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix3.tcl)
 
-# A fourth pass routes the third pass's markers again as the second pass
-# did, with the slices' edges kept out (flow/top/eco_fix2.tcl).
-$(TOP_STAMPS)/eco_fix4: flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3e_fix.odb FORCE
-	$(call content_stamp,$@,flow/top/eco_fix2.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl flow/top/keep_outs.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3e_fix.odb $(TOP_BUILD)/reports/eco_fix3_drc.rpt,$(TOP_THREADS))
-
-$(TOP_BUILD)/6_3f_fix.odb: $(TOP_STAMPS)/eco_fix4
-	$(call run_stage,$(TOP_LOGS)/eco_fix4.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix3_drc.rpt TOP_ECO_FIX_FROM=6_3e_fix TOP_ECO_FIX_TO=6_3f_fix $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix2.tcl)
-
-# A threshold-voltage stage on the last pass's routed and extracted
+# A threshold-voltage stage on the third pass's routed and extracted
 # database chooses cells to change flavour (flow/top/eco_vt.tcl); the finish
 # stage's DEF takes the swaps, so no wire moves.
-$(TOP_BUILD)/6_3f_fix.spef: $(TOP_STAMPS)/eco_fix4 $(TOP_BUILD)/6_3f_fix.odb
-	$(call run_stage,$(TOP_LOGS)/extract_fix4.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_3f_fix.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
+$(TOP_BUILD)/6_3e_fix.spef: $(TOP_STAMPS)/eco_fix3 $(TOP_BUILD)/6_3e_fix.odb
+	$(call run_stage,$(TOP_LOGS)/extract_fix3.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_3e_fix.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco_vt: flow/top/eco_vt.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3f_fix.odb $(TOP_BUILD)/6_3f_fix.spef FORCE
+$(TOP_STAMPS)/eco_vt: flow/top/eco_vt.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3e_fix.odb $(TOP_BUILD)/6_3e_fix.spef FORCE
 	$(same_slice_lef)
-	$(call content_stamp,$@,flow/top/eco_vt.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3f_fix.odb $(TOP_BUILD)/6_3f_fix.spef,$(TOP_THREADS))
+	$(call content_stamp,$@,flow/top/eco_vt.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3e_fix.odb $(TOP_BUILD)/6_3e_fix.spef,$(TOP_THREADS))
 
-$(TOP_BUILD)/6_3g_swaps.txt: $(TOP_STAMPS)/eco_vt
+$(TOP_BUILD)/6_3f_swaps.txt: $(TOP_STAMPS)/eco_vt
 	$(call run_stage,$(TOP_LOGS)/eco_vt.log,$(TOP_TIME_LIMIT),$(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_vt.tcl)
 
 # The finish stage takes the ECO's database. The ECO reads the routed
@@ -203,12 +195,12 @@ $(TOP_BUILD)/6_3g_swaps.txt: $(TOP_STAMPS)/eco_vt
 # the nets that it left alone, and its detailed route dropped the wires of
 # 17,915 of them (run 18), so it now fails on any net that loses its wires.
 # TOP_FINISH_FROM=6_2_detail_route finishes the routed database without it,
-# 6_3b_eco without the final ECO, 6_3c_fix to 6_3e_fix without its later
-# passes; the threshold-voltage swaps apply only to the last pass's
+# 6_3b_eco without the final ECO, 6_3c_fix and 6_3d_fix without its later
+# passes; the threshold-voltage swaps apply only to the third pass's
 # database.
-TOP_FINISH_FROM ?= 6_3f_fix
+TOP_FINISH_FROM ?= 6_3e_fix
 export TOP_FINISH_FROM
-TOP_VT_SWAPS := $(if $(filter 6_3f_fix,$(TOP_FINISH_FROM)),$(TOP_BUILD)/6_3g_swaps.txt)
+TOP_VT_SWAPS := $(if $(filter 6_3e_fix,$(TOP_FINISH_FROM)),$(TOP_BUILD)/6_3f_swaps.txt)
 $(TOP_STAMPS)/finish: flow/top/finish.tcl flow/top/to_def.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb $(TOP_VT_SWAPS) FORCE
 	$(same_slice_lef)
 	$(call content_stamp,$@,flow/top/finish.tcl flow/top/to_def.tcl flow/common/vt_swaps.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/$(TOP_FINISH_FROM).odb $(TOP_VT_SWAPS),$(TOP_THREADS) $(TOP_FINISH_FROM))
@@ -233,8 +225,8 @@ top-global-route: $(TOP_BUILD)/6_1_global_route.odb
 top-detail-route: $(TOP_BUILD)/6_2_detail_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
 top-eco2: $(TOP_BUILD)/6_3b_eco.odb
-top-eco-fix: $(TOP_BUILD)/6_3f_fix.odb
-top-eco-vt: $(TOP_BUILD)/6_3g_swaps.txt
+top-eco-fix: $(TOP_BUILD)/6_3e_fix.odb
+top-eco-vt: $(TOP_BUILD)/6_3f_swaps.txt
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
