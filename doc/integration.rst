@@ -10,14 +10,13 @@ Supply comes only from bumps over the whole block. The ports and registers
 are in the Rainy-HRW interface document and the behaviour behind them in the
 Rainy-HRW specification.
 
-The block is not signed off. The last complete build is run 25c's top on
-run 25's slice, built on the RTL before the mends of the AXI4-Lite slave,
-the descriptor FIFO, the body writer and the word credits, and the clock
-figures and the open items below are its own. On the current RTL the slice
-is laid out and passes every sign-off check (run 27, setup +13.5 ps at SS,
-hold +4.6 ps at FF), and no top has been finished (run 27's top was stopped
-in its first ECO round), so no build of the current design can be handed
-over yet.
+The block is not signed off. The last complete build is run 28's top on
+run 27's slice, both on the current RTL, and the figures and open items
+below are its own. The slice passes every sign-off check (run 27, setup
++13.5 ps at SS, hold +4.6 ps at FF); the top's sign-off passes timing, power,
+IR drop and the clock checks, and fails on routing markers, LVS shorts and
+DRC markers where its wires meet the slices' edges, so no build can be
+handed over yet.
 
 Hand-off views
 --------------
@@ -110,11 +109,14 @@ climbs the west strip and runs east to the centre of the central channel.
 There it splits as an H-tree to the middle of each half, and each half's
 buffer feeds one buffer beside each of its four slices' clock pins. The
 trunk's buffers in the channel stand in the vertical channels between the
-columns; the spine stages and the west strip's registers hang on taps of
-their own, each balanced to the slices' register mean.
+columns. The west strip's registers and the spine stages hang on a return
+branch that leaves the trunk beside the centre's buffers and runs back west
+along the central channel and up and down the strip, so that they share the
+trunk with the slices as far as the centre; each tap is balanced to the
+slices' registers.
 
 The figures below are from the project's flat timing of both levels, run
-25c's top on run 25's slice (``scripts/targets``), at SS unless the row says
+28's top on run 27's slice (``scripts/targets``), at SS unless the row says
 otherwise. Insertion is
 counted from the rising edge at ``clk`` to every register and SRAM clock pin,
 the slices included.
@@ -124,25 +126,25 @@ the slices included.
 
    * - figure
      - limit
-     - run 25c
+     - run 28
    * - ``core_clk`` insertion
      - at most 595 ps
-     - 556.2 to 631.9 ps, mean 589.9 ps
+     - 671.8 to 797.5 ps, mean 708.4 ps
    * - ``core_clk`` skew
      - at most 100 ps
-     - 75.7 ps (91.2 ps at FF)
+     - 125.7 ps (93.5 ps at FF)
    * - ``lite_clk`` insertion
      - at most 714 ps
-     - 603.6 to 609.2 ps, mean 605.5 ps
+     - 794.4 to 798.5 ps, mean 796.1 ps
    * - ``lite_clk`` skew
      - at most 100 ps
-     - 5.6 ps
+     - 4.1 ps
 
-The ``core_clk`` insertion limit is missed by 36.9 ps at the latest
-registers; its skew and both ``lite_clk`` limits are met. The port
-budgets count from the mean arrival, so until a later run meets the
-insertion limit the neighbours' clocks must be balanced to this block's
-mean insertion (589.9 ps at SS) and not to the limit.
+The ``core_clk`` and ``lite_clk`` insertion limits and the ``core_clk`` skew
+limit are missed; the ``lite_clk`` skew is met. The port budgets count from
+the mean arrival, so until a later run meets the insertion limit the
+neighbours' clocks must be balanced to this block's mean insertion (708.4
+ps at SS) and not to the limit.
 
 The AXI4-Lite phase
 ~~~~~~~~~~~~~~~~~~~
@@ -279,8 +281,8 @@ sign-off configuration of the top reads the same map.
 
 The static drop limit is 3% at 1.25 times the virus power, which is 2.4% at
 the virus power. It is shared as 2.0% for the top, from the bumps to the slice
-pins, and 0.4% inside a slice. Sign-off's figures of run 22's top and run
-21's slice, at 0.7 V and the virus power:
+pins, and 0.4% inside a slice. Sign-off's figures of run 28's top and run
+27's slice, at 0.7 V and the virus power:
 
 .. list-table::
    :header-rows: 1
@@ -291,20 +293,18 @@ pins, and 0.4% inside a slice. Sign-off's figures of run 22's top and run
      - VSS drop
      - limit
    * - ``hrw_top``, bumps to every instance
-     - 365.3 mW with the slices (TT)
-     - 1.89% (13.2 mV)
-     - 1.29% (9.0 mV)
+     - 410.9 mW with the slices (TT)
+     - 1.77% (12.4 mV)
+     - 1.43% (10.0 mV)
      - 2.0%
    * - ``hrw_slice``, pins to every instance
-     - 41.7 mW
-     - 0.27% (1.9 mV)
-     - 0.25% (1.8 mV)
+     - 47.4 mW, 18.4 mW of it in the SRAMs
+     - 0.28% (1.95 mV)
+     - 0.28% (1.94 mV)
      - 0.4%
 
-The worst drops of both levels added at every instance are 1.887% and
-1.288%, both on the top's own cells (targets-top). The top's stacks from
-the rails to M7 are three cuts wide since run 22, which raised its VDD
-drop from 1.73% (run 21, seven cuts) to 1.89%. The IR tables list the 1,000 worst instances of
+The worst drops of both levels added at every instance are 1.774% and
+1.430%, both on the top's own cells (targets-top). The IR tables list the 1,000 worst instances of
 each level and rail, without fillers and taps, and the pictures draw each
 level from no drop (blue) to its share of the limit (red).
 
@@ -319,16 +319,16 @@ of the top and four of each slice.
 
    * - chains
      - ports
-     - flops (run 17)
+     - flops (runs 28 and 27)
    * - top
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,677 to 1,678
+     - 1,793 to 1,794
    * - slice k (k = 0 to 7)
      - ``scan_in[4k+7:4k+4]``, ``scan_out[4k+7:4k+4]``
-     - 3,986 to 3,987
+     - 4,019 to 4,020
 
 Shift runs at 100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1, so
-a full load takes 3,987 cycles (39.9 us). ``scan_en`` opens every clock gate,
+a full load takes 4,020 cycles (40.2 us). ``scan_en`` opens every clock gate,
 and ``test_mode`` takes the resets straight from their ports, which the
 tester holds inactive. No chain ends on a synchroniser's first stage. Three
 of each slice's four chains invert between ``scan_in`` and ``scan_out``, so
@@ -365,7 +365,7 @@ BIST answer SLVERR until it is done.
 Known limits and open items
 ---------------------------
 
-These items are open on run 25c's top and run 25's slice, as their sign-off
+These items are open on run 28's top and run 27's slice, as their sign-off
 runs and flat timing found them; the project's pending list gives each
 with its cause:
 
@@ -374,27 +374,25 @@ with its cause:
 
    * - item
      - figure
-   * - top hold at FF
-     - -2.3 ps in ``func`` and -2.6 ps in ``shift`` on 3 endpoints: the egress-ready inputs of ``u_slice_4`` and ``u_slice_0`` from ``m4_axis_tready`` and ``m0_axis_tready`` (-2.3 and -1.8 ps in ``func``), and ``response_valid`` (-0.3 ps), a crossing from ``core_clk`` to ``lite_clk``
+   * - top routing, LVS and DRC
+     - 54 router markers, 3 LVS shorts and 12 DRC markers, where the central channel crosses the first vertical channel and at the slices' edges beside it; 20 M6 shapes of 7 top nets lie within slice outlines there
    * - flat timing
-     - fails on hold (-1.2 ps at SS and -0.3 ps at FF in ``func``, -1.6 and -0.3 ps in ``shift``) and on the insertion; setup (+3.0 ps), ``core_clk`` skew and ``lite_clk`` pass
+     - fails on hold: -3.2 ps at SS and -18.0 ps at FF in ``func`` (-3.6 and -18.0 ps in ``shift``), on input-port paths such as ``s_axis_tvalid`` to the ingress's clock gates, whose budgets count there from the mean arrival over both levels' registers; ``core_clk`` skew 125.7 ps at SS; setup (+14.8 ps) and ``lite_clk`` skew pass
    * - clock insertion
-     - ``core_clk`` up to 631.9 ps against 595 ps, as in the clock table
-   * - current RTL
-     - the slice of run 27 passes sign-off; the top is not finished: with the trunk at the normal M6 width along the central channel, run 27's routed top brought the slices' clock pins to 442.8 to 495.8 ps at SS and their registers to about 765 ps, against 595, and was stopped in its first ECO round; a clock lane along the central channel put the pins at 309 to 340 ps on the global route in two trials, but overflowed the channel, and is not in the flow
+     - ``core_clk`` up to 797.5 ps against 595 ps and ``lite_clk`` up to 798.5 ps against 714 ps, as in the clock table
 
-Passed at the top on run 25c: every sign-off check but slack, that is setup
-(+9.6 ps at SS) at every corner and mode, slew and capacitance, routing and
-LVS with no marker, DRC on its sampled windows, static IR drop (1.95% on the
-worse rail), the clock checks and the level check; at the slice on run 25:
-every check (SIGNOFF PASS), with setup +1.1 ps at SS, hold +7.2 ps at FF and
-IR drop 0.27%; scan shift through all 36 chains and BIST with the top and
-its eight slices final.
+Passed at the top on run 28: every other sign-off check, that is setup
+(+3.5 ps at SS) and hold (+2.6 ps at FF) in both modes at every corner,
+slew and capacitance, static IR drop (1.77% on the worse rail), the clock
+checks and the level check; at the slice on run 27: every check (SIGNOFF
+PASS), with setup +13.5 ps at SS, hold +4.6 ps at FF and IR drop 0.28%;
+scan shift through all 36 chains and BIST with the top and its eight slices
+final.
 
 Other limits of the hand-off:
 
 - Release 1.0 is commit b7e3cf4, whose ``make handoff`` gives run 21's
-  views (run 21's figures, not the run 25c figures above); a fresh clone of
+  views (run 21's figures, not the run 28 figures above); a fresh clone of
   it rebuilt both levels bit for bit (runs, release run 2). None of runs 22
-  to 25c has had a fresh-clone run of ``make signoff``.
-- ``make handoff`` has not been run on runs 24 to 25c.
+  to 28 has had a fresh-clone run of ``make signoff``.
+- ``make handoff`` has not been run on runs 24 to 28.

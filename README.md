@@ -9,46 +9,45 @@ head in front and an 8-byte timestamp trailer behind, to one 200GbE MAC. The
 block is configured over AXI4-Lite and carries a memory BIST for its 32
 SRAMs.
 
-<img src="runs/top_route.png" width="260" alt="hrw_top after detailed routing and the ECO, with its clock trunk">
+<img src="runs/top_run28.png" width="260" alt="hrw_top of run 28, finished, with its clock trunk">
 
-*The finished top of run 25c, the last routed top, built on the RTL before the mends: eight slices (grey) in two rows, the west strip
-with the ingress, registers and stage 0, the spine stages in the central
-channel, registers in blue, logic in green, clock gates, clock and delay
-buffers in orange, and the clock trunk in red, each buffer joined to its
-loads: up the strip, east to the centre, and as an H-tree to the middle of
-each half and the eight slice pins, its buffers in the vertical channels.*
+*The finished top of run 28 on the current RTL: eight slices (grey) in two
+rows, the west strip with the ingress, registers and stage 0, the spine
+stages in the central channel, registers in blue, logic in green, clock
+gates, clock and delay buffers in orange, and the clock trunk in red, each
+buffer joined to its loads: up the strip, east to the centre, as an H-tree
+to the eight slice pins, and the return branch back west along the central
+channel to the strip.*
 
-The slice is signed off on the current RTL; the top is not. The RTL batch
-of commits e3b2fa6 to 6aea85b mends four defects that new bench cases show:
-the AXI4-Lite slave completed a write while a read was unanswered, a slice
-left idle cycles before copy 1 when copy 0 was short and between
-multi-copy frames over 4,096 bytes, and the ingress held 4 descriptors
-instead of 12. Every rate figure is now 1,000 beats per 1,000 cycles, the
-stored-frame cases included, and a bench case counts the word credits.
-Sign-off counts each SRAM at the specification's 5 or 4 mW, and the top's
-flow keeps off the slices' M6, so that only M7 crosses them.
+The slice is signed off on the current RTL (run 27, SIGNOFF PASS); the top
+is not. The RTL batch of commits e3b2fa6 to 6aea85b mends four defects
+that new bench cases show: the AXI4-Lite slave completed a write while a
+read was unanswered, a slice left idle cycles before copy 1 when copy 0 was
+short and between multi-copy frames over 4,096 bytes, and the ingress held
+4 descriptors instead of 12. Every rate figure is now 1,000 beats per 1,000
+cycles, the stored-frame cases included, and a bench case counts the word
+credits. Sign-off counts each SRAM at the specification's 5 or 4 mW, and the
+top's flow keeps off the slices' M6, so that only M7 crosses them.
 
-The slice was laid out again on this RTL with its gate enables buffered as
-trees and a threshold-voltage stage on its routed database (run 27): every
-sign-off check passes, SIGNOFF PASS with its record renewed (setup +13.5 ps
-at SS, hold +4.6 ps at FF, static drop 0.28% at 47.4 mW). The top was laid out on
-this RTL with the layer split (run 27) and stopped in its first ECO round:
-its trunk, at the normal M6 width along the central channel, brings the
-slices' registers to about 765 ps at SS against the 595 ps budget, and
-delaying the top's registers to match them took 5,838 hold delay cells.
-The top's figures below are those of run 25c, built on the RTL before the
-batch and with its trunk on M6 over the slices, so they describe no build
-of the current design. See runs/README.rst, runs 25c and 27 and trials 27a
-and 27b, and the open list below.
+Run 28 took the top on the current RTL and run 27's slice views to GDS.
+Its sign-off (SIGNOFF FAIL) passes timing in every mode and at every corner
+(setup +3.5 ps at SS, hold +2.6 ps at FF), power and static IR drop at the
+specified SRAM power (410.9 mW, 1.77% against 2.0%), the clock checks,
+equivalence and the gate-level bench, and fails on 54 routing markers, 3
+LVS shorts and 12 DRC markers where its wires meet the slices' edges by the
+first vertical channel; the sign-off record still holds run 25c's figures.
+Flat timing of both levels fails on hold and on the clock insertion. The
+top's scan shift through all 36 chains and gate-level BIST with the top and
+its slices final pass on run 28's netlists. See runs/README.rst, run 28.
 
 ## Targets and results
 
 Slice figures come from run 27 (runs/README.rst): the slice of run 26
 rebuilt from its clock tree stage with the flow of commit 2da0182 (`make
 slice-abstract slice-gds`) and signed off (`make signoff-slice`). Top
-figures, and the flat ones, come from run 25c on the RTL before the batch
-(commit 91a42cf) and are kept only as the last finished top; run 27's top,
-on the current RTL, was stopped in its first ECO round. Rows marked with an earlier run
+figures, and the flat ones, come from run 28, the top laid out from its
+floorplan on run 27's slice views with the flows of commits 7b32f0f to
+07567ac (runs/README.rst, run 28) and signed off. Rows marked with an earlier run
 were not measured again. Every figure that rests on the SRAM macros
 (typical view only, 10% derate) is an estimate.
 
@@ -58,7 +57,7 @@ were not measured again. Every figure that rests on the SRAM macros
 | egress rate, every mix | 1,000 beats per 1,000 cycles: power virus, broadcast, 60-byte frames, 2, 3 and 4 copies | 1,000 for each mix and for every stored-frame case (2 to 4 copies of 60 to 8,192 bytes) at CONTEXTS 4, 8 and 16 | `make ci-rates`, and sign-off's bench at 4 | met |
 | first beat within 9 cycles of scheduling | at most 9 | the bench's assertion holds in every run; the worst count is not reported | bench | met |
 | residue loop in one cycle | one cycle | the loop is one register stage in the RTL and meets setup in the slice | sign-off, run 18a | met |
-| bench, coverage, mutants | pass, 90%, bars | pass; top lines 99.7% and branches 99.0%; mutants 28 of 30 (93.3%) and 19 of 20 in control logic (95%); slice mutants 86.7% and 95% in control logic | sign-off in CI, commit 35a7e2a; slice sign-off, run 27 | met |
+| bench, coverage, mutants | pass, 90%, bars | pass; top lines 99.7% and branches 99.0%; mutants 28 of 30 (93.3%) and 19 of 20 in control logic (95%); slice mutants 86.7% and 95% in control logic | top sign-off, run 28; slice sign-off, run 27 | met |
 | slice setup at SS | WNS >= 0 | +13.5 ps (run 26: -36.1 ps on the stream queue's gate enables, now buffered as trees) | sign-off, run 27 | met |
 | slice hold at FF | WNS >= 0 | +4.6 ps | sign-off, run 27 | met |
 | slice clock slew and skew | 60 ps, 100 ps | pass: skew 69.1 ps, clock slew 34.8 ps | sign-off, run 27 | met |
@@ -68,26 +67,26 @@ were not measured again. Every figure that rests on the SRAM macros
 | slice static IR drop | 0.4% | 0.28% (1.95 mV) at 47.4 mW, 18.4 mW of it in the SRAMs at 5 and 4 mW | sign-off, run 27 | met |
 | slice outline | 31,630 um2 (113.076 x 279.720 um), 1:2.5 | 31,630 um2 (113.076 x 279.720 um), 56.4% of the core | sign-off, run 27 | met |
 | slice cells | about 24,000 planned, corrected in the specification | 52,108 after synthesis, 62,010 routed | sign-off, run 27 | see the Size section |
-| top's own cells | about 13,000 planned, corrected | 19,571 after synthesis, 29,735 routed (run 25: 29,699, before the final stage's 36 delay cells) | run 25c | see the Size section |
-| SLVT share | at most 28% per level | slice 13.1%, top 9.3% | own check (targets-slice run 27, targets-top run 25c) | met |
-| 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 25c | met on run 25c, earlier RTL |
-| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 25c | met on run 25c, earlier RTL |
-| layers | slices M1 to M6, top to M7, M8 and M9 supply | run 25's flow ran the trunk and 133 other nets of the top on M6 over the slices (trial 26a); the flow now obstructs the slices' M6, and run 27's global route of the top on the current RTL laid no M6 guide over a slice, with no overflow; its detailed route left 7 markers (2 M3 shorts to VDD by column 1), and no top has been finished with the split | trial 26a; run 27 | open |
-| top global route | no overflow, channel under 80% | no overflow (the channel's worst column at 75.7% of its tracks in run 24, not read again) | run 25 | met on run 25c, earlier RTL |
-| top detailed route | clean | pass, 0 markers (run 25b: 5 markers at one place in the west strip against a net that the stage's first pass held; run 25: the second round's own 2 markers, a spacing to u_slice_0's edge and a short to VSS at a via stack) | sign-off routing, run 25c | met on run 25c, earlier RTL |
-| top DRC | clean | pass in the deck's 604 sampled windows of 3,016 | sign-off, run 25c | met on run 25c, earlier RTL |
+| top's own cells | about 13,000 planned, corrected | 20,389 after synthesis, 31,870 routed | sign-off, run 28 | see the Size section |
+| SLVT share | at most 28% per level | slice 13.1%, top 10.2% | own check (targets-slice run 27, targets-top run 28) | met |
+| 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 28 | met |
+| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 28 | met |
+| layers | slices M1 to M6, top to M7, M8 and M9 supply | the top's flow obstructs the slices' M6 and its global route lays no M6 guide over a slice; run 28's routing left 20 M6 shapes of 7 nets, 0.01 to 0.25 um long, within slice outlines at its markers | targets-top, run 28 | open |
+| top global route | no overflow, channel under 80% | no overflow, the central channel at 47.8% | run 28 | met |
+| top detailed route | clean | 54 markers where the central channel crosses the first vertical channel and at the slices' edges beside it (see the open list) | sign-off routing, run 28 | open |
+| top DRC | clean | 12 markers in the deck's 604 sampled windows of 3,016, each at a routing marker | sign-off, run 28 | open |
 | I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
-| top setup at SS | WNS >= 0 | +9.6 ps (runs 25 to 25c); -11.2 ps extracted before the ECO, -2.8 on the first round's own timing, +4.5 after its route, -0.8 on the second round's own | sign-off, run 25c | met on run 25c, earlier RTL |
-| top hold at FF | WNS >= 0 | -2.3 ps (func) and -2.6 ps (shift) on 3 endpoints: the egress-ready inputs of `u_slice_4` and `u_slice_0` and `response_valid` (run 25b: -1.9 and -2.6; run 25, before the final stage: -14.1 and -15.2 ps, 5 endpoints) | sign-off, run 25c | open |
-| top slew and capacitance | 320 ps | no pin over | sign-off, run 25c | met on run 25c, earlier RTL |
-| core_clk insertion, partitions included | at most 595 ps | 556.2 to 631.9 ps at SS (mean 589.9), flat timing with both levels (best on record 527.7 to 602.5, run 21); run 27's top, with the trunk off the slices' M6, balanced its registers against the slices' at 764.7 ps and was not finished | own check, run 25; run 27's first ECO round | open |
-| lite_clk insertion | at most 714 ps | 603.6 to 609.3 ps at SS, flat timing (run 24: 575.0 to 580.2) | own check, run 25 | met on run 25c, earlier RTL |
-| skew per domain | within 100 ps | core_clk 75.7 ps at SS and 91.2 ps at FF (run 24: 75.3 and 89.0); lite_clk 5.6 ps | own check, run 25 | met on run 25c, earlier RTL |
-| top static IR drop at 1.25 x the virus power | 2.0% | 1.95% on the worse rail at 365.6 mW (run 24: 1.91%) | sign-off, run 25c | met on run 25c, earlier RTL |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.951% VDD at `clock_delay_119` and 1.776% VSS at `clkbuf_leaf_49_clock_tap_strip_1_net`, both top cells | own check (targets-top), run 25c | met on run 25c, earlier RTL |
-| top LVS | clean | pass (run 25, before the final stage: 1 short to VSS) | sign-off, run 25c | met on run 25c, earlier RTL |
-| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | slice: 4 chains of 4,019 and 4,020 flops shift on run 27's final netlist; top: all 36 chains at the ports shift on run 25c's | own check, runs 27 and 25c | slice met; top met on the earlier RTL |
-| BIST on all 32 SRAMs, final netlist | pass | passes with every slice as run 27's final netlist (top as RTL, 34,069 cycles); with the top and its eight slices final on run 25c | own check, runs 27 and 25c | slice met; top met on the earlier RTL |
+| top setup at SS | WNS >= 0 | +3.5 ps (-11.2 ps extracted before the ECO, -25.7 ps on the final ECO's second pass, one-corner) | sign-off, run 28 | met |
+| top hold at FF | WNS >= 0 | +2.6 ps (func) and +3.5 ps (shift); the second pass read -46.5 ps in shift on the AXI4-Lite inputs, which the flow's own timing had left untimed | sign-off, run 28 | met |
+| top slew and capacitance | 320 ps | no pin over | sign-off, run 28 | met |
+| core_clk insertion, partitions included | at most 595 ps | 671.8 to 797.5 ps at SS (mean 708.4), flat timing with both levels | own check, run 28 | open |
+| lite_clk insertion | at most 714 ps | 794.4 to 798.5 ps at SS, flat timing | own check, run 28 | open |
+| skew per domain | within 100 ps | core_clk 125.7 ps at SS and 93.5 ps at FF; lite_clk 4.1 ps; sign-off's clock check, on the top with the slices through their views, reads 87.3 ps | own check, run 28 | open |
+| top static IR drop at 1.25 x the virus power | 2.0% | 1.77% (VDD, 12.4 mV) and 1.43% (VSS) at 410.9 mW, the slices at 47.35 mW each | sign-off, run 28 | met |
+| IR drop summed over both levels | 2.4% at every instance | worst 1.774% VDD and 1.430% VSS, both on top cells | own check (targets-top), run 28 | met |
+| top LVS | clean | 3 shorts at the routing markers | sign-off, run 28 | open |
+| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 28's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check, run 28 | met |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and its eight slices final (run 28 on run 27, 34,069 cycles) | own check, run 28 | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 21 | met |
 
 ## What is closed and what is open
@@ -95,49 +94,56 @@ were not measured again. Every figure that rests on the SRAM macros
 Closed on the current RTL: every unit at full size; the rate of every
 traffic mix and stored-frame case at 4, 8 and 16 contexts; the bench with
 its twelve runs (the word-credit case among them), coverage and the mutant
-bars; the four defects' cases; and the slice (run 27): every sign-off check
+bars; the four defects' cases; the slice (run 27): every sign-off check
 passes on its layout (SIGNOFF PASS after its record was renewed from run
-27's figures), with setup +13.5 ps and hold +4.6 ps. The top has no finished layout on the
-current RTL; the last top that was signed off (run 25c, SIGNOFF OPEN on
-hold alone) was built on the RTL before the batch.
+27's figures), with setup +13.5 ps and hold +4.6 ps; and at the top (run
+28): timing in both modes at every corner, power and static IR drop with
+the SRAMs at the specification's power, the clock checks, equivalence, the
+gate-level bench, and the project's scan shift and gate-level BIST on the
+final netlists.
 
 Open, in the order of the work ahead:
 
-- The top's clock trunk. Kept off the slices' M6, it runs along the
-  central channel on M6 at the normal width, and run 27's top reached the
-  slices' clock pins at a mean of 469.6 ps extracted (401.0 to 418.6 ps on
-  the global route), so the slices' registers come at about 765 ps at SS
-  against the 595 ps of the specification's Clock budgets, and the top's
-  registers, at about 590 ps, must be delayed to meet them. Run 27's first
-  ECO round did so with 90 delay buffers and then put 5,838 hold delay
-  cells on 2,651 endpoints (hold -182.7 ps extracted before it, -74.0 ps
-  after on its own timing); its route stood at 28,337 markers after three
-  rounds and was stopped. A lane along the channel's centre line without
-  rails, and so without the rails' via stacks, lets the trunk's M6 run wide
-  there: on the global route it brought the slices' pins to 309 to 340 ps
-  (trials 27a and 27b), but the three rows that it takes from the central
-  channel left the channel's signals too few tracks (770 overflows, 24 M6
-  guides over slices), so it is not in the flow (commit eeb1928 holds it,
-  e4ef1b1 reverts it). The committed flow reaches the top's global route on
-  run 27's slice views with no overflow and no M6 guide over a slice (trial
-  27c).
-- The top on the current RTL and slice: not finished, so its sign-off,
-  power and IR at the specification's SRAM power (about 45 mW more than
-  run 25c's 365.6 mW, whose drop was 1.95% of the 2.0% share), flat timing,
-  targets-top, the top's scan shift and gate-level BIST, and the hand-off
-  are not run on it. Its global route now has no overflow and no M6 guide
-  over a slice (run 27), after two mends: the scan path takes the flops
-  east of the west strip with the central channel's, and global placement
-  keeps the top's logic out of the vertical channels, since a net between
-  the strip and a vertical channel at one height crosses a slice, where
-  the top has no horizontal layer. Its detailed route left 7 markers, 2 of
-  them M3 shorts of spine nets to VDD by column 1's west edge.
-- The final ECO stage that reads hold and setup from one session per mode
-  and corner (flow/top/hold_corner.tcl, for run 25c's three hold misses)
-  has not yet run on a top.
-- Flat timing (run 25c, earlier RTL): hold -1.2 ps at SS and -0.3 ps at
-  FF in func (-1.6 and -0.3 ps in shift). Skew is judged at FF too, and
-  run 25c's FF skew (91.2 ps) is within 100 ps.
+- The top's routing at the slices' edges (pending rows hrw_top:routing,
+  hrw_top:lvs and hrw_top:drc, and layer_split). Run 28's sign-off found 54
+  router markers, 3 LVS shorts and 12 DRC markers, all where the central
+  channel crosses the first vertical channel and at the slices' edges
+  beside it: signal wires in the 1.08 um strip between a slice's
+  obstructions and its east edge and in the 0.072 um M6 clearance that the
+  top's obstructions leave at the ends of a slice's supply straps (20 M6
+  shapes of 7 nets within slice outlines), M3 shorts to the grid's VDD
+  stacks on both sides of that channel, and two pins at `u_slice_0`'s west
+  edge. The final ECO's passes moved them and did not remove them, and a
+  fourth pass with the strips kept out did not converge (trial 28a), since
+  the nets' guides run through them. The next run closes the strips and the
+  clearances before the global route.
+- The sign-off record (pending row hrw_top:record) still holds run 25c's
+  figures; it is renewed from the first top that passes routing, LVS and
+  DRC.
+- Flat timing of both levels (run 28 on run 27; pending row flat_timing)
+  fails on hold: -3.2 ps at SS and -18.0 ps at FF in func (TNS -2,206.8
+  ps; -3.6 and -18.0 ps in shift), on input-port paths such as
+  `s_axis_tvalid` to the ingress's clock gates, whose budgets count there
+  from the mean arrival over both levels' registers (a register of
+  `u_slice_5`) and not over the top's as in sign-off. Setup passes (+14.8
+  ps), and the `core_clk` skew is 125.7 ps at SS against 100 (93.5 ps at
+  FF).
+- The clock insertion (pending row clock_insertion): `core_clk` reaches
+  the registers of both levels at 671.8 to 797.5 ps at SS (mean 708.4)
+  against the 595 ps of the specification's Clock budgets, and `lite_clk`
+  at 794.4 to 798.5 ps against 714. Kept off the slices' M6, the trunk runs
+  along the central channel at the normal M6 width and brings the slices'
+  clock pins to 444.7 to 453.5 ps at SS, and the return branch delays the
+  top's registers to the slices' (the ECO balanced them at 743.9 ps).
+- The top's timing margins are thin: setup +3.5 ps and hold +2.6 ps at
+  sign-off, after a VT stage of 26 swaps. The routed ECO rounds lose their
+  margin once routed (the top's second round +30.6 ps on its own timing,
+  -8.6 ps extracted; the slice's 50 to 70 ps), which the VT stages close
+  without routing and leave unmended at the cause.
+- The flow that built run 28 is not one fresh `make top-gds`: the one-corner
+  sessions were mended (commit 5ccac48) after the final ECO's first two
+  passes had run, so a fresh build runs those passes on the mended sessions
+  and will differ from run 28 there.
 - The word-credit case in the bench run `reuse` has 8 cycles of margin on
   the specification's figure of about 11 cycles to scheduling, so a later
   change that adds more than about 9 cycles of first-beat latency fails
@@ -156,27 +162,20 @@ Open, in the order of the work ahead:
   loaded on every descriptor, only an entry beyond the tracker's count
   changes, and nothing reads it before it is loaded again (argued from the
   RTL and a bounded proof outside the repository, not committed).
-- The slice's routed ECO rounds lose 50 to 70 ps between their own estimate
-  and their routed extraction, on the nets that they change (run 27: +29.9
-  ps repaired, -40.2 ps routed in the first round). The VT stage closes the
-  rest without routing, and leaves the rounds' cause unmended.
-- The flow's finish stage at the top reads back the SPEF that it writes of
-  the design read from its DEF, and over 1,000 of its instances are not
-  found (STA-1648); its report is therefore no measure of the top's timing
-  (trial 25e). The ECO stages time on an extraction of the database itself.
-- The ECO scripts repeat their legalization and change-finding blocks
-  (flow/slice/eco.tcl, flow/slice/eco_skew.tcl, flow/top/eco.tcl,
-  flow/top/eco_fix.tcl), and the VT stage its swap step in its setup and
-  hold loops (flow/slice/eco_vt.tcl, left as run 27 ran it); the slice's two rounds and the top's two route
-  every touched net anew and let the router take the rest from their
-  guides; only the slice's useful-skew stage and the top's final stage hold
-  the other nets.
+- The ECO scripts repeat their legalization, change-finding, one-corner
+  reading and marker-reading blocks (flow/slice/eco.tcl,
+  flow/slice/eco_skew.tcl, flow/top/eco.tcl, flow/top/eco_fix.tcl,
+  flow/top/eco_fix2.tcl, flow/top/eco_fix3.tcl), and the VT swap logic
+  stands twice (flow/slice/eco_vt.tcl, left as run 27's signed-off slice
+  ran it, and flow/common/vt_swaps.tcl for the top); the slice's two rounds
+  and the top's two route every touched net anew and let the router take
+  the rest from their guides; only the slice's useful-skew stage and the
+  top's final passes hold the other nets.
 - The DRC of both levels is judged on the deck's sampled windows, not the
   whole die.
-- The top's final ECO scripts of run 25c (flow/top/eco_fix.tcl and
-  eco_fix2.tcl) stay in the flow, since no top has been finished since.
-- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 27
-  have not had a fresh-clone run of `make signoff`. See Release below.
+- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 28
+  have not had a fresh-clone run of `make signoff`, and `make handoff` has
+  not been run since run 22. See Release below.
 
 ## RTL freeze
 
@@ -240,9 +239,10 @@ constraints under which one clock gate passes no edge
 (tests/faults/hrw_slice_shift_gate_shut.sdc), and passes only if they
 fail.
 
-On a fresh clone of commit 2c915d7, with only PATH set and an empty HOME,
-`.ci/run` passed in 19.5 minutes (1,172 s), beside a top global-route
-trial; 35a7e2a in 25.4 minutes (1,522 s), beside the slice's sign-off and a
+On a fresh clone of commit ead7c40, with only PATH set and an empty HOME,
+`.ci/run` passed in 19.1 minutes (1,147 s), beside the top's flat timing
+and its own checks; 5ef56a7 in 20.6 minutes (1,238 s); 2c915d7 in 19.5 minutes
+(1,172 s), beside a top global-route trial; 35a7e2a in 25.4 minutes (1,522 s), beside the slice's sign-off and a
 layout trial; f89cfcb in 22.6 minutes (1,353 s), beside the slice's
 gate-level sign-off runs; ed09be5, before the bench's revert, in 22.9
 minutes.
@@ -297,7 +297,7 @@ when any of them is missing or when sign-off ran on other databases. On run
 files, 1,255 MB).
 doc/integration.rst describes the views, and runs/handoff/ keeps run 22's
 top and run 21's slice IR pictures. `make handoff` was not run on runs 24
-to 25c.
+to 28.
 The views come from a design that is not signed off.
 
 ## Release
@@ -317,8 +317,9 @@ ps against 595 in flat timing). Run 22, after the release, closed the top's
 setup, slew, routing and LVS on run 21's slice views, run 24 the
 slice's setup, and run 25 the slice's sign-off (SIGNOFF PASS) and, with
 runs 25b and 25c, the top's LVS, DRC and routing on the new slice views,
-and run 27 the slice's sign-off on the mended RTL (SIGNOFF PASS); none of
-runs 22 to 27 has had a fresh-clone run of `make signoff`.
+run 27 the slice's sign-off on the mended RTL (SIGNOFF PASS), and run 28
+the top's timing, power and IR on it; none of runs 22 to 28 has had a
+fresh-clone run of `make signoff`.
 
 ## Documents
 
