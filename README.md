@@ -27,7 +27,9 @@ short and between multi-copy frames over 4,096 bytes, and the ingress held
 4 descriptors instead of 12. Every rate figure is now 1,000 beats per 1,000
 cycles, the stored-frame cases included, and a bench case counts the word
 credits. Sign-off counts each SRAM at the specification's 5 or 4 mW, and the
-top's flow keeps off the slices' M6, so that only M7 crosses them.
+top's flow obstructs the slices' M6, so that only M7 crosses them; run 28's
+routing still left 20 short M6 shapes within slice outlines, at its
+markers.
 
 Run 28 took the top on the current RTL and run 27's slice views to GDS.
 Its sign-off (SIGNOFF FAIL) passes timing in every mode and at every corner
