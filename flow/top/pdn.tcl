@@ -170,6 +170,90 @@ foreach inst [$block getInsts] {
 }
 puts "slices' M6: $obstructions routing obstructions"
 
+# slices' edge strips
+# The slice's obstructions on M1 to M5 end 1.08 um short of its east edge,
+# and its M6 straps 1.08 um short of both edges, so the bands above leave a
+# strip along the east edge free on M1 to M5 and 0.072 um of M6 at each end
+# of every strap. Run 28's router laid signal wires in both, beside the
+# slice's obstructions and straps, and left 54 markers there that no ECO
+# pass removed (trial 28a), so both are obstructed here as well, before any
+# route: M1 to M5 over the east strip, and M6 from each edge to the straps'
+# ends.
+set strips 0
+set strip_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "hrw_slice"} continue
+  set outline [$inst getBBox]
+  set west [$outline xMin]
+  set east [$outline xMax]
+  set low [$outline yMin]
+  set high [$outline yMax]
+  # R0 and MX keep x, so the LEF's x ranges hold
+  set strap_x1 ""
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m6} continue
+        set strap_x1 [expr {$strap_x1 eq "" ? [$box xMin] : min($strap_x1, [$box xMin])}]
+        set strap_x2 [expr {[info exists strap_x2] ? max($strap_x2, [$box xMax]) : [$box xMax]}]
+      }
+    }
+  }
+  if {$strap_x1 eq ""} {
+    error "hrw_slice has no M6 pin"
+  }
+  lappend strip_boxes [odb::dbObstruction_create $block $m6 $west $low [expr {$west + $strap_x1}] $high]
+  lappend strip_boxes [odb::dbObstruction_create $block $m6 [expr {$west + $strap_x2}] $low $east $high]
+  incr strips 2
+  unset strap_x2
+  foreach level {1 2 3 4 5} {
+    set layer [[ord::get_db_tech] findLayer M$level]
+    set obs_x2 ""
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne $layer} continue
+      if {[$box yMin] > 0 || [$box yMax] < [$master getHeight]} {
+        error "an obstruction of hrw_slice on M$level does not span its height"
+      }
+      set obs_x2 [expr {$obs_x2 eq "" ? [$box xMax] : max($obs_x2, [$box xMax])}]
+    }
+    if {$obs_x2 eq ""} {
+      error "hrw_slice has no obstruction on M$level"
+    }
+    if {$obs_x2 < [$master getWidth]} {
+      lappend strip_boxes [odb::dbObstruction_create $block $layer [expr {$west + $obs_x2}] $low $east $high]
+      incr strips
+    }
+  }
+}
+# No supply wire or via of the grid may lie in them: sign-off counts that a
+# short.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$wire getTechLayer]]
+      }
+      foreach obstruction $strip_boxes {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ni $layers} continue
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] &&
+            [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          error "[$net getName] has a wire in an edge strip's obstruction on [[$box getTechLayer] getName] at [$wire xMin] [$wire yMin]"
+        }
+      }
+    }
+  }
+}
+puts "slices' edge strips: $strips routing obstructions"
+
 # Bumps are 16 um pads on a 50 um grid, centred on the die, with VDD and VSS
 # alternating along both axes. Each pad feeds the M9 straps of its net under
 # its footprint, at four points a strap.
