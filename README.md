@@ -117,8 +117,11 @@ Open, in the order of the work ahead:
   stacks on both sides of that channel, and two pins at `u_slice_0`'s west
   edge. The final ECO's passes moved them and did not remove them, and a
   fourth pass with the strips kept out did not converge (trial 28a), since
-  the nets' guides run through them. The next run closes the strips and the
-  clearances before the global route.
+  the nets' guides run through them. The power-grid stage now obstructs
+  the strips and the clearances before any route (commit 36f05a4); on run
+  27's slice views the top's global route then had no overflow and setup
+  +5.6 ps after its repair (trial 28b), and its detailed route, which shows
+  whether the markers go, is not yet run.
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
@@ -242,7 +245,8 @@ constraints under which one clock gate passes no edge
 fail.
 
 On a fresh clone of commit 428e92e, with only PATH set and an empty HOME,
-`.ci/run` passed in 20.0 minutes (1,199 s); ead7c40 in 19.1 minutes (1,147
+`.ci/run` passed in 20.0 minutes (1,199 s) (the later commits change the
+documents and the top's power-grid stage, which CI does not run); ead7c40 in 19.1 minutes (1,147
 s), beside the top's flat timing and its own checks; 5ef56a7 in 20.6 minutes (1,238 s); 2c915d7 in 19.5 minutes
 (1,172 s), beside a top global-route trial; 35a7e2a in 25.4 minutes (1,522 s), beside the slice's sign-off and a
 layout trial; f89cfcb in 22.6 minutes (1,353 s), beside the slice's
