@@ -98,6 +98,69 @@ foreach name $slices {
 # rows around the slices
 cut_rows -halo_width_x 0.5 -halo_width_y 0.54
 
+# pin walls
+# Each slice has its spine and configuration pins on its west edge, one
+# every two M4 tracks over about 40 um beside the central channel. In the
+# west strip, stage 0 and the logic around it stood 0.5 um from the two
+# walls of the first column (110 to 126 cells in each um in front of them),
+# and trial 28b's detailed route ended with 13 of its 16 markers at those
+# walls: wires that found no free track in front of the pins climbed to M7
+# over the slice and dropped through its M6 obstruction. The strip's rows
+# in front of the first column's walls therefore end wall_gap short of the
+# slices, so that M2 to M5 there stay free of cell pins for the wires that
+# fan out to the pins.
+set wall_gap 2.0
+set wall_margin 2.0
+set wall_low 1e12
+set wall_high -1e12
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] > 0} continue
+      set wall_low [expr {min($wall_low, [$box yMin] / double($dbu))}]
+      set wall_high [expr {max($wall_high, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+if {$wall_low > $wall_high} {
+  error "hrw_slice has no pin on its west edge"
+}
+# south row in R0, north row in MX
+set walls [list \
+  [list [expr {$south_row_y + $wall_low - $wall_margin}] [expr {$south_row_y + $wall_high + $wall_margin}]] \
+  [list [expr {$north_top - $wall_high - $wall_margin}] [expr {$north_top - $wall_low + $wall_margin}]]]
+set wall_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_low [expr {[$box yMin] / double($dbu)}]
+  set row_high [expr {[$box yMax] / double($dbu)}]
+  set row_east [expr {[$box xMax] / double($dbu)}]
+  if {$row_east > $first_column || $row_east < $first_column - 1.0} continue
+  set facing 0
+  foreach wall $walls {
+    lassign $wall low high
+    if {$row_high > $low && $row_low < $high} {
+      set facing 1
+    }
+  }
+  if {!$facing} continue
+  set site [$row getSite]
+  set site_width_dbu [$site getWidth]
+  set x0 [$box xMin]
+  set x1 [expr {int(floor(($first_column - $wall_gap) * $dbu / $site_width_dbu)) * $site_width_dbu}]
+  set sites [expr {($x1 - $x0) / $site_width_dbu}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set origin_y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  incr wall_rows
+  if {$sites < 10} continue
+  odb::dbRow_create $block ${name}_wall $site $x0 $origin_y $orient HORIZONTAL $sites $site_width_dbu
+}
+puts [format "pin walls at %.3f to %.3f um of the slice: %d rows of the strip end %.1f um short of the first column" \
+  $wall_low $wall_high $wall_rows $wall_gap]
+
 # The central channel keeps its rows along the whole spine: each spine stage
 # sits around its column point, and the repeaters of the through spine
 # between the stages need rows too.
@@ -222,7 +285,7 @@ foreach stage {0 1 2 3} {
   set low $central_low
   set top $central_high
   if {$stage == 0} {
-    set east [expr {$first_column - 0.5}]
+    set east [expr {$first_column - $wall_gap}]
     set west [expr {$east - $stage0_width}]
     set low [expr {($central_low + $central_high) / 2 - $stage0_half_height}]
     set top [expr {($central_low + $central_high) / 2 + $stage0_half_height}]

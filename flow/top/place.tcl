@@ -89,6 +89,35 @@ foreach entry $channel_rows {
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
 }
 
+# The scan path is ordered on legal positions. After global placement a flop
+# may still stand off the rows, over a slice: in trial 28c one was ordered
+# among the central channel's flops and then legalized 245 um north into
+# the west strip, and its links to the channel crossed slice 0, where the
+# top has no horizontal layer, so the global route overflowed on them. The
+# cells are legalized once to read the flops' places, and then put back
+# where global placement left them: kept legalized, the final legalization
+# after repair could not place a cell of spine stage 2 (DPL-0017).
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lappend placed [list $inst {*}[$inst getLocation] [$inst getOrient]]
+}
+detailed_placement
+set scan_places {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict set scan_places [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach entry $placed {
+  lassign $entry inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # scan chains
 # The top's own four chains, stitched by location and then along one path
 # through the top's flops, so that no chain runs back and forth along the
@@ -98,7 +127,7 @@ foreach entry $channel_rows {
 source flow/common/scan.tcl
 source flow/top/scan_path.tcl
 stitch_scan_chains 4 BUFx2_ASAP7_75t_$primary_tag
-set lengths [restitch_top_scan_chains 4]
+set lengths [restitch_top_scan_chains 4 $scan_places]
 foreach chain {0 1 2 3} {
   set buffer [[ord::get_db_block] findInst scan_out_buffer_$chain]
   set last [net_driver [[$buffer findITerm A] getNet]]
@@ -124,6 +153,7 @@ join_stage_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_top_scan_links 150
 
 # reports
 estimate_parasitics -placement

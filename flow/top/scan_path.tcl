@@ -53,7 +53,9 @@ proc scan_path_order {flops central_low central_high strip_east band} {
   return $order
 }
 
-proc restitch_top_scan_chains {chains} {
+# places: the flops' centres to order them by, by name; a flop not in it is
+# taken where it stands
+proc restitch_top_scan_chains {chains {places {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -79,7 +81,11 @@ proc restitch_top_scan_chains {chains} {
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [instance_centre $inst] x y
+    if {[dict exists $places [$inst getName]]} {
+      lassign [dict get $places [$inst getName]] x y
+    } else {
+      lassign [instance_centre $inst] x y
+    }
     lappend flops [list $inst $x $y]
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -136,4 +142,60 @@ proc restitch_top_scan_chains {chains} {
     }
   }
   return $lengths
+}
+
+# Every link of the top's chains, from a flop's QN through the buffers that
+# repair put on it to the next flop's SI, is at most limit um long
+# (Manhattan, between the cells' centres). The path's longest links join
+# spine stages along the central channel (about 104 um in runs 28 and 28b);
+# a longer one has left the path, as the link of 340 um across slice 0 in
+# trial 28c did.
+proc check_top_scan_links {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set worst 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      error "scan path: [$inst getName] has no scan input"
+    }
+    set driver ""
+    for {set hop 0} {$hop < 50} {incr hop} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match SDFH* [[$driver getMaster] getName]]} break
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        error "scan path: [$driver getName] on the scan input of [$inst getName] is no buffer"
+      }
+      set net [$input getNet]
+    }
+    # a chain's first flop hangs on its scan-in port
+    if {$driver eq ""} continue
+    if {![string match SDFH* [[$driver getMaster] getName]]} {
+      error "scan path: no flop found behind the scan input of [$inst getName]"
+    }
+    lassign [instance_centre $inst] x1 y1
+    lassign [instance_centre $driver] x0 y0
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    incr checked
+    if {$length > $worst} {
+      set worst $length
+    }
+    if {$length > $limit} {
+      error [format "scan path: the link from %s to %s is %.1f um long, over %.1f" \
+        [$driver getName] [$inst getName] $length $limit]
+    }
+  }
+  if {!$checked} {
+    error "scan path: no link between flops found"
+  }
+  puts [format "scan path: %d links, the longest %.1f um" $checked $worst]
 }
