@@ -3,6 +3,7 @@ source flow/top/load.tcl
 source flow/common/clock.tcl
 source flow/common/eco_checks.tcl
 source flow/top/clock_balance.tcl
+source flow/top/walls.tcl
 # The constraints are read with the tree built, so that the port delays
 # count from the registers' mean clock arrival and not from the ideal clock.
 set ::clock_tree_built 1
@@ -66,22 +67,18 @@ delay_hold_endpoints 10 12 20 40 HB1xp67_ASAP7_75t_R
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 join_stage_fences
-# Only new and resized cells move in legalization; the rest keep their place
-# and their routed pins.
+# Only new and resized cells move in legalization, and not in front of the
+# slices' pin walls (flow/top/walls.tcl); the rest keep their place and their
+# routed pins.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_off_walls $held
 
 # Resized and swapped cells need access points of their own (DRT-1231).
 set_thread_count $flow_threads

@@ -30,6 +30,7 @@
 source flow/top/load.tcl
 source flow/common/eco_checks.tcl
 source flow/common/eco_route.tcl
+source flow/top/walls.tcl
 
 set markers_file $::env(TOP_ECO_FIX_MARKERS)
 set ::clock_tree_built 1
@@ -106,7 +107,7 @@ foreach inst [$block getInsts] {
   }
 }
 join_stage_fences
-legalize_holding $locked
+legalize_off_walls $locked
 set changed_boxes {}
 foreach inst $new_cells {
   set box [$inst getBBox]

@@ -25,6 +25,7 @@
 source flow/top/load.tcl
 source flow/common/eco_checks.tcl
 source flow/common/eco_route.tcl
+source flow/top/walls.tcl
 
 set markers_file $::env(TOP_ECO_FIX_MARKERS)
 set ::clock_tree_built 1
@@ -169,7 +170,7 @@ if {[llength $new_cells]} {
     }
   }
   join_stage_fences
-  legalize_holding $locked
+  legalize_off_walls $locked
   foreach inst $new_cells {
     set box [$inst getBBox]
     lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -93,8 +93,8 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route
 $(TOP_BUILD)/6_2_detail_route.spef: $(TOP_STAMPS)/detail_route $(TOP_BUILD)/6_2_detail_route.odb
 	$(call run_stage,$(TOP_LOGS)/extract.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_2_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
-	$(call content_stamp,$@,flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef FORCE
+	$(call content_stamp,$@,flow/top/eco.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_OPENROAD) flow/top/eco.tcl)
@@ -106,8 +106,8 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 $(TOP_BUILD)/6_3_eco.spef: $(TOP_STAMPS)/eco $(TOP_BUILD)/6_3_eco.odb
 	$(call run_stage,$(TOP_LOGS)/extract_eco.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_3_eco.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
 
-$(TOP_STAMPS)/eco2: flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef FORCE
-	$(call content_stamp,$@,flow/top/eco2.tcl flow/top/eco.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef,$(TOP_THREADS))
+$(TOP_STAMPS)/eco2: flow/top/eco2.tcl flow/top/eco.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef FORCE
+	$(call content_stamp,$@,flow/top/eco2.tcl flow/top/eco.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_LOAD) $(TOP_BUILD)/6_3_eco.odb $(TOP_BUILD)/6_3_eco.spef,$(TOP_THREADS))
 
 # The round runs the same script (through flow/top/eco2.tcl, which leaves the
 # resizer's buffer removal out) in a folder of its own, where the first
@@ -136,9 +136,9 @@ $(TOP_BUILD)/reports/hold_%.txt: $(TOP_STAMPS)/hold_%
 	$(call run_stage,$(TOP_LOGS)/hold_$*.log,$(TOP_TIME_LIMIT),env TOP_SDC=constraints/hrw_top_$(word 1,$(subst _, ,$*)).sdc HOLD_CORNER=$(word 2,$(subst _, ,$*)) HOLD_DB=$(TOP_BUILD)/6_3b_eco.odb HOLD_SPEF=$(TOP_BUILD)/6_3b_eco.spef HOLD_OUT=$@ $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/hold_corner.tcl)
 
 TOP_ECO_FIX_MARKERS := $(TOP_BUILD)/eco2/reports/eco_drc.rpt
-$(TOP_STAMPS)/eco_fix: flow/top/eco_fix.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef $(TOP_HOLD_REPORTS) FORCE
+$(TOP_STAMPS)/eco_fix: flow/top/eco_fix.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef $(TOP_HOLD_REPORTS) FORCE
 	$(same_slice_lef)
-	$(call content_stamp,$@,flow/top/eco_fix.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef $(TOP_ECO_FIX_MARKERS) $(TOP_HOLD_REPORTS),$(TOP_THREADS))
+	$(call content_stamp,$@,flow/top/eco_fix.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3b_eco.odb $(TOP_BUILD)/6_3b_eco.spef $(TOP_ECO_FIX_MARKERS) $(TOP_HOLD_REPORTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3c_fix.odb: $(TOP_STAMPS)/eco_fix
 	$(call run_stage,$(TOP_LOGS)/eco_fix.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_ECO_FIX_MARKERS) $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix.tcl)
@@ -170,9 +170,9 @@ $(TOP_BUILD)/reports/fix_%.txt: $(TOP_STAMPS)/fix_%
 
 # Its third pass takes hold delay cells off short setup paths and routes the
 # second pass's markers again around keep-outs (flow/top/eco_fix3.tcl).
-$(TOP_STAMPS)/eco_fix3: flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_FIX_REPORTS) FORCE
+$(TOP_STAMPS)/eco_fix3: flow/top/eco_fix3.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_FIX_REPORTS) FORCE
 	$(same_slice_lef)
-	$(call content_stamp,$@,flow/top/eco_fix3.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_BUILD)/reports/eco_fix2_drc.rpt $(TOP_FIX_REPORTS),$(TOP_THREADS))
+	$(call content_stamp,$@,flow/top/eco_fix3.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/common/eco_route.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_3d_fix.odb $(TOP_BUILD)/6_3d_fix.spef $(TOP_BUILD)/reports/eco_fix2_drc.rpt $(TOP_FIX_REPORTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3e_fix.odb: $(TOP_STAMPS)/eco_fix3
 	$(call run_stage,$(TOP_LOGS)/eco_fix3.log,$(TOP_TIME_LIMIT),env TOP_ECO_FIX_MARKERS=$(TOP_BUILD)/reports/eco_fix2_drc.rpt $(TOP_FINAL_ENV) $(TOP_OPENROAD) flow/top/eco_fix3.tcl)
