@@ -184,6 +184,27 @@ $(SLICE_BUILD)/hrw_slice.lef: $(SLICE_STAMPS)/abstract
 $(SLICE_BUILD)/hrw_slice_%.lib: $(SLICE_STAMPS)/abstract
 	$(call run_stage,$(SLICE_LOGS)/7_abstract_$*.log,900,$(SLICE_ENV) SLICE_ABSTRACT_STAGE=$(SLICE_ABSTRACT_STAGE) SLICE_VIEW=$* $(OPENROAD) -no_init -exit flow/slice/abstract.tcl)
 
+# Early abstract: the same views written from the slice's clock-tree stage
+# into a folder of their own, so that the top's layout can start on them
+# while the slice is routed (TOP_SLICE_LAYOUT_BUILD=$(SLICE_EARLY)). Its
+# clock latency comes from the placement estimate, not the routed slice;
+# the top's final stages take the routed slice's views.
+SLICE_EARLY_STAGE := 5_clock_tree
+SLICE_EARLY := $(SLICE_BUILD)/early
+SLICE_EARLY_ABSTRACT := $(SLICE_EARLY)/hrw_slice.lef $(foreach view,$(SLICE_VIEWS),$(SLICE_EARLY)/hrw_slice_$(view).lib)
+
+.PHONY: slice-early-abstract
+slice-early-abstract: $(SLICE_EARLY_ABSTRACT)
+
+$(SLICE_STAMPS)/abstract_early: $(SLICE_BUILD)/$(SLICE_EARLY_STAGE).odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_SDC) flow/slice/abstract.tcl $(SLICE_COMMON),$(SLICE_THREADS) $(SLICE_EARLY_STAGE))
+
+$(SLICE_EARLY)/hrw_slice.lef: $(SLICE_STAMPS)/abstract_early
+	$(call run_stage,$(SLICE_LOGS)/7_early_abstract_lef.log,900,$(SLICE_ENV) SLICE_ABSTRACT_STAGE=$(SLICE_EARLY_STAGE) SLICE_ABSTRACT_OUT=$(SLICE_EARLY) SLICE_VIEW=lef $(OPENROAD) -no_init -exit flow/slice/abstract.tcl)
+
+$(SLICE_EARLY)/hrw_slice_%.lib: $(SLICE_STAMPS)/abstract_early
+	$(call run_stage,$(SLICE_LOGS)/7_early_abstract_$*.log,900,$(SLICE_ENV) SLICE_ABSTRACT_STAGE=$(SLICE_EARLY_STAGE) SLICE_ABSTRACT_OUT=$(SLICE_EARLY) SLICE_VIEW=$* $(OPENROAD) -no_init -exit flow/slice/abstract.tcl)
+
 # Continuous integration: the flow through global placement in its own
 # folder, which fails on an unconstrained endpoint, a constraint that matches
 # nothing, an illegal macro or an unconnected supply, in every mode's

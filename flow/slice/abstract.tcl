@@ -4,6 +4,12 @@ source flow/common/procs.tcl
 
 set build $::env(SLICE_BUILD)
 set view $::env(SLICE_VIEW)
+# the views go beside the slice's stages unless another folder is named
+set out $build
+if {[info exists ::env(SLICE_ABSTRACT_OUT)]} {
+  set out $::env(SLICE_ABSTRACT_OUT)
+  file mkdir $out
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # Each Liberty view is written in a session with its corner alone, because
@@ -16,7 +22,7 @@ if {[info exists ::env(SLICE_ABSTRACT_STAGE)]} {
 }
 if {$view eq "lef"} {
   read_db $build/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $build/hrw_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/hrw_slice.lef
 
   # Signals stay below M6 (see the platform settings), so M6 holds the supply
   # pins alone and its obstruction is dropped, which leaves M7 over the slice
@@ -38,19 +44,19 @@ if {$view eq "lef"} {
   if {$signal_on_m6} {
     error "a signal of the slice is routed on M6"
   }
-  set handle [open $build/hrw_slice.lef]
+  set handle [open $out/hrw_slice.lef]
   set lef [read $handle]
   close $handle
   set obs_start [string first "\n  OBS\n" $lef]
   set obs_end [string first "\n  END\n" $lef $obs_start]
   if {$obs_start < 0 || $obs_end < 0} {
-    error "no obstruction section in $build/hrw_slice.lef"
+    error "no obstruction section in $out/hrw_slice.lef"
   }
   set obs [string range $lef $obs_start $obs_end]
   if {![regsub {\n    LAYER M6 ;\n(     RECT [^\n]*\n)+} $obs "\n" obs]} {
-    error "no M6 obstruction in $build/hrw_slice.lef"
+    error "no M6 obstruction in $out/hrw_slice.lef"
   }
-  set handle [open $build/hrw_slice.lef w]
+  set handle [open $out/hrw_slice.lef w]
   puts -nonewline $handle [string replace $lef $obs_start $obs_end $obs]
   close $handle
   exit
@@ -88,4 +94,4 @@ if {$stage eq "6_final"} {
 # The model carries the tree's insertion in its arcs and no source latency.
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency -digits 1
-write_timing_model -library_name hrw_slice_$view -cell_name hrw_slice $build/hrw_slice_$view.lib
+write_timing_model -library_name hrw_slice_$view -cell_name hrw_slice $out/hrw_slice_$view.lib

@@ -8,7 +8,8 @@ TOP_SLICE_BUILD ?= build/hrw_slice
 # second ECO round. The final ECO stage, finish and GDS take the views of
 # TOP_SLICE_BUILD, whose LEF must fit the layout's (see same_slice_lef). Both are
 # the same folder unless a run lays the top out on an earlier slice's views
-# while the slice's own run ends.
+# while the slice's own run ends (make slice-early-abstract writes them from
+# the slice's clock-tree stage into $(SLICE_BUILD)/early).
 TOP_SLICE_LAYOUT_BUILD ?= $(TOP_SLICE_BUILD)
 TOP_SLICE_LEF ?= $(TOP_SLICE_LAYOUT_BUILD)/hrw_slice.lef
 TOP_SLICE_LIB_SS ?= $(TOP_SLICE_LAYOUT_BUILD)/hrw_slice_slow.lib
