@@ -2,11 +2,9 @@
 # its west edge, one every two M4 tracks over about 32 um beside the central
 # channel, inside its M1 to M5 obstructions. A wire reaches such a pin only
 # on its own M4 track from the west, so cells standing right in front of the
-# wall take the M2 to M4 room in which those wires fan out. Where no track
-# was free, the router climbed to M7 over the slice and came down through
-# its M6 obstruction: trial 28b's first routed ECO round ended with all 42 of
-# its markers at the north row's walls, where its repair and hold cells
-# stood in front of the pins.
+# wall take the M2 to M4 room in which those wires fan out; where no track
+# is free, the router climbs to M7 over the slice and comes down through its
+# M6 obstruction, which leaves markers at the wall.
 #
 # walls_keep_out puts a hard placement blockage of gap um in front of every
 # slice's wall (its pins' span and margin um beyond each end, within the
