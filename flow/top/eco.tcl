@@ -137,9 +137,10 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
 
 # route
-# bounded at 20 rounds: at 12, a trial on run 18's routed top (3,612 nets
-# rerouted) went from 4,212 markers to 259, still falling by a few a round
-detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_drc.rpt
+# bounded at 30 rounds, as the detailed route: at the slices' pin walls the
+# router's last ten rounds take the markers that the earlier ones leave (the
+# top's detailed route went from 24 markers after its 20th round to 3)
+detailed_route -or_seed 42 -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_drc.rpt
 # Every net that had wires before the ECO has them after it, or the stage
 # fails; open nets are written down for sign-off's routing check to judge.
 check_wires_kept $wired_before

@@ -292,7 +292,7 @@ if {[dict size $named] == 0} {
   # routed again too (see hold_routed_nets).
   set_thread_count [thread_count]
   set held [hold_routed_nets $named $changed_boxes $build/6_3c_patches.def]
-  detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_fix_drc.rpt
+  detailed_route -or_seed 42 -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_fix_drc.rpt
   release_held_nets $held
   check_wires_kept $wired_before
   if {![design_is_routed]} {

@@ -71,7 +71,7 @@ if {[dict size $named] > 0} {
   }
   clear_access_points
   set held [hold_routed_nets $named {} $build/6_3d_patches.def]
-  detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_fix2_drc.rpt
+  detailed_route -or_seed 42 -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_fix2_drc.rpt
   release_held_nets $held
   check_wires_kept $wired_before
   if {![design_is_routed]} {

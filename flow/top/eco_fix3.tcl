@@ -273,7 +273,7 @@ if {[dict size $named] == 0} {
   foreach keep_out $keep_outs {
     odb::dbObstruction_create $block {*}$keep_out
   }
-  detailed_route -or_seed 42 -droute_end_iter 20 -verbose 1 -output_drc $reports/eco_fix3_drc.rpt
+  detailed_route -or_seed 42 -droute_end_iter 30 -verbose 1 -output_drc $reports/eco_fix3_drc.rpt
   release_held_nets $held
   check_wires_kept $wired_before
   if {![design_is_routed]} {
