@@ -110,18 +110,21 @@ Open, in the order of the work ahead:
   hrw_top:lvs and hrw_top:drc, and layer_split). Run 28's sign-off found 54
   router markers, 3 LVS shorts and 12 DRC markers, all where the central
   channel crosses the first vertical channel and at the slices' edges
-  beside it: signal wires in the 1.08 um strip between a slice's
-  obstructions and its east edge and in the 0.072 um M6 clearance that the
-  top's obstructions leave at the ends of a slice's supply straps (20 M6
-  shapes of 7 nets within slice outlines), M3 shorts to the grid's VDD
-  stacks on both sides of that channel, and two pins at `u_slice_0`'s west
-  edge. The final ECO's passes moved them and did not remove them, and a
-  fourth pass with the strips kept out did not converge (trial 28a), since
-  the nets' guides run through them. The power-grid stage now obstructs
-  the strips and the clearances before any route (commit 36f05a4); on run
-  27's slice views the top's global route then had no overflow and setup
-  +5.6 ps after its repair (trial 28b), and its detailed route, which shows
-  whether the markers go, is not yet run.
+  beside it. Three causes are mended in the flow: the power-grid stage
+  obstructs the slices' east strips and the M6 clearances at their straps'
+  ends before any route (commit 36f05a4); the strip's rows end 2.0 um short
+  of the first column's pin walls, where each slice has 329 M4 pins on every
+  second track (commit 75cd826); and the ECO rounds legalize their new
+  cells with a 2.0 um keep-out in front of every wall (commit b58abaf). Run
+  30's detailed route, on slice views from the slice's clock-tree stage,
+  then left 3 markers, all at `u_slice_0`'s north wall. Its first ECO round,
+  whose route was bounded at 20 rounds, left 33, all at the walls of all
+  four columns, with no new cell within 2.0 um of a wall: its route stopped
+  before the last ten rounds that had taken the detailed route from 24
+  markers to 3. Every route at the top is now bounded at 30 rounds (commit
+  a031685); run 30's second round and final stages run with it. Whether the
+  walls end clean is open until a top is routed and signed off with these
+  changes.
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
