@@ -247,10 +247,10 @@ constraints under which one clock gate passes no edge
 (tests/faults/hrw_slice_shift_gate_shut.sdc), and passes only if they
 fail.
 
-On a fresh clone of commit 75cd826, with only PATH set and an empty HOME,
-`.ci/run` passed in 22.1 minutes (1,326 s), beside the slice's rebuild and a
-top global route (the later commits change the top's ECO stages and the
-documents, which CI does not run); 428e92e in 20.0 minutes (1,199 s); ead7c40 in 19.1 minutes (1,147
+On a fresh clone of commit a95505f, with only PATH set and an empty HOME,
+`.ci/run` passed in 16.3 minutes (978 s), beside the top's ECO stages (the
+later commits change the documents); 75cd826 in 22.1 minutes (1,326 s),
+beside the slice's rebuild and a top global route; 428e92e in 20.0 minutes (1,199 s); ead7c40 in 19.1 minutes (1,147
 s), beside the top's flat timing and its own checks; 5ef56a7 in 20.6 minutes (1,238 s); 2c915d7 in 19.5 minutes
 (1,172 s), beside a top global-route trial; 35a7e2a in 25.4 minutes (1,522 s), beside the slice's sign-off and a
 layout trial; f89cfcb in 22.6 minutes (1,353 s), beside the slice's
