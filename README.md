@@ -42,6 +42,13 @@ Flat timing of both levels fails on hold and on the clock insertion. The
 top's scan shift through all 36 chains and gate-level BIST with the top and
 its slices final pass on run 28's netlists. See runs/README.rst, run 28.
 
+Run 30 built both levels again from synthesis with the committed flow on a
+new machine. The slice repeated run 27 and passed sign-off again with its
+record (SIGNOFF PASS). The top, laid out on slice views from the slice's
+clock-tree stage, left 3 router markers after its detailed route and 10
+after its second ECO round, all at the slices' pin walls and one VDD stack
+beside them; runs/README.rst, run 30, gives the figures that it reached.
+
 ## Targets and results
 
 Slice figures come from run 27 (runs/README.rst): the slice of run 26
