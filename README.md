@@ -129,9 +129,16 @@ Open, in the order of the work ahead:
   four columns, with no new cell within 2.0 um of a wall: its route stopped
   before the last ten rounds that had taken the detailed route from 24
   markers to 3. Every route at the top is now bounded at 30 rounds (commit
-  a031685); run 30's second round and final stages run with it. Whether the
-  walls end clean is open until a top is routed and signed off with these
-  changes.
+  a031685); run 30's second round ran with it and ended with 10 markers,
+  7 of them at the third column's walls and 3 M3 shorts to a VDD stack
+  beside them. Whether the walls end clean is open until a top is routed
+  and signed off with these changes. Run 30 also shows that laying the top
+  out on the slice's clock-tree views costs the final ECO its hold: the
+  routed slice clocks its spine input registers up to about 45 ps later,
+  and the final stage's first pass, written for a few dozen cells, had 813
+  hold cells to place and route against held nets. The next top run takes
+  the routed slice's views from its first ECO round on, or from its
+  floorplan.
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
