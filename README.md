@@ -47,7 +47,10 @@ new machine. The slice repeated run 27 and passed sign-off again with its
 record (SIGNOFF PASS). The top, laid out on slice views from the slice's
 clock-tree stage, left 3 router markers after its detailed route and 10
 after its second ECO round, all at the slices' pin walls and one VDD stack
-beside them; runs/README.rst, run 30, gives the figures that it reached.
+beside them, and its final ECO stage, on the routed slice's views, ended at
+its one-hour limit with 813 hold cells placed and not routed: it reached no
+GDS and no sign-off. runs/README.rst, run 30, gives the figures that it
+reached.
 
 ## Targets and results
 
@@ -136,9 +139,9 @@ Open, in the order of the work ahead:
   out on the slice's clock-tree views costs the final ECO its hold: the
   routed slice clocks its spine input registers up to about 45 ps later,
   and the final stage's first pass, written for a few dozen cells, had 813
-  hold cells to place and route against held nets. The next top run takes
-  the routed slice's views from its first ECO round on, or from its
-  floorplan.
+  hold cells to place and route against held nets, and its one-hour limit
+  ended it before its route. The next top run takes the routed slice's
+  views from its first ECO round on, or from its floorplan.
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
