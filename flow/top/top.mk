@@ -43,6 +43,11 @@ endef
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_TIME_LIMIT := 3600
+# Stages that run the detailed router over the whole top: the detailed route
+# and each ECO round, which routes every signal net of a slice again once
+# any of them changes (flow/top/eco.tcl). At eight threads each took about
+# two hours on this machine (run 32), past the two hours first allowed.
+TOP_ROUTE_TIME_LIMIT := 14400
 
 $(TOP_STAMPS)/synth: flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL) FORCE
 	$(call content_stamp,$@,flow/top/synth.tcl $(TOP_COMMON) $(TOP_RTL),$(TOP_RTL) $(TOP_PERIOD_PS))
@@ -93,7 +98,7 @@ $(TOP_STAMPS)/detail_route: flow/top/detail_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6
 	$(call content_stamp,$@,flow/top/detail_route.tcl $(TOP_LOAD) $(TOP_BUILD)/6_1_global_route.odb,$(TOP_THREADS))
 
 $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route
-	$(call run_stage,$(TOP_LOGS)/detail_route.log,7200,$(TOP_OPENROAD) flow/top/detail_route.tcl)
+	$(call run_stage,$(TOP_LOGS)/detail_route.log,$(TOP_ROUTE_TIME_LIMIT),$(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 $(TOP_BUILD)/6_2_detail_route.spef: $(TOP_STAMPS)/detail_route $(TOP_BUILD)/6_2_detail_route.odb
 	$(call run_stage,$(TOP_LOGS)/extract.log,$(TOP_TIME_LIMIT),env EXTRACT_DB=$(TOP_BUILD)/6_2_detail_route.odb EXTRACT_SPEF=$@ $(OPENROAD) -no_init -exit flow/common/extract.tcl)
@@ -135,7 +140,7 @@ $(TOP_STAMPS)/eco: flow/top/eco.tcl flow/top/corner_slacks.tcl flow/top/walls.tc
 	$(call content_stamp,$@,flow/top/eco.tcl flow/top/corner_slacks.tcl flow/top/walls.tcl flow/common/eco_checks.tcl flow/top/clock_balance.tcl flow/top/delay_chain.tcl flow/common/clock.tcl $(TOP_LOAD_FINAL) $(TOP_BUILD)/6_2_detail_route.odb $(TOP_BUILD)/6_2_detail_route.spef $(TOP_ROUTE_CORNER_REPORTS),$(TOP_THREADS))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
-	$(call run_stage,$(TOP_LOGS)/eco.log,7200,$(TOP_FINAL_ENV) TOP_CORNER_REPORTS="$(TOP_ROUTE_CORNER_REPORTS)" $(TOP_OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,$(TOP_LOGS)/eco.log,$(TOP_ROUTE_TIME_LIMIT),$(TOP_FINAL_ENV) TOP_CORNER_REPORTS="$(TOP_ROUTE_CORNER_REPORTS)" $(TOP_OPENROAD) flow/top/eco.tcl)
 
 # A second round on the first round's routed and extracted database, as at
 # the slice: the first round repaired setup to +3.2 ps on its own timing, and
@@ -155,7 +160,7 @@ $(TOP_BUILD)/6_3b_eco.odb: $(TOP_STAMPS)/eco2
 	@mkdir -p $(TOP_BUILD)/eco2/reports
 	@ln -sfn ../6_3_eco.odb $(TOP_BUILD)/eco2/6_2_detail_route.odb
 	@ln -sfn ../6_3_eco.spef $(TOP_BUILD)/eco2/6_2_detail_route.spef
-	$(call run_stage,$(TOP_LOGS)/eco2.log,7200,$(TOP_FINAL_ENV) TOP_CORNER_REPORTS="$(TOP_ECO_CORNER_REPORTS)" TOP_BUILD=$(TOP_BUILD)/eco2 $(TOP_OPENROAD) flow/top/eco2.tcl)
+	$(call run_stage,$(TOP_LOGS)/eco2.log,$(TOP_ROUTE_TIME_LIMIT),$(TOP_FINAL_ENV) TOP_CORNER_REPORTS="$(TOP_ECO_CORNER_REPORTS)" TOP_BUILD=$(TOP_BUILD)/eco2 $(TOP_OPENROAD) flow/top/eco2.tcl)
 	@mv $(TOP_BUILD)/eco2/6_3_eco.odb $@
 
 $(TOP_BUILD)/6_3b_eco.spef: $(TOP_STAMPS)/eco2 $(TOP_BUILD)/6_3b_eco.odb
