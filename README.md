@@ -9,9 +9,9 @@ head in front and an 8-byte timestamp trailer behind, to one 200GbE MAC. The
 block is configured over AXI4-Lite and carries a memory BIST for its 32
 SRAMs.
 
-<img src="runs/top_run28.png" width="260" alt="hrw_top of run 28, finished, with its clock trunk">
+<img src="runs/top_run32.png" width="260" alt="hrw_top of run 32, finished, with its clock trunk">
 
-*The finished top of run 28 on the current RTL: eight slices (grey) in two
+*The finished top of run 32 on the current RTL: eight slices (grey) in two
 rows, the west strip with the ingress, registers and stage 0, the spine
 stages in the central channel, registers in blue, logic in green, clock
 gates, clock and delay buffers in orange, and the clock trunk in red, each
@@ -19,37 +19,32 @@ buffer joined to its loads: up the strip, east to the centre, as an H-tree
 to the eight slice pins, and the return branch back west along the central
 channel to the strip.*
 
-The slice is signed off on the current RTL; the top is not. The slice was
-rebuilt from synthesis with the committed flow in runs 30 and 31, each
-time equal to run 27 (run 32's rebuild was still routing at this writing), whose record sign-off keeps (SIGNOFF PASS: setup
-+13.45 ps, hold +4.62 ps, 47.353 mW).
+The slice is signed off on the current RTL; the top is not. Run 32
+rebuilt both levels from synthesis with the committed flow: the slice came
+out equal to run 27 and passed sign-off again (SIGNOFF PASS: setup +13.45
+ps, hold +4.62 ps, 47.353 mW, drop 0.28%).
 
-Sign-off of the top as commit 93c0d0a builds it (`make signoff` on a clean
-checkout) fails on slack and on static IR drop, beyond the open items of
-the pending list: setup -35.9 ps at SS (`command_valid` to
-`spine_desc[231]`, 11 endpoints), hold -27.8 ps at FF and -7.1 ps at TT
-(`m0_axis_tready` to `u_slice_0/m_axis_tready`, 12 endpoints at FF), three
-more slack items, and a drop of 2.18% on VDD against 2.0% at the root
-buffer of the stage 1 registers' clock tree. Three changes of the flow
-answer them: the ECO round repairs hold on one-corner timing as sign-off
-reads it (commits 1052c6c and b6dc33a), a threshold-voltage stage after the
-round works on the routed top's setup and hold (1052c6c), and a tap's clock
-delay chain is made of small cells spread toward its feed instead of
-BUFx16f cells stacked beside the tap (9953ec6). Run 32, the first top built
-with them, reached its detailed route (8 router markers, all at
-`u_slice_0`'s north wall) and waits there for the slice's routed views,
-which its ECO round, VT stage and finish take; no top with these changes
-has been signed off, so their effect on slack and drop is not yet measured.
-Until a top built with them passes, both stay listed as misses (pending
-rows hrw_top:slack and hrw_top:ir).
+Run 32's top (commits 9953ec6 to 002f60d, laid out on the slice's
+clock-tree views up to its detailed route, and on the routed slice's views
+from its ECO round on) is the last top taken to GDS and through sign-off
+(`make signoff-top`). It passes setup at SS, TT and FF in both modes, hold
+at SS and TT, LVS, power, the clock checks, equivalence and the gate-level
+bench, and fails on: hold -7.6 ps at FF in both modes (`m5_axis_tready` to
+`u_slice_5/m_axis_tready`, 4 endpoints); slew on one net of 65 loads (13
+pins up to 336.9 ps against 320 at SS, 29 at FF); static drop 2.0044% on
+VDD against 2.0% at an input port's buffer on the west edge; and 13 router
+markers, all at `u_slice_6`'s west wall. Its DRC result is given in the
+table below. As commit 93c0d0a built it, the top read setup -35.9 ps, hold
+-27.8 ps at FF and 2.18% of drop at a stack of clock delay buffers: the
+one-corner hold repair of the ECO round, the threshold-voltage stage and
+the spread tap chains have closed setup and moved the drop's peak off the
+clock tree, and left the misses above. The clock insertion, skew and flat
+timing were last measured on run 28 and are open (see the open list).
 
-The last top taken to GDS and through sign-off is run 28 (commits 7b32f0f
-to 07567ac, on run 27's slice): it passed timing, power and IR and failed
-on routing (54 markers), LVS (3 shorts) and DRC (12 markers) at the slices'
-edges. Run 31 (commits e140e78 to 4acea7f) reached GDS with a clock balance
-aimed at the slices' registers' mean, since reverted; its sign-off failed
-on slack (setup -64.6 ps) and IR (2.03%) before the machine was replaced in
-its DRC. runs/README.rst, runs 28 to 32, gives the figures. Earlier RTL
+Run 28 (commits 7b32f0f to 07567ac, on run 27's slice) is the last top
+that passed timing and IR; it failed on routing (54 markers), LVS (3
+shorts) and DRC (12 markers) at the slices' edges. runs/README.rst, runs
+28 to 32, gives the figures. Earlier RTL
 batches mended four defects that bench cases show (commits e3b2fa6 to
 6aea85b); every rate figure is 1,000 beats per 1,000 cycles, the
 stored-frame cases included, and sign-off counts each SRAM at the
@@ -59,14 +54,16 @@ specification's 5 or 4 mW.
 
 Slice figures come from run 27 (runs/README.rst): the slice of run 26
 rebuilt from its clock tree stage with the flow of commit 2da0182 (`make
-slice-abstract slice-gds`) and signed off (`make signoff-slice`). The slice
-was rebuilt with the committed flow in runs 30 and 31, equal to run 27. Top
-figures, and the flat ones, come from run 28, the top laid out from its
-floorplan on run 27's slice views with the flows of commits 7b32f0f to
-07567ac (runs/README.rst, run 28) and signed off, except where a row names
-the sign-off of commit 93c0d0a (run from a clean checkout) or run 31. Rows
-marked with an earlier run were not measured again. Every figure that rests on the SRAM macros
-(typical view only, 10% derate) is an estimate.
+slice-abstract slice-gds`) and signed off (`make signoff-slice`). Run 32
+rebuilt the slice from synthesis with the committed flow; it came out equal
+to run 27 and passed sign-off with the same figures. Top rows that name
+run 32 come from its sign-off (`make signoff-top`) of the top built with
+the flows of commits 9953ec6 to 002f60d on run 32's slice. Other top rows,
+and the flat ones, come from run 28, the top laid out from its floorplan
+on run 27's slice views with the flows of commits 7b32f0f to 07567ac
+(runs/README.rst, run 28) and signed off; they were not measured on run
+32. Every figure that rests on the SRAM macros (typical view only, 10%
+derate) is an estimate.
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -90,18 +87,18 @@ marked with an earlier run were not measured again. Every figure that rests on t
 | floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 28 | met |
 | layers | slices M1 to M6, top to M7, M8 and M9 supply | the top's flow obstructs the slices' M6 and its global route lays no M6 guide over a slice; run 28's routing left 20 M6 shapes of 7 nets, 0.01 to 0.25 um long, within slice outlines at its markers | targets-top, run 28 | open |
 | top global route | no overflow, channel under 80% | no overflow, the central channel at 47.8% | run 28 | met |
-| top detailed route | clean | 54 markers where the central channel crosses the first vertical channel and at the slices' edges beside it (see the open list) | sign-off routing, run 28 | open |
+| top detailed route | clean | 13 markers, all within 0.5 um of `u_slice_6`'s west wall (M4, M5 and M6 shorts of five spine_desc nets against the slice and its obstruction, one M6 spacing) | sign-off routing, run 32 | open |
 | top DRC | clean | 12 markers in the deck's 604 sampled windows of 3,016, each at a routing marker | sign-off, run 28 | open |
 | I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
-| top setup at SS | WNS >= 0 | -35.9 ps (`command_valid` to `spine_desc[231]`, 11 endpoints) as commit 93c0d0a builds it; run 31 -64.6 ps; run 28, with the final ECO passes of commit 07567ac, +3.5 ps | sign-off of 93c0d0a, runs 31 and 28 | open |
-| top hold at FF | WNS >= 0 | -27.8 ps at FF and -7.1 ps at TT (`m0_axis_tready` to `u_slice_0/m_axis_tready`) as commit 93c0d0a builds it; run 31 -30.3 ps at FF and -42.0 ps at SS; run 28 +2.6 ps (func) and +3.5 ps (shift) | sign-off of 93c0d0a, runs 31 and 28 | open |
-| top slew and capacitance | 320 ps | no pin over | sign-off, run 28 | met |
+| top setup at SS | WNS >= 0 | +6.3 ps at SS in func (TT and FF and shift above it) | sign-off, run 32 | met |
+| top hold at FF | WNS >= 0 | -7.6 ps at FF in func and shift (`m5_axis_tready` to `u_slice_5/m_axis_tready`, 4 endpoints, -23.3 ps in all); +15.1 ps at SS and +12.8 ps at TT | sign-off, run 32 | open |
+| top slew and capacitance | 320 ps | 13 pins over at SS (worst 336.9 ps) and 29 at FF, all loads of `net6812` (one BUFx10, 65 loads); capacitance within its limits | sign-off, run 32 | open |
 | core_clk insertion, partitions included | at most 595 ps | 671.8 to 797.5 ps at SS (mean 708.4), flat timing with both levels | own check, run 28 | open |
 | lite_clk insertion | at most 714 ps | 794.4 to 798.5 ps at SS, flat timing | own check, run 28 | open |
 | skew per domain | within 100 ps | core_clk 125.7 ps at SS and 93.5 ps at FF; lite_clk 4.1 ps; sign-off's clock check, on the top with the slices through their views, reads 87.3 ps | own check, run 28 | open |
-| top static IR drop at 1.25 x the virus power | 2.0% | 2.18% (VDD, 15.3 mV) at the stage 1 registers' clock tree root as commit 93c0d0a builds it; run 31 2.03% at a delay buffer of the stage 2 tap; run 28 1.77% (VDD) and 1.43% (VSS) at 410.9 mW | sign-off of 93c0d0a, runs 31 and 28 | open |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.774% VDD and 1.430% VSS, both on top cells (not measured since; it adds the slice's drop to the top's, which has risen to 2.18%) | own check (targets-top), run 28 | met on run 28 |
-| top LVS | clean | 3 shorts at the routing markers | sign-off, run 28 | open |
+| top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open |
+| IR drop summed over both levels | 2.4% at every instance | worst 1.774% VDD and 1.430% VSS, both on top cells (run 28; not measured on run 32, whose top drop alone is 2.0044%) | own check (targets-top), run 28 | met on run 28 |
+| top LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off, run 32 | met |
 | scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 28's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check, run 28 | met |
 | BIST on all 32 SRAMs, final netlist | pass | passes with the top and its eight slices final (run 28 on run 27, 34,069 cycles) | own check, run 28 | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 21 | met |
@@ -112,36 +109,35 @@ Closed on the current RTL: every unit at full size; the rate of every
 traffic mix and stored-frame case at 4, 8 and 16 contexts; the bench with
 its twelve runs (the word-credit case among them), coverage and the mutant
 bars; the four defects' cases; the slice (run 27, rebuilt equal in runs
-30 and 31): every sign-off check passes on its layout (SIGNOFF PASS after
-its record was renewed from run 27's figures), with setup +13.5 ps and hold
-+4.6 ps; and at the top (run 28): power with the SRAMs at the
-specification's power, the clock checks, equivalence, the gate-level bench,
-and the project's scan shift and gate-level BIST on the final netlists.
+30 to 32, and signed off again on run 32): every sign-off check passes on
+its layout (SIGNOFF PASS), with setup +13.5 ps and hold +4.6 ps; at the
+top, on run 32's sign-off: setup at every corner in both modes, hold at SS
+and TT, LVS, power with the SRAMs at the specification's power, the clock
+checks, equivalence and the gate-level bench; and, on run 28's final
+netlists (not run on run 32), the project's scan shift and gate-level BIST.
 
 Open, in the order of the work ahead:
 
-- The top's slack and static IR drop (pending rows hrw_top:slack and
-  hrw_top:ir). As commit 93c0d0a builds the top, sign-off reads setup
-  -35.9 ps at SS, hold -27.8 ps at FF and -7.1 ps at TT, and 2.18% of
-  drop on VDD against 2.0%. The ECO round repaired hold in a session with
-  SS and FF loaded, where the port budgets count from one clock arrival
-  for both corners and not, as in sign-off, from each corner's own, the
-  likely reason why it left the egress-ready inputs short; nothing
-  after the round's route timed setup again; and the clock stage stacked
-  14 BUFx16f delay buffers beside the stage 1 registers' tap, where the
-  drop peaked. The flow now repairs hold in the ECO round on one-corner
-  timing (each mode at SS, TT and FF alone), adds a threshold-voltage
-  stage on the round's routed database (SLVT on late paths, RVT on short
-  ones, wires kept), and builds a tap's delay chain of BUFx2 cells spread
-  toward its feed. Run 32's top reached its detailed route; its ECO
-  round, VT stage, finish and sign-off have not run, so whether the
-  changes close the misses is open. On the routed top with the slice's
-  clock-tree views, before any ECO, the one-corner sessions read the
-  egress-ready inputs at -6.4 to -20.6 ps of hold at FF, and a trial of
-  the VT stage took setup from -30.4 to -18.0 ps (runs/README.rst, run
-  32).
-- The top's routing at the slices' edges (pending rows hrw_top:routing,
-  hrw_top:lvs and hrw_top:drc, and layer_split). Run 28's sign-off found 54
+- The top's hold, slew and static IR drop (pending rows hrw_top:slack,
+  hrw_top:electrical and hrw_top:ir). Run 32's sign-off reads hold -7.6
+  ps at FF on the egress-ready inputs of `u_slice_5` and `u_slice_1` (4
+  endpoints): the ECO round, repairing hold on one-corner timing, left
+  them at -0.8 and -0.4 ps, and the threshold-voltage stage's setup swaps
+  took them further; that stage only warns of a hold loss and has no cell
+  to insert. Slew is over its limit on the 65 loads of one buffer
+  (`place6812`, BUFx10, up to 336.9 ps against 320): the ECO round repairs
+  slew before it routes every signal net of the slices again, and nothing
+  repairs it on the new wires; the finish stage's own report lists the
+  pin and the flow goes on. The drop is 2.0044% on VDD against 2.0%, at an
+  input port's buffer on the west edge, not studied yet; the clock tree's
+  peak of commit 93c0d0a (2.18%) is gone.
+- The top's routing at the slices' edges (pending rows hrw_top:routing
+  and hrw_top:drc, and layer_split). Run 32's sign-off finds 13 router
+  markers, all at `u_slice_6`'s west wall, where five spine nets come down
+  through M6 and M5 onto their M4 wall pins inside the slice's outline;
+  its LVS is clean. Every slice's west wall has a VDD M7 strap 1.64 to
+  1.76 um in front of it with supply stacks down to the rails; whether
+  those stacks block the wall pins' M4 tracks is not tested. Earlier: run 28's sign-off found 54
   router markers, 3 LVS shorts and 12 DRC markers, all where the central
   channel crosses the first vertical channel and at the slices' edges
   beside it. Three causes are mended in the flow: the power-grid stage
@@ -158,14 +154,14 @@ Open, in the order of the work ahead:
   markers to 3. Every route at the top is now bounded at 30 rounds (commit
   a031685); run 30's second round ran with it and ended with 10 markers,
   7 of them at the third column's walls and 3 M3 shorts to a VDD stack
-  beside them. Whether the walls end clean is open until a top is routed
-  and signed off with these changes. Run 30 also shows that laying the top
+  beside them. Run 32, routed with all of these, still ends with markers
+  at one wall. Run 30 also shows that laying the top
   out on the slice's clock-tree views costs the final ECO its hold: the
   routed slice clocks its spine input registers up to about 45 ps later,
   and the final stage's first pass, written for a few dozen cells, had 813
   hold cells to place and route against held nets, and its one-hour limit
-  ended it before its route. The next top run takes the routed slice's
-  views from its first ECO round on, or from its floorplan.
+  ended it before its route. Run 32's ECO round took the routed slice's
+  views.
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
@@ -184,10 +180,24 @@ Open, in the order of the work ahead:
   along the central channel at the normal M6 width and brings the slices'
   clock pins to 444.7 to 453.5 ps at SS, and the return branch delays the
   top's registers to the slices' (the ECO balanced them at 743.9 ps).
+  Run 32 was not timed flat. Its ECO round set the top's taps against
+  789.4 ps, the slices' latest clock pin (498.9 ps at SS, late) plus the
+  routed slice's own tree of 290.5 ps (its early view gave 244.4 ps);
+  along the routed trunk each 125 um stage on the channel's M6 takes 80 to
+  89 ps at SS, against 41 to 49 ps on the wide M7 of the strip, and three
+  BUFx16f delay buffers stand ahead of each slice pin. Run 32's clock
+  stage estimated the slices' pins at 361.0 to 362.4 ps (clock wires at
+  8 ohm/um), and after the detailed route they read 484.0 to 498.9 ps, so
+  the stage balances against a trunk about 130 ps faster than it routes. The specification's
+  budget is about 280 ps for the trunk and 280 inside a slice.
 - The routed ECO rounds lose their setup margin once routed (run 31's top
   round +4.0 ps on its own timing, -64.6 ps routed; run 28's second round
-  +30.6 ps and -8.6 ps; the slice's 50 to 70 ps), which the VT stages
-  narrow without routing and leave unmended at the cause.
+  +30.6 ps and -8.6 ps; run 32's round -2.8 ps on its own two-corner
+  timing and -69.2 ps routed, then +6.3 ps at sign-off after the VT stage;
+  the slice's 50 to 70 ps), which the VT stages narrow without routing and
+  leave unmended at the cause. Since the round routes every signal net of
+  the slices again, its route takes as long as the detailed route (run 32:
+  8,934 s for the round).
 - The flow that built run 28 is not one fresh `make top-gds`: the one-corner
   sessions were mended (commit 5ccac48) after the final ECO's first two
   passes had run, so a fresh build runs those passes on the mended sessions
@@ -287,8 +297,8 @@ constraints under which one clock gate passes no edge
 (tests/faults/hrw_slice_shift_gate_shut.sdc), and passes only if they
 fail.
 
-On a fresh clone of commit 69ef3a3, with only PATH and the kit's variables set and an empty HOME,
-`.ci/run` passed in 41.2 minutes (2,471 s), on a machine loaded by the slice's ECO rounds and the top's ECO trials (the later commits change the documents); a95505f in 16.3 minutes (978 s), beside the top's ECO stages (the
+On a fresh clone of commit 002f60d, with only PATH and the kit's variables set and an empty HOME,
+`.ci/run` passed in 38.3 minutes (2,299 s), beside the top's ECO round and the slice's sign-off (the later commits change the documents); 69ef3a3 in 41.2 minutes (2,471 s), on a loaded machine; a95505f in 16.3 minutes (978 s), beside the top's ECO stages (the
 later commits change the documents); 75cd826 in 22.1 minutes (1,326 s),
 beside the slice's rebuild and a top global route; 428e92e in 20.0 minutes (1,199 s); ead7c40 in 19.1 minutes (1,147
 s), beside the top's flat timing and its own checks; 5ef56a7 in 20.6 minutes (1,238 s); 2c915d7 in 19.5 minutes
