@@ -38,8 +38,8 @@ still holds run 25c's figures, is open too). As commit 93c0d0a built it, the top
 -27.8 ps at FF and 2.18% of drop at a stack of clock delay buffers: the
 one-corner hold repair of the ECO round, the threshold-voltage stage and
 the spread tap chains have closed setup and moved the drop's peak off the
-clock tree, and left the misses above. The clock insertion, skew and flat
-timing were last measured on run 28 and are open (see the open list).
+clock tree, and left the misses above. Flat timing of both levels (the project's own check) reads the clock
+insertion, skew and flat hold at FF over their limits (see the open list).
 
 Run 28 (commits 7b32f0f to 07567ac, on run 27's slice) is the last top
 that passed timing and IR; it failed on routing (54 markers), LVS (3
@@ -58,8 +58,8 @@ slice-abstract slice-gds`) and signed off (`make signoff-slice`). Run 32
 rebuilt the slice from synthesis with the committed flow; it came out equal
 to run 27 and passed sign-off with the same figures. Top rows that name
 run 32 come from its sign-off (`make signoff-top`) of the top built with
-the flows of commits 9953ec6 to 002f60d on run 32's slice. Other top rows,
-and the flat ones, come from run 28, the top laid out from its floorplan
+the flows of commits 9953ec6 to 002f60d on run 32's slice, or from the
+project's flat timing of both levels on it. Other top rows come from run 28, the top laid out from its floorplan
 on run 27's slice views with the flows of commits 7b32f0f to 07567ac
 (runs/README.rst, run 28) and signed off; they were not measured on run
 32. Every figure that rests on the SRAM macros (typical view only, 10%
@@ -82,10 +82,10 @@ derate) is an estimate.
 | slice outline | 31,630 um2 (113.076 x 279.720 um), 1:2.5 | 31,630 um2 (113.076 x 279.720 um), 56.4% of the core | sign-off, run 27 | met |
 | slice cells | about 24,000 planned, corrected in the specification | 52,108 after synthesis, 62,010 routed | sign-off, run 27 | see the Size section |
 | top's own cells | about 13,000 planned, corrected | 20,389 after synthesis, 31,870 routed | sign-off, run 28 | see the Size section |
-| SLVT share | at most 28% per level | slice 13.1%, top 10.2% | own check (targets-slice run 27, targets-top run 28) | met |
+| SLVT share | at most 28% per level | slice 13.1%, top 11.1% | own check (targets-slice run 27, targets-top run 32) | met |
 | 32 SRAMs | 4 per slice | 32 placed and on the grid | sign-off macros, run 28 | met |
-| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 28 | met |
-| layers | slices M1 to M6, top to M7, M8 and M9 supply | the top's flow obstructs the slices' M6 and its global route lays no M6 guide over a slice; run 28's routing left 20 M6 shapes of 7 nets, 0.01 to 0.25 um long, within slice outlines at its markers | targets-top, run 28 | open |
+| floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 32 | met |
+| layers | slices M1 to M6, top to M7, M8 and M9 supply | the top's flow obstructs the slices' M6 and its global route lays no M6 guide over a slice; run 32's routing left 14 M6 shapes over `u_slice_6`, of the nets at its router markers (`spine_desc[68]`, `[105]` and others) | targets-top, run 32 | open |
 | top global route | no overflow, channel under 80% | no overflow, the central channel at 47.8% | run 28 | met |
 | top detailed route | clean | 13 markers, all within 0.5 um of `u_slice_6`'s west wall (M4, M5 and M6 shorts of five spine_desc nets against the slice and its obstruction, one M6 spacing) | sign-off routing, run 32 | open |
 | top DRC | clean | nothing in the deck's 604 sampled windows of 3,016 (whether they cover the 13 router markers was not read) | sign-off, run 32 | met in the sampled windows |
@@ -93,13 +93,13 @@ derate) is an estimate.
 | top setup at SS | WNS >= 0 | +6.3 ps at SS in func (TT and FF and shift above it) | sign-off, run 32 | met |
 | top hold at FF | WNS >= 0 | -7.6 ps at FF in func and shift (`m5_axis_tready` to `u_slice_5/m_axis_tready`, 4 endpoints, -23.3 ps in all); +15.1 ps at SS and +12.8 ps at TT | sign-off, run 32 | open |
 | top slew and capacitance | 320 ps | 13 pins over at SS (worst 336.9 ps) and 29 at FF, all loads of `net6812` (one BUFx10, 65 loads); capacitance within its limits | sign-off, run 32 | open |
-| core_clk insertion, partitions included | at most 595 ps | 671.8 to 797.5 ps at SS (mean 708.4), flat timing with both levels | own check, run 28 | open |
-| lite_clk insertion | at most 714 ps | 794.4 to 798.5 ps at SS, flat timing | own check, run 28 | open |
-| skew per domain | within 100 ps | core_clk 125.7 ps at SS and 93.5 ps at FF; lite_clk 4.1 ps; sign-off's clock check, on the top with the slices through their views, reads 87.3 ps | own check, run 28 | open |
+| core_clk insertion, partitions included | at most 595 ps | 699.3 to 811.8 ps at SS (mean 742.6), flat timing with both levels; run 28 671.8 to 797.5 ps | own check, run 32 | open |
+| lite_clk insertion | at most 714 ps | 786.0 to 790.4 ps at SS, flat timing; run 28 794.4 to 798.5 ps | own check, run 32 | open |
+| skew per domain | within 100 ps | core_clk 112.5 ps at SS and 120.8 ps at FF; lite_clk 4.4 ps; sign-off's clock check, on the top with the slices through their views, passes | own check, run 32 | open |
 | top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open |
-| IR drop summed over both levels | 2.4% at every instance | worst 1.774% VDD and 1.430% VSS, both on top cells (run 28; not measured on run 32, whose top drop alone is 2.0044%) | own check (targets-top), run 28 | met on run 28 |
+| IR drop summed over both levels | 2.4% at every instance | worst 2.004% VDD and 1.350% VSS, both on top cells (no slice drop under them) | own check (targets-top), run 32 | met |
 | top LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off, run 32 | met |
-| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 28's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check, run 28 | met |
+| scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 32's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check (`make -f tests/sim.mk sim-scan-top`), run 32 | met |
 | BIST on all 32 SRAMs, final netlist | pass | passes with the top and its eight slices final (run 28 on run 27, 34,069 cycles) | own check, run 28 | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 21 | met |
 
@@ -113,8 +113,8 @@ bars; the four defects' cases; the slice (run 27, rebuilt equal in runs
 its layout (SIGNOFF PASS), with setup +13.5 ps and hold +4.6 ps; at the
 top, on run 32's sign-off: setup at every corner in both modes, hold at SS
 and TT, LVS, DRC in the sampled windows, power with the SRAMs at the specification's power, the clock
-checks, equivalence and the gate-level bench; and, on run 28's final
-netlists (not run on run 32), the project's scan shift and gate-level BIST.
+checks, equivalence and the gate-level bench; the project's scan shift on
+run 32's final netlists; and the gate-level BIST on run 28's.
 
 Open, in the order of the work ahead:
 
@@ -166,22 +166,22 @@ Open, in the order of the work ahead:
 - The sign-off record (pending row hrw_top:record) still holds run 25c's
   figures; it is renewed from the first top that passes routing, LVS and
   DRC.
-- Flat timing of both levels (run 28 on run 27; pending row flat_timing)
-  fails on hold: -3.2 ps at SS and -18.0 ps at FF in func (TNS -2,206.8
-  ps; -3.6 and -18.0 ps in shift), on input-port paths such as
-  `s_axis_tvalid` to the ingress's clock gates, whose budgets count there
-  from the mean arrival over both levels' registers (a register of
-  `u_slice_5`) and not over the top's as in sign-off. Setup passes (+14.8
-  ps), and the `core_clk` skew is 125.7 ps at SS against 100 (93.5 ps at
-  FF).
-- The clock insertion (pending row clock_insertion): `core_clk` reaches
-  the registers of both levels at 671.8 to 797.5 ps at SS (mean 708.4)
-  against the 595 ps of the specification's Clock budgets, and `lite_clk`
-  at 794.4 to 798.5 ps against 714. Kept off the slices' M6, the trunk runs
+- Flat timing of both levels (run 32; pending row flat_timing) fails on
+  hold at FF: -23.7 ps in func (TNS -218.1 ps) and -23.9 ps in shift, the
+  worst on `m3_axis_tready` to a clock gate of `u_slice_3`'s egress, an
+  input whose budget counts there from the mean arrival over both levels'
+  registers and not over the top's as in sign-off. Hold at SS (+9.8 ps)
+  and setup (+10.8 ps at SS) pass, and the `core_clk` skew is 112.5 ps at
+  SS and 120.8 ps at FF against 100. Run 28 read hold -3.2 ps at SS and
+  -18.0 ps at FF, and skew 125.7 and 93.5 ps.
+- The clock insertion (pending row clock_insertion): on run 32 `core_clk`
+  reaches the registers of both levels at 699.3 to 811.8 ps at SS (mean
+  742.6; run 28 671.8 to 797.5) against the 595 ps of the specification's
+  Clock budgets, and `lite_clk` at 786.0 to 790.4 ps against 714. Kept off the slices' M6, the trunk runs
   along the central channel at the normal M6 width and brings the slices'
   clock pins to 444.7 to 453.5 ps at SS, and the return branch delays the
   top's registers to the slices' (the ECO balanced them at 743.9 ps).
-  Run 32 was not timed flat. Its ECO round set the top's taps against
+  Run 32's ECO round set the top's taps against
   789.4 ps, the slices' latest clock pin (498.9 ps at SS, late) plus the
   routed slice's own tree of 290.5 ps (its early view gave 244.4 ps);
   along the routed trunk each 125 um stage on the channel's M6 takes 80 to
