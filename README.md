@@ -100,7 +100,7 @@ derate) is an estimate.
 | IR drop summed over both levels | 2.4% at every instance | worst 2.004% VDD and 1.350% VSS, both on top cells (no slice drop under them) | own check (targets-top), run 32 | met |
 | top LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off, run 32 | met |
 | scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 32's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check (`make -f tests/sim.mk sim-scan-top`), run 32 | met |
-| BIST on all 32 SRAMs, final netlist | pass | passes with the top and its eight slices final (run 28 on run 27, 34,069 cycles) | own check, run 28 | met |
+| BIST on all 32 SRAMs, final netlist | pass | passes with the top and its eight slices final (run 32, 34,069 cycles) | own check (`make -f tests/sim.mk sim-bist-top`), run 32 | met |
 | four-state run, no unknown control output | pass | pass on the RTL | own check, run 21 | met |
 
 ## What is closed and what is open
@@ -113,8 +113,8 @@ bars; the four defects' cases; the slice (run 27, rebuilt equal in runs
 its layout (SIGNOFF PASS), with setup +13.5 ps and hold +4.6 ps; at the
 top, on run 32's sign-off: setup at every corner in both modes, hold at SS
 and TT, LVS, DRC in the sampled windows, power with the SRAMs at the specification's power, the clock
-checks, equivalence and the gate-level bench; the project's scan shift on
-run 32's final netlists; and the gate-level BIST on run 28's.
+checks, equivalence and the gate-level bench; and the project's scan shift
+and gate-level BIST on run 32's final netlists.
 
 Open, in the order of the work ahead:
 
