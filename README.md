@@ -35,10 +35,10 @@ pins up to 336.9 ps against 320 at SS, 29 at FF); static drop 2.0044% on
 VDD against 2.0% at an input port's buffer on the west edge; and 13 router
 markers, all at `u_slice_6`'s west wall (SIGNOFF FAIL; the record, which
 still holds run 25c's figures, is open too). As commit 93c0d0a built it, the top read setup -35.9 ps, hold
--27.8 ps at FF and 2.18% of drop at a stack of clock delay buffers: the
-one-corner hold repair of the ECO round, the threshold-voltage stage and
-the spread tap chains have closed setup and moved the drop's peak off the
-clock tree, and left the misses above. Flat timing of both levels (the project's own check) reads the clock
+-27.8 ps at FF and 2.18% of drop at a stack of clock delay buffers; with
+the one-corner hold repair of the ECO round, the threshold-voltage stage
+and the spread tap chains, setup passes and the drop's peak has left the
+clock tree, and the misses above remain. Flat timing of both levels (the project's own check) reads the clock
 insertion, skew and flat hold at FF over their limits (see the open list).
 
 Run 28 (commits 7b32f0f to 07567ac, on run 27's slice) is the last top
@@ -232,7 +232,7 @@ Open, in the order of the work ahead:
   top's final passes hold the other nets.
 - The DRC of both levels is judged on the deck's sampled windows, not the
   whole die.
-- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 28
+- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 32
   have not had a fresh-clone run of `make signoff`, and `make handoff` has
   not been run since run 22. See Release below.
 
