@@ -10,13 +10,21 @@ Supply comes only from bumps over the whole block. The ports and registers
 are in the Rainy-HRW interface document and the behaviour behind them in the
 Rainy-HRW specification.
 
-The block is not signed off. The last complete build is run 28's top on
-run 27's slice, both on the current RTL, and the figures and open items
-below are its own. The slice passes every sign-off check (run 27, setup
-+13.5 ps at SS, hold +4.6 ps at FF); the top's sign-off passes timing, power,
-IR drop and the clock checks, and fails on routing markers, LVS shorts and
-DRC markers where its wires meet the slices' edges, so no build can be
-handed over yet.
+The block is not signed off. The last top taken to GDS and through
+sign-off is run 32's, built with the committed flow (commits 9953ec6 to
+002f60d) on run 32's slice, both on the current RTL, and the figures and
+open items below are theirs. The slice passes every sign-off check
+(SIGNOFF PASS), with setup +13.45 ps at SS and hold +4.62 ps at FF. The top
+passes setup at SS, TT and FF in both modes (+6.3 ps at SS in ``func``),
+hold at SS and TT (+15.1 and +12.8 ps), LVS (clean), DRC in the deck's
+sampled windows (604 of the die's 3,016), power, the clock checks,
+equivalence and the gate-level bench. The project's scan shift simulation
+through all 36 chains and its gate-level BIST also pass with the top and
+its eight slices final. The top fails on hold at FF, on slew on one net, on
+static IR drop on VDD and on routing at one slice's west wall, so its
+sign-off ends SIGNOFF FAIL and no build can be handed over yet. Its
+sign-off record still holds run 25c's figures. Each miss is listed under
+Known limits and open items.
 
 Hand-off views
 --------------
@@ -116,7 +124,7 @@ trunk with the slices as far as the centre; each tap is balanced to the
 slices' registers.
 
 The figures below are from the project's flat timing of both levels, run
-28's top on run 27's slice (``scripts/targets``), at SS unless the row says
+32's top on run 32's slice (``scripts/targets``), at SS unless the row says
 otherwise. Insertion is
 counted from the rising edge at ``clk`` to every register and SRAM clock pin,
 the slices included.
@@ -126,25 +134,25 @@ the slices included.
 
    * - figure
      - limit
-     - run 28
+     - run 32
    * - ``core_clk`` insertion
      - at most 595 ps
-     - 671.8 to 797.5 ps, mean 708.4 ps
+     - 699.3 to 811.8 ps, mean 742.6 ps
    * - ``core_clk`` skew
      - at most 100 ps
-     - 125.7 ps (93.5 ps at FF)
+     - 112.5 ps (120.8 ps at FF)
    * - ``lite_clk`` insertion
      - at most 714 ps
-     - 794.4 to 798.5 ps, mean 796.1 ps
+     - 786.0 to 790.4 ps, mean 787.9 ps
    * - ``lite_clk`` skew
      - at most 100 ps
-     - 4.1 ps
+     - 4.4 ps
 
 The ``core_clk`` and ``lite_clk`` insertion limits and the ``core_clk`` skew
-limit are missed; the ``lite_clk`` skew is met. The port budgets count from
-the mean arrival, so until a later run meets the insertion limit the
-neighbours' clocks must be balanced to this block's mean insertion (708.4
-ps at SS) and not to the limit.
+limit are missed, and the ``lite_clk`` skew is met. The port budgets count
+from the mean arrival, so until the insertion limit is met the neighbours'
+clocks must be balanced to this block's mean ``core_clk`` insertion at SS,
+as the table gives it, and not to the limit.
 
 The AXI4-Lite phase
 ~~~~~~~~~~~~~~~~~~~
@@ -281,8 +289,8 @@ sign-off configuration of the top reads the same map.
 
 The static drop limit is 3% at 1.25 times the virus power, which is 2.4% at
 the virus power. It is shared as 2.0% for the top, from the bumps to the slice
-pins, and 0.4% inside a slice. Sign-off's figures of run 28's top and run
-27's slice, at 0.7 V and the virus power:
+pins, and 0.4% inside a slice. Sign-off's figures of run 32's top and
+slice, at 0.7 V and the virus power:
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +301,19 @@ pins, and 0.4% inside a slice. Sign-off's figures of run 28's top and run
      - VSS drop
      - limit
    * - ``hrw_top``, bumps to every instance
-     - 410.9 mW with the slices (TT)
-     - 1.77% (12.4 mV)
-     - 1.43% (10.0 mV)
+     - not read on run 32
+     - 2.0044% (14 mV), at ``input139``, an input port's buffer on the west edge
+     - within its share, figure not read
      - 2.0%
    * - ``hrw_slice``, pins to every instance
-     - 47.4 mW, 18.4 mW of it in the SRAMs
+     - 47.353 mW, 18.4 mW of it in the SRAMs
      - 0.28% (1.95 mV)
      - 0.28% (1.94 mV)
      - 0.4%
 
-The worst drops of both levels added at every instance are 1.774% and
-1.430%, both on the top's own cells (targets-top). The IR tables list the 1,000 worst instances of
+The worst drops of both levels added at every instance are 2.004% on VDD
+and 1.350% on VSS, both on the top's own cells (targets-top), within the
+2.4% limit. The IR tables list the 1,000 worst instances of
 each level and rail, without fillers and taps, and the pictures draw each
 level from no drop (blue) to its share of the limit (red).
 
@@ -319,7 +328,7 @@ of the top and four of each slice.
 
    * - chains
      - ports
-     - flops (runs 28 and 27)
+     - flops (run 32)
    * - top
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - 1,793 to 1,794
@@ -365,34 +374,32 @@ BIST answer SLVERR until it is done.
 Known limits and open items
 ---------------------------
 
-These items are open on run 28's top and run 27's slice, as their sign-off
-runs and flat timing found them; the project's pending list gives each
-with its cause:
+These items are open on run 32's top, as its sign-off and the flat timing
+of both levels found them. The project's pending list gives each with its
+cause.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - top routing, LVS and DRC
-     - 54 router markers, 3 LVS shorts and 12 DRC markers, where the central channel crosses the first vertical channel and at the slices' edges beside it; 20 M6 shapes of 7 top nets lie within slice outlines there
+   * - top routing
+     - 13 router markers (M4, M5 and M6 shorts and one M6 spacing), all within 0.5 um of ``u_slice_6``'s west wall, where five ``spine_desc`` nets come down through M6 and M5 onto their M4 wall pins inside the slice's outline. 14 M6 shapes of those nets lie over the slice. Whether the DRC's sampled windows cover the markers was not read.
+   * - top hold at FF
+     - -7.6 ps in ``func`` and ``shift``, from ``m5_axis_tready`` to ``u_slice_5/m_axis_tready`` (4 endpoints, -23.3 ps in all)
+   * - top slew
+     - 13 pins over the 320 ps limit at SS (worst 336.9 ps) and 29 at FF, all loads of ``net6812``, which ``place6812`` (a BUFx10) drives to 65 loads. Capacitance is within its limits.
+   * - top static IR drop
+     - VDD over the top's share at an input port's buffer on the west edge, as in the table under Power and bumps. The cause has not been studied.
    * - flat timing
-     - fails on hold: -3.2 ps at SS and -18.0 ps at FF in ``func`` (-3.6 and -18.0 ps in ``shift``), on input-port paths such as ``s_axis_tvalid`` to the ingress's clock gates, whose budgets count there from the mean arrival over both levels' registers; ``core_clk`` skew 125.7 ps at SS; setup (+14.8 ps) and ``lite_clk`` skew pass
-   * - clock insertion
-     - ``core_clk`` up to 797.5 ps against 595 ps and ``lite_clk`` up to 798.5 ps against 714 ps, as in the clock table
-
-Passed at the top on run 28: every other sign-off check, that is setup
-(+3.5 ps at SS) and hold (+2.6 ps at FF) in both modes at every corner,
-slew and capacitance, static IR drop (1.77% on the worse rail), the clock
-checks and the level check; at the slice on run 27: every check (SIGNOFF
-PASS), with setup +13.5 ps at SS, hold +4.6 ps at FF and IR drop 0.28%;
-scan shift through all 36 chains and BIST with the top and its eight slices
-final.
+     - fails on hold at FF, -23.7 ps in ``func`` (TNS -218.1 ps) and -23.9 ps in ``shift``, the worst on ``m3_axis_tready`` to a clock gate of ``u_slice_3``'s egress, an input whose budget counts there from the mean arrival over both levels' registers. Setup (+10.8 ps) and hold (+9.8 ps) at SS pass.
+   * - clock insertion and skew
+     - ``core_clk`` and ``lite_clk`` insertion and ``core_clk`` skew over their limits, as in the clock table
 
 Other limits of the hand-off:
 
 - Release 1.0 is commit b7e3cf4, whose ``make handoff`` gives run 21's
-  views (run 21's figures, not the run 28 figures above); a fresh clone of
-  it rebuilt both levels bit for bit (runs, release run 2). None of runs 22
-  to 28 has had a fresh-clone run of ``make signoff``.
-- ``make handoff`` has not been run on runs 24 to 28.
+  views (run 21's figures, not the figures above); a fresh clone of it
+  rebuilt both levels bit for bit (runs, release run 2). Runs 22 to 32 have
+  not had a fresh-clone run of ``make signoff``.
+- ``make handoff`` has not been run since run 22.
