@@ -59,10 +59,13 @@ pdngen
 # The stream ports enter on M4 at the west edge, and the first M7 pair's
 # stacked vias down to the rails put M3 pads of VSS at 0.83 to 1.37 um, where
 # the router turns the port wires: 10 M3 spacings to VSS there after routing
-# (run 17). The pair's stacks within 4 um of the edge are taken out, so the
-# rows there take their supply from the next pair, 5 um on; the pair itself
-# still joins M8.
-set edge_limit [expr {round(4.0 * $dbu)}]
+# (run 17). Those stacks are taken out, and the VSS rails there hang from the
+# next VSS strap at 5.83 um; the strap itself still joins M8. The pair's VDD
+# strap at 2.83 um keeps its stacks: with them gone too, the VDD rails of the
+# 3,300 cells within 4 um of the edge hung from the strap at 7.83 um, and
+# sign-off's static drop peaked there at 2.0044% on VDD, at an input port's
+# buffer at x 1.2 um (run 32).
+set edge_limit [expr {round(2.0 * $dbu)}]
 set edge_vias 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
