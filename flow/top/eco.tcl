@@ -72,12 +72,23 @@ set rebalanced [rebalance_taps eco]
 # a cell with 20 ps kept, on the one-corner hold and setup.
 set_thread_count 1
 hold_trunk 1
-repair_design -slew_margin 10 -cap_margin 10
+# The repair reads the wires as routed, and the round then routes many nets
+# again. On run 32 one net that it had left at most 10% under the 320 ps
+# limit (288 ps) came back from the reroute at 336.9 ps, 17% over that, so
+# slew keeps a 25% margin here.
+repair_design -slew_margin 25 -cap_margin 10
 # Setup keeps 30 ps to spare for the reroute of the changed nets: with 5 ps
 # the repair reached +5.1 ps and the routed top read -21.2 ps (run 20).
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_gate_cloning
 hold_trunk 0
-delay_hold_endpoints 10 12 20 40 HB1xp67_ASAP7_75t_R [shifted_corner_slacks $corner_slacks $corner_start]
+# The chains are sized on 12 ps of hold and 40 ps of setup a cell, at most
+# six a pass. On run 32 that left the egress-ready inputs of u_slice_5 and
+# u_slice_1 at -0.8 and -0.4 ps of one-corner hold at FF with 218 ps of
+# setup to spare, so further passes, each on the slacks carried forward
+# over the cells before it, lengthen the chains that are still short.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {![delay_hold_endpoints 10 12 20 40 HB1xp67_ASAP7_75t_R [shifted_corner_slacks $corner_slacks $corner_start]]} break
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 join_stage_fences
