@@ -100,6 +100,50 @@ for {set round 1} {$round <= 10} {incr round} {
 # -18.0 ps back to -28.3 ps, so a last setup round takes the late paths'
 # cells to SLVT again; setup comes first.
 choose_vt_swaps 10 -1e9 25
+
+# hold guard
+# A swap to SLVT speeds every short path through its cell as well. On run
+# 32 the setup rounds swapped cells on the egress-ready inputs of u_slice_5
+# and u_slice_1, whose one-corner hold at FF the ECO round had left at -0.8
+# and -0.4 ps, and sign-off then read -7.6 ps there. No stage after this one
+# repairs hold, so each swapped cell on the short path of a pin whose
+# carried-forward hold is under 0 ps, and under what the lists gave it
+# before the swaps, gets its master back.
+set db [ord::get_db]
+set speed {R 0 L 1 SL 2}
+for {set round 1} {$round <= 10} {incr round} {
+  set shifted [shifted_corner_slacks $corner_slacks $corner_start]
+  set lost 0
+  set reverted 0
+  dict for {name entry} $shifted {
+    set hold [lindex $entry 0]
+    set listed [lindex [dict get $corner_slacks $name] 0]
+    if {$hold >= 0 || $hold >= $listed || ![dict exists $endpoint_pins $name]} continue
+    incr lost
+    set pin [dict get $endpoint_pins $name]
+    foreach corner [dict keys $corners] {
+      foreach path_end [sta::find_timing_paths -to $pin -path_delay min -corner $corner \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        foreach path_pin [[$path_end path] pins] {
+          set iterm [sta::sta_to_db_pin $path_pin]
+          if {$iterm eq "NULL"} continue
+          set inst [$iterm getInst]
+          set old [dict get $before [$inst getName]]
+          set now [[$inst getMaster] getName]
+          if {![regexp {_(R|L|SL)$} $old -> old_flavour] || ![regexp {_(R|L|SL)$} $now -> now_flavour] ||
+              [dict get $speed $now_flavour] <= [dict get $speed $old_flavour]} continue
+          $inst swapMaster [$db findMaster $old]
+          incr reverted
+        }
+      }
+    }
+  }
+  puts "eco vt: hold guard round $round, $lost pins lost hold to the swaps, $reverted cells back to their master"
+  if {!$reverted} break
+}
+if {$lost} {
+  puts "WARNING: $lost pins keep a hold loss from the swaps"
+}
 set shifted [shifted_corner_slacks $corner_slacks $corner_start]
 set low_hold 1e6
 set low_setup 1e6
