@@ -150,7 +150,16 @@ unset_dont_touch [get_nets clk]
 join_stage_fences
 
 # legal placement
+# The cells keep 2 um off the slices' pin walls here (flow/top/walls.tcl).
+# Without that, 4 to 75 cells, mostly repair buffers, stood within 2 um in
+# front of the walls of columns 1 to 3 (trial 33f), and run 32's ECO round
+# left its 18 router markers at one of those walls. Cutting the rows there
+# instead overflowed the global route at the first vertical channel's wall
+# (trials 29 and 33e).
+source flow/top/walls.tcl
+set wall_blockages [walls_keep_out]
 detailed_placement
+walls_release $wall_blockages
 optimize_mirroring
 check_placement -verbose
 check_top_scan_links 150
