@@ -112,8 +112,9 @@ Clock
 -----
 
 ``clk`` is the only clock input. It enters at the southwest corner, beside
-the neighbour that sources it, and a trunk at three times the wire width
-climbs the west strip and runs east to the centre of the central channel.
+the neighbour that sources it, and a trunk climbs the west strip on M7 at
+three times the wire width and runs east along the central channel on M6
+at the normal width to the channel's centre.
 There it splits as an H-tree to the middle of each half, and each half's
 buffer feeds one buffer beside each of its four slices' clock pins. The
 trunk's buffers in the channel stand in the vertical channels between the
@@ -390,7 +391,7 @@ cause.
    * - top slew
      - 13 pins over the 320 ps limit at SS (worst 336.9 ps) and 29 at FF, all loads of ``net6812``, which ``place6812`` (a BUFx10) drives to 65 loads. Capacitance is within its limits.
    * - top static IR drop
-     - VDD over the top's share at an input port's buffer on the west edge, as in the table under Power and bumps. The cause has not been studied.
+     - VDD over the top's share at an input port's buffer on the west edge, as in the table under Power and bumps, where the nearest VDD stacked vias of the grid stood 7.8 um in from the edge. The flow now keeps those vias; no top built with it has been through sign-off.
    * - flat timing
      - fails on hold at FF, -23.7 ps in ``func`` (TNS -218.1 ps) and -23.9 ps in ``shift``, the worst on ``m3_axis_tready`` to a clock gate of ``u_slice_3``'s egress, an input whose budget counts there from the mean arrival over both levels' registers. Setup (+10.8 ps) and hold (+9.8 ps) at SS pass.
    * - clock insertion and skew
@@ -400,6 +401,6 @@ Other limits of the hand-off:
 
 - Release 1.0 is commit b7e3cf4, whose ``make handoff`` gives run 21's
   views (run 21's figures, not the figures above); a fresh clone of it
-  rebuilt both levels bit for bit (runs, release run 2). Runs 22 to 32 have
+  rebuilt both levels bit for bit (runs, release run 2). Runs 22 to 33 have
   not had a fresh-clone run of ``make signoff``.
 - ``make handoff`` has not been run since run 22.

@@ -19,10 +19,11 @@ buffer joined to its loads: up the strip, east to the centre, as an H-tree
 to the eight slice pins, and the return branch back west along the central
 channel to the strip.*
 
-The slice is signed off on the current RTL; the top is not. Run 32
-rebuilt both levels from synthesis with the committed flow: the slice came
+The slice is signed off on the current RTL; the top is not. Run 32's
+slice, built from synthesis with the committed flow on a new machine, came
 out equal to run 27 and passed sign-off again (SIGNOFF PASS: setup +13.45
-ps, hold +4.62 ps, 47.353 mW, drop 0.28%).
+ps, hold +4.62 ps, 47.353 mW, drop 0.28%); run 33's rebuild gave the same
+clock-tree views.
 
 Run 32's top (commits 9953ec6 to 002f60d, laid out on the slice's
 clock-tree views up to its detailed route, and on the routed slice's views
@@ -34,21 +35,27 @@ checks, equivalence and the gate-level bench, and fails on: hold -7.6 ps at FF i
 pins up to 336.9 ps against 320 at SS, 29 at FF); static drop 2.0044% on
 VDD against 2.0% at an input port's buffer on the west edge; and 13 router
 markers, all at `u_slice_6`'s west wall (SIGNOFF FAIL; the record, which
-still holds run 25c's figures, is open too). As commit 93c0d0a built it, the top read setup -35.9 ps, hold
--27.8 ps at FF and 2.18% of drop at a stack of clock delay buffers; with
-the one-corner hold repair of the ECO round, the threshold-voltage stage
-and the spread tap chains, setup passes and the drop's peak has left the
-clock tree, and the misses above remain. Flat timing of both levels (the project's own check) reads the clock
+still holds run 25c's figures, is open too). Flat timing of both levels (the project's own check) reads the clock
 insertion, skew and flat hold at FF over their limits (see the open list).
 
-Run 28 (commits 7b32f0f to 07567ac, on run 27's slice) is the last top
-that passed timing and IR; it failed on routing (54 markers), LVS (3
-shorts) and DRC (12 markers) at the slices' edges. runs/README.rst, runs
-28 to 32, gives the figures. Earlier RTL
-batches mended four defects that bench cases show (commits e3b2fa6 to
-6aea85b); every rate figure is 1,000 beats per 1,000 cycles, the
-stored-frame cases included, and sign-off counts each SRAM at the
-specification's 5 or 4 mW.
+The top's flow has since been mended at the cause of four of those misses
+(run 33, commits 504ad3f to 4f11574): the power grid keeps the first VDD
+strap's stacked vias at the west edge, where the drop peaked; the
+placement keeps its cells off the slices' pin walls, in front of which
+the ECO round left its markers; the ECO round lengthens hold chains that
+are still short in further passes and repairs slew with 25% margin; and
+the threshold-voltage stage undoes swaps that cost a pin its one-corner
+hold. They were judged at placement and global route only. Run 33's top, laid
+out with the grid mend alone on the slice's clock-tree views, routed
+globally without overflow and was in its detailed route at this writing.
+No top built with all of them has been finished or signed off, so run
+32's top is the last finished one and its figures stand below.
+
+Earlier RTL batches mended four defects that bench cases show (commits
+e3b2fa6 to 6aea85b); every rate figure is 1,000 beats per 1,000 cycles,
+the stored-frame cases included, and sign-off counts each SRAM at the
+specification's 5 or 4 mW. runs/README.rst, runs 28 to 33, gives the
+figures of the recent tops.
 
 ## Targets and results
 
@@ -87,16 +94,16 @@ derate) is an estimate.
 | floorplan and channels | two rows of four, channels at most 12 um | two rows of four, channels 11.964 um and 11.976 um between the rows | own check (targets-top), run 32 | met |
 | layers | slices M1 to M6, top to M7, M8 and M9 supply | the top's flow obstructs the slices' M6 and its global route lays no M6 guide over a slice; run 32's routing left 14 M6 shapes over `u_slice_6`, of the nets at its router markers (`spine_desc[68]`, `[105]` and others) | targets-top, run 32 | open |
 | top global route | no overflow, channel under 80% | no overflow, the central channel at 47.8% | run 28 | met |
-| top detailed route | clean | 13 markers, all within 0.5 um of `u_slice_6`'s west wall (M4, M5 and M6 shorts of five spine_desc nets against the slice and its obstruction, one M6 spacing) | sign-off routing, run 32 | open |
+| top detailed route | clean | 13 markers, all within 0.5 um of `u_slice_6`'s west wall (M4, M5 and M6 shorts of five spine_desc nets against the slice and its obstruction, one M6 spacing) | sign-off routing, run 32 | open; commit 4f11574 keeps the placement's cells off the walls (judged at global route), not yet measured |
 | top DRC | clean | nothing in the deck's 604 sampled windows of 3,016 (whether they cover the 13 router markers was not read) | sign-off, run 32 | met in the sampled windows |
 | I/O delays at the ports | as the requirements give | constrained as given | constraints | met |
 | top setup at SS | WNS >= 0 | +6.3 ps at SS in func (TT and FF and shift above it) | sign-off, run 32 | met |
-| top hold at FF | WNS >= 0 | -7.6 ps at FF in func and shift (`m5_axis_tready` to `u_slice_5/m_axis_tready`, 4 endpoints, -23.3 ps in all); +15.1 ps at SS and +12.8 ps at TT | sign-off, run 32 | open |
-| top slew and capacitance | 320 ps | 13 pins over at SS (worst 336.9 ps) and 29 at FF, all loads of `net6812` (one BUFx10, 65 loads); capacitance within its limits | sign-off, run 32 | open |
+| top hold at FF | WNS >= 0 | -7.6 ps at FF in func and shift (`m5_axis_tready` to `u_slice_5/m_axis_tready`, 4 endpoints, -23.3 ps in all); +15.1 ps at SS and +12.8 ps at TT | sign-off, run 32 | open; commits 0020843 and af3da08 mend the ECO round and the VT stage, not yet measured |
+| top slew and capacitance | 320 ps | 13 pins over at SS (worst 336.9 ps) and 29 at FF, all loads of `net6812` (one BUFx10, 65 loads); capacitance within its limits | sign-off, run 32 | open; commit 0020843 gives the ECO round's slew repair 25% margin, not yet measured |
 | core_clk insertion, partitions included | at most 595 ps | 699.3 to 811.8 ps at SS (mean 742.6), flat timing with both levels; run 28 671.8 to 797.5 ps | own check, run 32 | open |
 | lite_clk insertion | at most 714 ps | 786.0 to 790.4 ps at SS, flat timing; run 28 794.4 to 798.5 ps | own check, run 32 | open |
 | skew per domain | within 100 ps | core_clk 112.5 ps at SS and 120.8 ps at FF; lite_clk 4.4 ps; sign-off's clock check, on the top with the slices through their views, passes | own check, run 32 | open |
-| top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open |
+| top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open; commit 504ad3f keeps the first VDD strap's stacks at the west edge, not yet measured |
 | IR drop summed over both levels | 2.4% at every instance | worst 2.004% VDD and 1.350% VSS, both on top cells (no slice drop under them) | own check (targets-top), run 32 | met |
 | top LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off, run 32 | met |
 | scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 32's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check (`make -f tests/sim.mk sim-scan-top`), run 32 | met |
@@ -129,8 +136,12 @@ Open, in the order of the work ahead:
   slew before it routes every signal net of the slices again, and nothing
   repairs it on the new wires; the finish stage's own report lists the
   pin and the flow goes on. The drop is 2.0044% on VDD against 2.0%, at an
-  input port's buffer on the west edge, not studied yet; the clock tree's
-  peak of commit 93c0d0a (2.18%) is gone.
+  input port's buffer on the west edge, where the nearest VDD stacked vias
+  stood 7.8 um in, beyond the 3,294 cells within 4 um of the edge. The ECO round now
+  lengthens short hold chains in two more passes and repairs slew with 25%
+  margin, the VT stage undoes swaps that cost a pin its one-corner hold,
+  and the grid keeps the first VDD strap's stacks at the edge (run 33); no
+  top built with these has been finished.
 - The top's routing at the slices' edges (pending rows hrw_top:routing
   and layer_split). Run 32's sign-off finds 13 router
   markers, all at `u_slice_6`'s west wall, where five spine nets come down
@@ -138,7 +149,11 @@ Open, in the order of the work ahead:
   its LVS is clean and its DRC finds nothing in the deck's sampled
   windows. Every slice's west wall has a VDD M7 strap 1.64 to
   1.76 um in front of it with supply stacks down to the rails; whether
-  those stacks block the wall pins' M4 tracks is not tested. Earlier: run 28's sign-off found 54
+  those stacks block the wall pins' M4 tracks is not tested. The
+  placement left 4 to 75 cells, mostly repair buffers, within 2 um in
+  front of the walls of columns 1 to 3 (75 at `u_slice_6`); it now keeps
+  them off (commit 4f11574, judged at global route: no overflow), while
+  cutting the rows there overflowed the global route (trial 33e). Earlier: run 28's sign-off found 54
   router markers, 3 LVS shorts and 12 DRC markers, all where the central
   channel crosses the first vertical channel and at the slices' edges
   beside it. Three causes are mended in the flow: the power-grid stage
@@ -189,7 +204,11 @@ Open, in the order of the work ahead:
   BUFx16f delay buffers stand ahead of each slice pin. Run 32's clock
   stage estimated the slices' pins at 361.0 to 362.4 ps (clock wires at
   8 ohm/um), and after the detailed route they read 484.0 to 498.9 ps, so
-  the stage balances against a trunk about 130 ps faster than it routes. The specification's
+  the stage balances against a trunk about 130 ps faster than it routes. The clock
+  stage's balance target (604.6 ps on its estimate, run 33) is set by
+  `lite_clk`'s registers behind the divider's gate at the strip's southern
+  end, the last stop of the return branch, so every slice pin gets three
+  BUFx16f delay buffers (52 ps) to match. The specification's
   budget is about 280 ps for the trunk and 280 inside a slice.
 - The routed ECO rounds lose their setup margin once routed (run 31's top
   round +4.0 ps on its own timing, -64.6 ps routed; run 28's second round
@@ -232,7 +251,7 @@ Open, in the order of the work ahead:
   top's final passes hold the other nets.
 - The DRC of both levels is judged on the deck's sampled windows, not the
   whole die.
-- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 32
+- Release 1.0 (commit b7e3cf4, run 21) is not signed off; runs 22 to 33
   have not had a fresh-clone run of `make signoff`, and `make handoff` has
   not been run since run 22. See Release below.
 
@@ -298,8 +317,8 @@ constraints under which one clock gate passes no edge
 (tests/faults/hrw_slice_shift_gate_shut.sdc), and passes only if they
 fail.
 
-On a fresh clone of commit 002f60d, with only PATH and the kit's variables set and an empty HOME,
-`.ci/run` passed in 38.3 minutes (2,299 s), beside the top's ECO round and the slice's sign-off (the later commits change the documents); 69ef3a3 in 41.2 minutes (2,471 s), on a loaded machine; a95505f in 16.3 minutes (978 s), beside the top's ECO stages (the
+On a fresh clone of commit 4f11574, with only PATH and the kit's variables set and an empty HOME,
+`.ci/run` passed in 48.3 minutes (2,895 s), beside the slice's ECO rounds and the top's detailed route (the later commits change the documents); 002f60d in 38.3 minutes (2,299 s), beside the top's ECO round and the slice's sign-off; 69ef3a3 in 41.2 minutes (2,471 s), on a loaded machine; a95505f in 16.3 minutes (978 s), beside the top's ECO stages (the
 later commits change the documents); 75cd826 in 22.1 minutes (1,326 s),
 beside the slice's rebuild and a top global route; 428e92e in 20.0 minutes (1,199 s); ead7c40 in 19.1 minutes (1,147
 s), beside the top's flat timing and its own checks; 5ef56a7 in 20.6 minutes (1,238 s); 2c915d7 in 19.5 minutes
@@ -385,7 +404,7 @@ setup, slew, routing and LVS on run 21's slice views, run 24 the
 slice's setup, and run 25 the slice's sign-off (SIGNOFF PASS) and, with
 runs 25b and 25c, the top's LVS, DRC and routing on the new slice views,
 run 27 the slice's sign-off on the mended RTL (SIGNOFF PASS), and run 28
-the top's timing, power and IR on it; none of runs 22 to 28 has had a
+the top's timing, power and IR on it; none of runs 22 to 33 has had a
 fresh-clone run of `make signoff`.
 
 ## Documents
