@@ -23,7 +23,7 @@ The slice is signed off on the current RTL; the top is not. Run 32's
 slice, built from synthesis with the committed flow on a new machine, came
 out equal to run 27 and passed sign-off again (SIGNOFF PASS: setup +13.45
 ps, hold +4.62 ps, 47.353 mW, drop 0.28%); run 33's rebuild gave the same
-clock-tree views.
+flow figures (setup +13.5 ps, 62,010 cells, clock tree 208.6 to 290.5 ps).
 
 Run 32's top (commits 9953ec6 to 002f60d, laid out on the slice's
 clock-tree views up to its detailed route, and on the routed slice's views
@@ -47,7 +47,8 @@ are still short in further passes and repairs slew with 25% margin; and
 the threshold-voltage stage undoes swaps that cost a pin its one-corner
 hold. They were judged at placement and global route only. Run 33's top, laid
 out with the grid mend alone on the slice's clock-tree views, routed
-globally without overflow and was in its detailed route at this writing.
+without overflow and ended its detailed route with 8 markers, 7 of them at
+`u_slice_0`'s west wall and none at the die's west edge (run 32: 8).
 No top built with all of them has been finished or signed off, so run
 32's top is the last finished one and its figures stand below.
 
