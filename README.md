@@ -19,11 +19,10 @@ buffer joined to its loads: up the strip, east to the centre, as an H-tree
 to the eight slice pins, and the return branch back west along the central
 channel to the strip.*
 
-The slice is signed off on the current RTL; the top is not. Run 32's
-slice, built from synthesis with the committed flow on a new machine, came
-out equal to run 27 and passed sign-off again (SIGNOFF PASS: setup +13.45
-ps, hold +4.62 ps, 47.353 mW, drop 0.28%); run 33's rebuild gave the same
-flow figures (setup +13.5 ps, 62,010 cells, clock tree 208.6 to 290.5 ps).
+The slice is signed off on the current RTL; the top is not. Runs 32 and
+33 each built the slice from synthesis with the committed flow on a new
+machine, and both came out equal to run 27 and passed sign-off again
+(SIGNOFF PASS: setup +13.45 ps, hold +4.62 ps, 47.353 mW, drop 0.28%).
 
 Run 32's top (commits 9953ec6 to 002f60d, laid out on the slice's
 clock-tree views up to its detailed route, and on the routed slice's views
