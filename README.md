@@ -103,7 +103,7 @@ derate) is an estimate.
 | core_clk insertion, partitions included | at most 595 ps | 699.3 to 811.8 ps at SS (mean 742.6), flat timing with both levels; run 28 671.8 to 797.5 ps | own check, run 32 | open |
 | lite_clk insertion | at most 714 ps | 786.0 to 790.4 ps at SS, flat timing; run 28 794.4 to 798.5 ps | own check, run 32 | open |
 | skew per domain | within 100 ps | core_clk 112.5 ps at SS and 120.8 ps at FF; lite_clk 4.4 ps; sign-off's clock check, on the top with the slices through their views, passes | own check, run 32 | open |
-| top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open; commit 504ad3f keeps the first VDD strap's stacks at the west edge, not yet measured |
+| top static IR drop at 1.25 x the virus power | 2.0% | 2.0044% on VDD (14 mV) at `input139` (1.161, 276.48 um), an input port's buffer on the west edge; VSS within its limit; as commit 93c0d0a built it, 2.18% at the stage 1 registers' clock tree root | sign-off, run 32 | open; commit 504ad3f keeps the first VDD strap's stacks at the west edge: 1.6639% on VDD and 1.35% on VSS on run 33's routed top before its ECO round (trial 33i, sign-off's power and IR checks alone), not yet on a finished top |
 | IR drop summed over both levels | 2.4% at every instance | worst 2.004% VDD and 1.350% VSS, both on top cells (no slice drop under them) | own check (targets-top), run 32 | met |
 | top LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | sign-off, run 32 | met |
 | scan shift | 4 chains a slice, 36 at the top's ports, 100 MHz | all 36 chains shift on run 32's final netlists: the top's of 1,793 and 1,794 flops, the slices' of 4,019 and 4,020 | own check (`make -f tests/sim.mk sim-scan-top`), run 32 | met |
@@ -140,8 +140,10 @@ Open, in the order of the work ahead:
   stood 7.8 um in, beyond the 3,294 cells within 4 um of the edge. The ECO round now
   lengthens short hold chains in two more passes and repairs slew with 25%
   margin, the VT stage undoes swaps that cost a pin its one-corner hold,
-  and the grid keeps the first VDD strap's stacks at the edge (run 33); no
-  top built with these has been finished.
+  and the grid keeps the first VDD strap's stacks at the edge (run 33); on
+  run 33's routed top, finished without its ECO round, sign-off's IR check
+  alone then read 1.6639% on VDD (trial 33i). No top built with these has
+  been finished.
 - The top's routing at the slices' edges (pending rows hrw_top:routing
   and layer_split). Run 32's sign-off finds 13 router
   markers, all at `u_slice_6`'s west wall, where five spine nets come down
